@@ -1,0 +1,401 @@
+Launeddas-BSE specification
+===========================
+
+Launeddas-BSE is the blind-scan spectrum engine of the set-top demodulator
+chip. It takes one of three complex sample streams, windows it, runs a
+2048-point streaming FFT at one sample per clock, forms 16-bit bin power,
+averages 1 to 256 frames and searches the averaged spectrum for carriers. For
+each carrier found it retunes the chip channelizer, takes the squared envelope
+of the channelizer output through the same FFT path and reads the symbol rate
+off the envelope's spectral line. Results land in a 256-entry candidate table
+that the host reads over the register port.
+
+The block is one flat level, ``bse``, in ASAP7 with 18 SRAM macros. The
+sizing parameter ``DATA_WIDTH`` (DW below) is the number of bits of each I or
+Q component from the window to the bin power. It may be 14, 15 or 16. Macros
+and throughput do not change with it. Ports and registers are in the
+interface specification (doc/interface.rst is its file; the rules for meeting
+requests are there too).
+
+Data path
+---------
+
+Every stream inside the ``clk`` domain carries ``valid`` and ``sof`` (sample
+or bin 0 of a frame). Nothing inside the engine can push back on the front
+end, so every unit takes one sample per clock when ``valid`` is high and holds
+when it is low. The FFT counts samples, not clocks, so a decimated channelizer
+stream runs through the same pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - macros
+   * - input stage
+     - ``bse_input``
+     - window, 1 x fakeram_256x64
+   * - FFT
+     - ``bse_fft``
+     - delay lines, 7 x fakeregfile_128x64 and 2 x fakeregfile_64x64;
+       twiddles, 2 x fakeram7_256x32
+   * - bin power
+     - ``bse_power``
+     - none
+   * - averager
+     - ``bse_average``
+     - 4 x fakeram_256x64
+   * - search
+     - ``bse_search``
+     - spectrum and candidates, 2 x fakeram_256x128
+   * - control
+     - ``bse_control``
+     - none
+   * - register bridge
+     - ``bse_bridge``
+     - none
+
+Arithmetic
+~~~~~~~~~~
+
+All rules below are exact, and the reference model in ``model/`` follows
+them bit for bit. ``>>>`` is an arithmetic shift right (floor), ``sat_W(x)``
+clamps ``x`` to the signed range of ``W`` bits, and ``bitrev_n`` reverses the
+low ``n`` bits of an index.
+
+Source select and envelope
+  Front-end samples (12 bits) are placed at the top of the DW-bit word:
+  ``x = s << (DW - 12)``. Channelizer samples (16 bits) keep their top DW
+  bits: ``x = s >>> (16 - DW)``. In an envelope sweep the input is the
+  channelizer's squared envelope, ``re = (i*i + q*q) >> (33 - DW)`` with
+  ``i``, ``q`` the 16-bit port values, and ``im = 0``. The result is at most
+  ``2^(DW-2)``, so it needs no clamp.
+
+Window
+  The window holds 1024 unsigned 16-bit coefficients ``w[m]`` (Q16, 0 to
+  65535) for sample ``n`` of a frame at ``m = n`` for ``n < 1024`` and
+  ``m = 2047 - n`` otherwise. Coefficient ``m`` is bits ``16*(m%4)+15 ..
+  16*(m%4)`` of window word ``m/4``. Both components are weighted as
+  ``y = (x*w[m] + 2^15) >>> 16``.
+
+FFT structure
+  The FFT is a radix-2^3 single-path delay feedback pipeline of 11 radix-2
+  decimation-in-frequency stages. Stage ``s`` (1 to 11) pairs samples
+  ``2^(11-s)`` apart: with ``a`` the earlier and ``b`` the later sample of a
+  pair it gives ``a + b`` in place of ``a`` and ``a - b`` in place of ``b``.
+  The sum is formed in DW+1 bits, shifted by ``>>> 1`` when bit ``s-1`` of
+  ``FFT_SCALE`` is set, and then clamped with ``sat_DW``. Output leaves in
+  bit-reversed order: output sample ``i`` of a frame is bin ``bitrev_11(i)``.
+
+Twiddle factors
+  Every rotation is a complex multiply by a coefficient ``(wr, wi)`` in Q15
+  (17-bit signed, 1.0 = 32768), ``re' = sat_DW((x*wr - y*wi + 2^14) >>> 15)``
+  and ``im' = sat_DW((x*wi + y*wr + 2^14) >>> 15)``. Cheaper circuits are
+  used where the coefficient is trivial, but the result is always this one.
+  With ``t`` the position of a sample in its frame (0 to 2047, bit 10 the
+  highest) the rotations are, after the butterfly of stage ``s``:
+
+  - group stages 1, 4, 7, 10 (first of a group): by ``-j = (0, -32768)`` where
+    the two top bits of the group's field are both 1, that is ``t[10:9]`` after
+    stage 1, ``t[7:6]`` after stage 4, ``t[4:3]`` after stage 7 and ``t[1:0]``
+    after stage 10;
+  - group stages 2, 5, 8: by ``W8^e`` with ``e = t[k] * (t[k+2] + 2*t[k+1])``
+    where ``k`` is 8, 5 and 2; ``W8^0 = (32768, 0)``,
+    ``W8^1 = (23170, -23170)``, ``W8^2 = (0, -32768)``,
+    ``W8^3 = (-23170, -23170)``;
+  - group stage 3: by ``W2048^e`` with ``e = t[7:0] * (t[10] + 2*t[9] + 4*t[8])``
+    (multiplier A);
+  - group stage 6: by ``W256^e`` with ``e = t[4:0] * (t[7] + 2*t[6] + 4*t[5])``
+    (multiplier B);
+  - group stage 9: by ``W32^e`` with ``e = t[1:0] * (t[4] + 2*t[3] + 4*t[2])``
+    (the W32 multiplier, coefficients from constants).
+
+  ``WN^e = (round(32768*cos(2*pi*e/N)), round(-32768*sin(2*pi*e/N)))``,
+  with Python's ``round`` on the exact value.
+
+Twiddle tables
+  Table A (multiplier A) holds one octant of W2048: row ``r`` (0 to 255) holds
+  ``C[r] = round(32768*cos(2*pi*r/2048))`` in bits 15..0 and
+  ``S[r] = round(32768*sin(2*pi*r/2048))`` in bits 31..16, both unsigned
+  (``C[0]`` is 0x8000). For ``e`` in 0 to 2047 with ``q = e >> 9`` and
+  ``r = e & 511``, ``(c, s) = (C[r], S[r])`` for ``r < 256``,
+  ``(0x5A82, 0x5A82)`` for ``r = 256`` (the constant selected in logic, since
+  the table has no row 256) and ``(S[512-r], C[512-r])`` for ``r > 256``.
+  The coefficient is then ``(c, -s)`` for ``q = 0``, ``(-s, -c)`` for 1,
+  ``(-c, s)`` for 2 and ``(s, c)`` for 3. This equals the ``W2048^e`` above
+  for every ``e``. Table B (multiplier B) holds W256 whole: row ``e`` holds
+  ``wr`` in bits 15..0 and ``wi`` in bits 31..16, signed, with the exponent-0
+  factor ``(32768, 0)`` a constant in logic, because 32768 does not fit; row
+  0 is never read. The host loads both tables after reset.
+
+Bin power
+  ``p = min((re*re + im*im) >> POWER_OFFSET, 0xFFFF)`` with ``POWER_OFFSET``
+  0 to 16 (reference detector, magnitude estimator section: squared
+  magnitude, a window of bits kept above a programmable offset).
+
+Averager
+  For a frame tagged ``first``: ``sum = p``. Otherwise
+  ``sum = min(mem + p, 0xFFFFFF)``. A frame tagged ``last`` gives
+  ``out = min(sum >> AVERAGE_SHIFT, 0xFFFF)`` (sum including the last frame)
+  with ``AVERAGE_SHIFT`` 0 to 8, and does not write the sum back (reference
+  detector, averaging memory section: sums held in memory, power-of-two
+  division on the last frame). With 16-bit power and at most 256 frames a sum
+  reaches at most 0xFFFF00, so the 24-bit clamp is never active in the base
+  design. A saturated bin (ECO 2) is one whose ``(sum + half) >> shift``
+  exceeds 0xFFFF, ``half`` being 0 in the base design.
+
+Memory layouts
+~~~~~~~~~~~~~~
+
+- Delay lines of stages 1 to 5 (1024, 512, 256, 128 and 64 samples) are in
+  1R1W macros, two complex samples to a 64-bit word (each sample
+  ``{im, re}`` in 32 bits, low DW bits used): stage 1 in four 128x64, stage 2
+  in two, stage 3 in one, stage 4 in one 64x64 and stage 5 in one 64x64, half
+  used. Stages 6 to 11 (63 samples in all) are flip-flops.
+- Averager: bins ``b`` and ``b+1024`` share word ``b`` (0 to 1023), sum of
+  ``b`` in bits 23..0 and of ``b+1024`` in bits 47..24; bank = ``b[9:8]``,
+  row = ``b[7:0]``. In bit-reversed order the two bins leave the FFT back to
+  back (output samples ``2m`` and ``2m+1``, ``b = bitrev_10(m)``).
+- Spectrum: bin ``256*k + j`` is lane ``k`` (bits ``16k+15 .. 16k``) of word
+  ``j``. Output samples ``8m .. 8m+7`` of a last frame fill word
+  ``bitrev_8(m)``, lane ``bitrev_3(i % 8)``, so the writer writes whole words.
+- Candidates: one 128-bit word an entry, in the order found (see below).
+
+Frame tags and flush
+~~~~~~~~~~~~~~~~~~~~
+
+Each frame that enters the FFT carries the tags ``first``, ``last`` and
+``discard``, pushed into a two-entry queue beside the FFT when its sample 0
+enters and popped when its bin 0 leaves. Bins that leave while the queue is
+empty (after reset or abort) are discarded. The averager ignores bins of a
+``discard`` frame. A streaming FFT gives out frame ``f`` while frame ``f+1``
+goes in, so after the last frame of a sweep the input stage feeds 2,048 zero
+samples, one a clock, tagged ``discard``, unless the next sweep, of the same
+source and mode, starts at once. Bins of a frame leave in lock step with the
+samples of the following frame, ``P`` clocks after them (``P`` is the FFT's
+pipeline depth beyond the one-frame latency).
+
+Sweep and drop rule
+~~~~~~~~~~~~~~~~~~~
+
+A sweep runs ``N`` frames (``SWEEP.FRAMES + 1``) of one source and mode. Its
+last frame writes the spectrum memory, and the search runs on it while the
+next sweep accumulates. The spectrum memory is busy from the moment a last
+frame is accepted at the input until the search on it ends. The input stage
+decides at each frame boundary: when the next frame would be a last frame and
+the spectrum memory is busy, it marks that frame ``discard``, counts one
+dropped frame (``DROP_COUNT``, interrupt ``DROP``) and decides again at the
+next boundary, where the sums of the first ``N-1`` frames are still held.
+
+A last frame accepted at clock 0 leaves the FFT from ``2048 + P`` and is
+written by ``4096 + P + Q`` (``Q`` is the latency from the FFT output to the
+last spectrum write), and its search then takes up to ``T_search`` clocks. The
+next last frame is judged at clock ``N * 2048``, so a sweep of ``N`` frames
+drops nothing at full input rate when ``(N - 2) * 2048 - P - Q >= T_search``.
+
+Sample timing at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock edges are counted at the ports: a sample is presented at edge ``t``
+when its ``valid`` is high at that rising edge of ``clk``.
+
+- A ``SWEEP`` or ``SCAN`` command takes effect within 16 clocks of the
+  ``reg_ack`` that completes its write. Sample 0 of the first sweep is the
+  first sample of its source presented after that.
+- When a sweep follows one of the same source and mode at once (a continuous
+  sweep), its sample 0 is the next sample of the source after the last
+  sample of the previous sweep.
+- Otherwise the 2,048 flush samples take the edges ``t+1`` to ``t+2048``
+  after the edge ``t`` of the last sample of the last frame, and the next
+  sweep's sample 0 is the first sample of its source presented at
+  ``t+2049`` or later.
+- In a scan, sample 0 of an envelope sweep is the first channelizer sample
+  presented at ``t0 + SETTLE`` or later, where ``t0`` is the edge at which
+  ``ch_tune_valid`` and ``ch_tune_ready`` are both high.
+- A dropped frame is a whole frame of the source, marked ``discard``; the
+  next frame starts with the next sample.
+
+Search
+~~~~~~
+
+The search starts when the spectrum writer has written word 255 of a last
+frame. In a spectrum sweep it runs, in order:
+
+1. Smoothing, in place: ``s[b] = (sum of raw[(b+d) mod 2048] for d = -h..h) *
+   K[h] >> 16`` with ``h = SEARCH.SMOOTH`` (0 to 4) and
+   ``K = 65536, 21845, 13107, 9362, 7282``. Neighbours are taken modulo 2048
+   in every step, so the windows of words 0 to h-1 reach into words 256-h to
+   255 of the lane below (lane 0 takes lane 7), and those of words 256-h to
+   255 reach into words 0 to h-1 of the lane above. The pass first reads raw
+   words 256-h to 255 with the lanes rotated up by one, keeps raw copies of
+   words 0 to h-1 for the end of the pass (rotated down by one), and then
+   reads word ``j+h`` before it writes smoothed word ``j``. ``h = 0`` skips
+   the pass.
+2. Regions, in frequency order: index ``f`` = 0 to 2047 stands for bin
+   ``(f + 1024) mod 2048`` (lane 4 word 0 first). A region is a maximal run of
+   consecutive ``f`` with ``s >= SEARCH.THRESHOLD``; ``f`` = 2047 and 0 are
+   not joined. Its peak ``p`` is its first bin of highest level ``P``.
+3. Edge stepping, from the peak outward, one bin a step, modulo 2048 (across
+   lanes and DC): ``l3`` is the distance to the first bin on the left with
+   ``s < P >> 1``, ``l12`` to the first with ``s < P >> 4`` (``l12 >= l3``);
+   ``r3`` and ``r12`` likewise on the right. A distance stops at
+   ``SEARCH.STEP_LIMIT`` if no such bin is found.
+4. Record: ``B3 = l3 + r3 - 1``, ``B12 = l12 + r12 - 1``, centre in half bins
+   ``c2 = 2*fp + r3 - l3`` (``fp`` the peak's frequency index), frequency
+   ``F = BASE + c2 - 2048`` (24 bits, in units of ``fs/4096``), roll-off code
+   ``min(255, ((B12 - B3) * 256) / B3)`` (the shared sequential divider),
+   decimation ``d``, the largest of 0 to 10 with ``B12 << d <= 1024``.
+   In a scan, a front-end 0 candidate is kept when ``F < SPLIT`` and a
+   front-end 1 candidate when ``F >= SPLIT``; in a plain sweep every candidate
+   is kept. Kept candidates are written from entry 0 on, at most 256; a region
+   beyond that is counted in ``CANDIDATES.OVERFLOW`` and not written.
+
+In an envelope sweep the search skips smoothing and regions and looks for the
+line: over bins ``LINE.KMIN`` to 1023 (lanes 0 to 3) it finds the first bin
+``k`` of highest level and writes ``k``, the decimation and the level into
+the candidate being measured.
+
+Candidate entry
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - 23:0
+     - frequency ``F``
+   * - 0
+     - 25:24
+     - source (0 front end 0, 1 front end 1, 2 channelizer)
+   * - 0
+     - 28
+     - measured (symbol rate valid)
+   * - 0
+     - 29
+     - tune timed out
+   * - 1
+     - 15:0
+     - peak level ``P``
+   * - 1
+     - 25:16
+     - ``B3`` in bins
+   * - 2
+     - 9:0
+     - ``B12`` in bins
+   * - 2
+     - 23:16
+     - roll-off code
+   * - 2
+     - 27:24
+     - decimation ``d`` requested
+   * - 3
+     - 9:0
+     - line bin ``k``
+   * - 3
+     - 15:12
+     - decimation of the envelope sweep
+   * - 3
+     - 31:16
+     - line level
+
+All other bits read zero. The symbol rate is ``k * fs / (2048 * 2^d)``.
+
+Scan sequence
+~~~~~~~~~~~~~
+
+A scan runs a spectrum sweep of front end 0 and one of front end 1, both of
+``SWEEP.FRAMES + 1`` frames, searches each with the ``SPLIT`` rule, and then
+for each candidate in turn:
+
+1. issues a tune request with ``ch_tune_freq = F`` and ``ch_tune_decim = d``;
+2. waits for ``ch_tune_ready``; ready means that the request was accepted,
+   not that the channelizer has settled;
+3. ignores channelizer samples for ``SETTLE`` clocks after the acceptance;
+4. runs an envelope sweep of ``LINE.FRAMES + 1`` frames of the channelizer
+   stream and the line search, which writes word 3 and the measured bit.
+
+When ``TUNE_TIMEOUT`` (non-zero) clocks pass without acceptance, the
+candidate is marked timed out and not measured, the ``TUNE_TIMEOUT``
+interrupt event is raised and the scan goes on. ``ch_tune_valid`` and its
+payload stay unchanged until the request is accepted: the next candidates
+wait for that (each with its own time-out, and marked alike if it passes), no
+new request is issued meanwhile, and the late acceptance starts no sweep. The
+scan ends with ``SCAN_DONE``.
+
+Unit boundaries
+---------------
+
+All units run on ``clk`` (gated inside each unit by ``bse_clock_gate``) and
+take ``rst`` (the synchronized ``clk`` reset, active high) and ``abort`` (the
+``ABORT`` command, one clock), which clears the same state as ``rst`` except
+the configuration copies. ``test_enable`` is ``scan_en`` for the clock gates.
+Table ports (``tbl_*``) serve the host and are used only while the engine is
+idle: ``tbl_req`` is one clock with ``tbl_we``, ``tbl_addr`` and
+``tbl_wdata``, and the unit answers with ``tbl_ack`` for one clock and
+``tbl_rdata`` a fixed number of clocks later (at most 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+   * - pins
+     - ``bse_input``
+     - ``fe0_*``, ``fe1_*``, ``ch_valid``, ``ch_i``, ``ch_q``, registered at
+       the pins inside the unit
+   * - ``bse_control``
+     - ``bse_input``
+     - sweep command: ``cmd_valid`` (level until ``cmd_accept``),
+       ``cmd_source[1:0]``, ``cmd_envelope``, ``cmd_frames[7:0]`` (N-1),
+       ``cmd_settle[15:0]``
+   * - ``bse_input``
+     - ``bse_control``
+     - ``cmd_accept`` (one clock, the command is taken), ``last_accepted``
+       (one clock, at sample 0 of an accepted last frame), ``drop`` (one
+       clock), ``input_idle`` (no sweep, settle or flush in progress)
+   * - ``bse_search``
+     - ``bse_input``
+     - ``search_done`` (one clock), which ends the spectrum-busy state
+   * - ``bse_input``
+     - ``bse_fft``
+     - ``x_valid``, ``x_re[DW-1:0]``, ``x_im[DW-1:0]``, ``x_sof``, and
+       ``x_first``, ``x_last``, ``x_discard`` valid with ``x_sof``
+   * - ``bse_fft``
+     - ``bse_power``
+     - ``y_valid``, ``y_re``, ``y_im``, ``y_index[10:0]`` (output sample
+       index, bin ``bitrev_11`` of it), ``y_first``, ``y_last``,
+       ``y_discard`` (held for the frame; discard also while no tag is
+       queued), ``fft_saturated`` (one clock)
+   * - ``bse_power``
+     - ``bse_average``
+     - ``p_valid``, ``p_power[15:0]``, ``p_index[10:0]``, ``p_first``,
+       ``p_last``, ``p_discard``
+   * - ``bse_average``
+     - ``bse_search``
+     - spectrum write: ``spec_we``, ``spec_addr[7:0]``,
+       ``spec_wdata[127:0]``; ``spec_done`` (one clock, after the write of
+       the last word of a last frame)
+   * - ``bse_control``
+     - ``bse_search``
+     - search parameters latched at ``last_accepted``: ``envelope``,
+       ``source[1:0]``, ``base[23:0]``, ``split[23:0]``, ``use_split``,
+       ``keep_below`` (front end 0 of a scan), ``append``, ``entry[7:0]``
+       (candidate measured), ``decim[3:0]``, ``smooth[2:0]``,
+       ``step_limit[7:0]``, ``threshold[15:0]``, ``kmin[9:0]``
+   * - ``bse_search``
+     - ``bse_control``
+     - ``search_busy``, ``search_done``, ``cand_count[8:0]``,
+       ``cand_overflow[15:0]``; entry port ``ent_req``, ``ent_we``,
+       ``ent_index[7:0]``, ``ent_wdata[127:0]``, ``ent_ack``,
+       ``ent_rdata[127:0]`` (idle search only)
+   * - ``bse_control``
+     - ``bse_bridge``
+     - ``acc_done`` (one clock), ``acc_rdata[31:0]``, ``irq_level``
+   * - ``bse_bridge``
+     - ``bse_control``
+     - ``acc_valid`` (one clock), ``acc_we``, ``acc_addr[15:0]``,
+       ``acc_wdata[31:0]``
