@@ -126,7 +126,11 @@ Twiddle tables
   for every ``e``. Table B (multiplier B) holds W256 whole: row ``e`` holds
   ``wr`` in bits 15..0 and ``wi`` in bits 31..16, signed, with the exponent-0
   factor ``(32768, 0)`` a constant in logic, because 32768 does not fit; row
-  0 is never read. The host loads both tables after reset.
+  0 is never read (the host may load it with zero). Row 192 would need
+  ``wi = +32768`` and is loaded as 0x8000, which multiplier B never reads,
+  because no product of its exponent fields equals 192. The host loads both
+  tables and the window after reset. The window used by the test cases is a
+  Hann window, ``w[m] = round(65535 * sin^2(pi*(m + 0.5)/2048))``.
 
 Bin power
   ``p = min((re*re + im*im) >> POWER_OFFSET, 0xFFFF)`` with ``POWER_OFFSET``
@@ -251,9 +255,14 @@ frame. In a spectrum sweep it runs, in order:
    beyond that is counted in ``CANDIDATES.OVERFLOW`` and not written.
 
 In an envelope sweep the search skips smoothing and regions and looks for the
-line: over bins ``LINE.KMIN`` to 1023 (lanes 0 to 3) it finds the first bin
+line: over bins ``LINE.KMIN`` to 1023 (lanes 0 to 3) it finds the lowest bin
 ``k`` of highest level and writes ``k``, the decimation and the level into
-the candidate being measured.
+word 3 of the candidate being measured and sets its measured bit, keeping its
+other fields. A plain envelope sweep (not part of a scan) writes the whole of
+entry 0 instead (source 2, measured, word 3 as above, words 1 and 2 zero) and
+sets ``COUNT`` to 1. ``OVERFLOW`` counts kept candidates that find the table
+full, not regions dropped by the ``SPLIT`` rule. A plain sweep starts the
+table afresh, and the front-end 1 search of a scan appends to it.
 
 Candidate entry
 ~~~~~~~~~~~~~~~
@@ -317,7 +326,7 @@ for each candidate in turn:
 4. runs an envelope sweep of ``LINE.FRAMES + 1`` frames of the channelizer
    stream and the line search, which writes word 3 and the measured bit.
 
-When ``TUNE_TIMEOUT`` (non-zero) clocks pass without acceptance, the
+When more than ``TUNE_TIMEOUT`` (non-zero) clocks pass without acceptance, the
 candidate is marked timed out and not measured, the ``TUNE_TIMEOUT``
 interrupt event is raised and the scan goes on. ``ch_tune_valid`` and its
 payload stay unchanged until the request is accepted: the next candidates
@@ -399,3 +408,76 @@ idle: ``tbl_req`` is one clock with ``tbl_we``, ``tbl_addr`` and
      - ``bse_control``
      - ``acc_valid`` (one clock), ``acc_we``, ``acc_addr[15:0]``,
        ``acc_wdata[31:0]``
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period (``func``)
+     - period (``shift``)
+     - domain
+   * - ``clk``
+     - ``clk`` (west)
+     - 1.000 ns
+     - 10.000 ns
+     - everything but the bus half of the bridge
+   * - ``reg_clk``
+     - ``reg_clk`` (north)
+     - 4.000 ns, asynchronous to ``clk``
+     - 10.000 ns
+     - bus half of the bridge and the ``reg_irq`` register
+
+In ``func`` both ``scan_en`` and ``test_mode`` are 0; in ``shift`` both are
+1. Setup is signed off at SS (0.63 V, 100 C) and hold at FF, with 30 ps of
+setup and 8 ps of hold uncertainty and 5% on-chip variation early and late
+(10% on the macros, whose Liberty is typical only). TT is the corner for power
+and IR drop.
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``reg_rst_n`` for ``reg_clk``. Each reset is taken into the domains that need
+it by ``bse_reset_sync``: a two-stage synchronizer that asserts
+asynchronously and releases on the clock, followed by two plain flip-flops,
+so that logic and clock-gate enables see a reset that is asserted and
+released on clock edges and is timed like any other path. Four instances
+exist: ``rst_n`` into ``clk`` (the logic reset) and into ``reg_clk`` (seen by
+the bus half), and ``reg_rst_n`` into ``reg_clk`` (the bus-half reset) and
+into ``clk`` (seen by the ``clk`` half of the bridge). Every other flip-flop
+uses a synchronized reset synchronously, or none where its data is qualified
+by ``valid``, so that all of them map to scan flops.
+
+What a reset of one domain alone does:
+
+- ``rst_n`` alone aborts any sweep or scan, returns the registers to their
+  reset values, drops ``ch_tune_valid`` and ``reg_irq`` and leaves memory
+  contents as they were, but undefined to the host. While it is asserted the
+  bus half never raises ``reg_ack`` and keeps a pending request, so an access
+  cut by it is performed after the reset ends. No input stream is taken while
+  the ``clk`` logic is in reset.
+- ``reg_rst_n`` alone clears the bus half and drops ``reg_ack``. The ``clk``
+  half abandons an access in progress and its wait for the interrupt level,
+  so an access cut by it may or may not have been performed. After the reset
+  the bus half takes no new request until the ``clk`` half reports idle.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates sit behind ``bse_clock_gate``, an ``ICGx1_ASAP7_75t_R`` with its
+test enable on ``scan_en``. There is one for each FFT stage and each macro
+delay line, enabled by that stage's input ``valid``, and one each for the
+input stage, the averager, the search and the table logic, enabled while that
+unit has work. Because resets are synchronous, every gate is open while its
+domain's synchronized reset is asserted, or a stage stalled in a ``valid`` gap
+would keep its counters through a reset.
+
+Scan
+~~~~
+
+Every flip-flop is a scan flop except those of the reset synchronizers. The
+flow stitches them by location into 16 chains on ``clk`` (``scan_in[15:0]``
+to ``scan_out[15:0]``) and one on ``reg_clk`` (bit 16). In the RTL the scan
+outputs are tied low. The clock gates are transparent in shift through
+``scan_en``, and no chain ends on a synchronizer's first stage.
