@@ -227,7 +227,8 @@ frame. In a spectrum sweep it runs, in order:
 
 1. Smoothing, in place: ``s[b] = (sum of raw[(b+d) mod 2048] for d = -h..h) *
    K[h] >> 16`` with ``h = SEARCH.SMOOTH`` (0 to 4) and
-   ``K = 65536, 21845, 13107, 9362, 7282``. Neighbours are taken modulo 2048
+   ``K = 65536, 21845, 13107, 9362, 7282``, clamped to 0xFFFF (only h = 4
+   can exceed it, by one). Neighbours are taken modulo 2048
    in every step, so the windows of words 0 to h-1 reach into words 256-h to
    255 of the lane below (lane 0 takes lane 7), and those of words 256-h to
    255 reach into words 0 to h-1 of the lane above. The pass first reads raw

@@ -120,7 +120,7 @@ def smooth_memory(memory, h):
 
     for j in range(WORDS):
         total = np.sum(window, axis=0)
-        memory[j] = (total * gain) >> 16
+        memory[j] = np.minimum((total * gain) >> 16, 0xFFFF)
         window.pop(0)
         ahead = j + h + 1
         if ahead < WORDS:
@@ -136,7 +136,7 @@ def smooth_direct(bins, h):
     total = np.zeros_like(bins)
     for d in range(-h, h + 1):
         total += np.roll(bins, -d)
-    return (total * SMOOTH_GAIN[h]) >> 16
+    return np.minimum((total * SMOOTH_GAIN[h]) >> 16, 0xFFFF)
 
 
 # REGIONS AND EDGES
