@@ -182,7 +182,7 @@ Register map
    * - 0x0007
      - ``SEARCH``
      - RW
-     - 0x10004002
+     - 0x10008002
      - 2:0 ``SMOOTH`` (h, 0 to 4), 15:8 ``STEP_LIMIT`` (1 to 255),
        31:16 ``THRESHOLD``
    * - 0x0008

@@ -48,9 +48,10 @@ COMMAND_SWEEP = 0x1
 COMMAND_SCAN = 0x2
 ID_VALUE = 0x42534531
 
-# Placeholder N of the sustained workload, until the search's worst-case
-# length fixes the smallest N that drops nothing.
-WORKLOAD_FRAMES = 8
+# Smallest N that drops nothing: the worst-case search at STEP_LIMIT 128 and
+# SMOOTH 4 takes 71,204 clocks, P + Q = 48, and (N - 2) * 2048 - 48 must reach
+# it, so N - 2 >= 34.8.
+WORKLOAD_FRAMES = 37
 
 
 # FILE WRITERS
@@ -356,9 +357,9 @@ def case_envelope(root):
 
 def case_workload(root):
     rng = np.random.default_rng(108)
-    sweeps = 4
+    sweeps = 2
     config = scan.Config(frames=WORKLOAD_FRAMES, continuous=True, fft_scale=0x7FF,
-                         power_offset=4, average_shift=3, smooth=2,
+                         power_offset=4, average_shift=5, smooth=2,
                          step_limit=128, threshold=1000, base0=5120)
     # One more frame than the sweeps need: it is the first frame of the next
     # sweep and pushes the last frame of the final sweep out of the FFT.
@@ -366,7 +367,7 @@ def case_workload(root):
     carriers = [(-0.31, 0.012, 200.0), (0.05, 0.0275, 220.0), (0.27, 0.004, 150.0)]
     fe0 = front_end_samples(rng, count, carriers, 25.0)
     outcome = scan.run_sweep(config, datapath.SOURCE_FE0, False, *fe0, sweeps=sweeps)
-    write_case(root, "workload", f"continuous sweeps of front end 0 at N = {WORKLOAD_FRAMES}, placeholder N",
+    write_case(root, "workload", f"continuous sweeps of front end 0 at N = {WORKLOAD_FRAMES}",
                config, outcome, COMMAND_SWEEP, source=0, fe0=fe0, sweeps=sweeps,
                extra=[("extra_frames", 1),
                       ("stop", "abort after the search of the last sweep, then read")])

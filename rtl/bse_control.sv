@@ -196,7 +196,7 @@ module bse_control #(
       power_offset <= 5'd16;
       average_shift <= 4'd2;
       search_smooth <= 3'd2;
-      search_step_limit <= 8'd64;
+      search_step_limit <= 8'd128;
       search_threshold <= 16'h1000;
       search_kmin <= 10'd8;
       line_frames <= 8'd7;
