@@ -219,6 +219,31 @@ when its ``valid`` is high at that rising edge of ``clk``.
 - A dropped frame is a whole frame of the source, marked ``discard``; the
   next frame starts with the next sample.
 
+Latencies and the search budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The input stage takes 9 clocks from a sample at the pins to the FFT input.
+- The FFT gives bin ``i`` of frame ``f`` 40 clocks after sample ``i`` of
+  frame ``f+1`` enters (``P = 40``): an input register, 11 butterflies, four
+  -j rotations of one clock, three W8 rotations and three multipliers of four
+  clocks each.
+- Bin power takes 3 clocks, and the last spectrum word is written 8 clocks
+  after the last bin leaves the FFT (``Q = 8``).
+- The search takes ``T = S(h) + 2062 + sum(a + b + 12)`` clocks from the last
+  spectrum write, with ``S(h) = 518 + 4h`` for smoothing (0 for ``h = 0``),
+  2,062 clocks for the region pass, and for each region that is walked its
+  left and right stepping distances ``a`` and ``b``. A region is walked only
+  when its candidate can still be kept, so at most 256 are walked in a plain
+  sweep. The worst case at ``SMOOTH`` 4 and ``STEP_LIMIT`` 128 is
+  ``534 + 2062 + 256 * 268 = 71,204`` clocks (at ``STEP_LIMIT`` 255,
+  136,228). The line search of an envelope sweep takes 263 to 266 clocks.
+- The no-drop condition ``(N - 2) * 2048 - 48 >= 71,204`` gives ``N = 37``
+  at the reset value of ``STEP_LIMIT``, and the sustained workload runs at
+  that N. In a scan the front end 0 search runs with the ``SPLIT`` rule,
+  which can walk up to ``256 + 64`` regions (88,356 clocks), so a scan at
+  that N may drop a front end 1 last frame. It is then counted and taken
+  again at the next frame boundary.
+
 Search
 ~~~~~~
 

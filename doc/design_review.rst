@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before any design work by passes that had only the
+requirements and the plan, each working concrete cases through it by hand.
+Every finding below was fixed in the plan, and each has a bench run (``bse_tb``
+with ``+test=NAME``) or a run record in ``runs/`` that covers it. A later
+reading of the plan gave six more cases (R1 to R6), handled the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - A sweep of four frames from idle never finishes, because a streaming
+       FFT gives out frame ``f`` only while frame ``f+1`` goes in. The bins
+       that leave while the first frame enters are stale delay-line contents.
+     - high
+     - Frame tags in a queue beside the FFT; 2,048 zero samples tagged
+       ``discard`` after a last frame when no frame of the same source
+       follows; bins that leave with no tag queued are discarded.
+     - ``tone`` (single sweep from idle), ``sources`` (sweep after a source
+       change), ``scan`` (scan ending on front end 1)
+   * - DR2
+     - Back-to-back sweeps with many carriers: the search needs more than
+       the 2,047 clocks before the next last frame overwrites the spectrum
+       memory, and dropping samples mid-frame would misalign the FFT.
+     - high
+     - Drop whole frames at an input frame boundary and count them. No-drop
+       condition derived from ``T_search`` (amended by R1).
+     - ``drops`` (dense spectrum at small N, drops counted, later results
+       bit-exact), ``workload`` (zero drops at the derived N)
+   * - DR3
+     - A carrier across a lane seam or DC is seen by a per-lane pass as two
+       half-carriers with the wrong width and centre.
+     - high
+     - Neighbours are taken modulo 2048 in every step; smoothing reads past
+       word 255 with the lanes rotated; edge stepping crosses lanes;
+       frequency order starts at lane 4.
+     - ``sources`` (carriers at every seam and across DC), model self-test
+       against a direct circular convolution
+   * - DR4
+     - Twiddle exponents 256 and 768 fold to octant row 256, which the table
+       lacks; an 8-bit address wraps to row 0 and rotates those samples by
+       45 degrees.
+     - medium
+     - Row 256 (pi/4) is a constant selected in logic.
+     - ``tone`` (tones through the pi/4 row, spectrum bit-exact); the same
+       case with row 256 wrapped changes 131 bins
+   * - DR5
+     - The ECO 2 definition read as if every bin of a strong frame clipped,
+       which a bench would hold against correct RTL.
+     - medium
+     - A saturated bin is one whose ``(sum + half) >> shift`` exceeds
+       0xFFFF, possible only when the shift is below log2 of the frame count.
+     - Definition in the specification; the ECO 2 bench counts against the
+       model (not built yet)
+   * - DR6
+     - With the channelizer valid one clock in four, ``rst_n`` falls in a gap;
+       clock gates enabled by valid stay shut and synchronous counters
+       survive the reset, so every later frame is misaligned.
+     - high
+     - Every clock gate is open while its domain's synchronized reset is
+       asserted.
+     - ``clk_reset`` (reset inside a valid gap, then a sweep checked
+       against the model)
+   * - DR7
+     - A ``clk`` reset during a status read resets the ``clk`` half after it
+       acknowledged; the acknowledge still reaches ``reg_clk`` and
+       ``reg_ack`` rises during the reset with reset data.
+     - high
+     - ``rst_n`` is also synchronized into ``reg_clk``; while it is asserted
+       the bus half never acknowledges and keeps the request pending, which
+       is performed after the reset.
+     - ``clk_reset`` (reset during a read and during a write, access in the
+       first clock after the reset)
+   * - DR8
+     - With ``ch_tune_ready`` registered and high at once, valid falls a clock
+       after the transfer, so every retune is taken twice; with ready never
+       high the scan waits for ever. The register port has the same shape.
+     - high
+     - ``ch_tune_ready`` feeds the next state of ``ch_tune_valid`` directly; a
+       tune time-out marks the candidate not measured and raises an
+       interrupt; the bridge ignores the ``reg_req`` sample of the clock after
+       ``reg_ack``.
+     - ``scan`` (ready at once and late), ``timeout`` (ready never, and late
+       after a time-out), back-to-back accesses in ``tone``; placed timing of
+       the ready-to-valid path in ``runs/``
+   * - DR9
+     - The handler clears sweep-done; the acknowledge reaches ``reg_clk`` a
+       clock before the interrupt level falls, and the host takes a spurious
+       interrupt.
+     - medium
+     - The write that clears an interrupt is acknowledged only after the new
+       level has crossed, so ``reg_irq`` falls no later than ``reg_ack``.
+     - ``scan`` and ``timeout`` (handler sequence, ``reg_irq`` low at the
+       acknowledge of the clearing write)
+   * - DR10
+     - At 12 um channels the south belt needs about 220 um of a 285 um core,
+       and the north belt's macro pair crowds the averager.
+     - medium
+     - Averager banks split into a south and a north pair in one column;
+       channel widths set from the first placement with a density screen.
+     - Placement run record in ``runs/`` (congestion map, channel density)
+   * - R1
+     - A last frame is written at ``4096 + P + Q``; with N = 2 the next last
+       frame is judged at 4096, is accepted because the search has not
+       started, and overwrites the memory 2,048 clocks into the search. The
+       original no-drop condition was one frame too generous.
+     - high
+     - The spectrum memory is busy from the acceptance of a last frame until
+       its search ends; no drop when ``(N-2) * 2048 - P - Q >= T_search``.
+     - ``drops``, ``workload``
+   * - R2
+     - After a retune the channelizer still sends samples of the previous
+       carrier with ``ch_valid`` high, and they enter the envelope sweep of
+       the next one.
+     - high
+     - Ready means acceptance only; channelizer samples are ignored for a
+       programmable ``SETTLE`` time after it.
+     - ``scan`` with the delayed channelizer model
+   * - R3
+     - The asynchronous assertion of a synchronized reset reaches flip-flop
+       data inputs at different times, so ``reg_ack`` can rise while the
+       request flip-flop is reset, and a later access gets a stale answer.
+     - high
+     - Each reset synchronizer is followed by two plain flip-flops of its
+       domain; only that output feeds logic and clock-gate enables.
+     - Structure of ``bse_reset_sync``; timed as ordinary paths in the
+       placement run; ``clk_reset`` and ``reg_reset``
+   * - R4
+     - A ``reg_clk`` reset during a write that waits for the interrupt level
+       leaves the ``clk`` half's acknowledge pending, and it answers the next
+       access after the reset.
+     - high
+     - ``reg_rst_n`` is synchronized into ``clk`` and cancels the ``clk``
+       half's access and wait; the bus half takes no request until the
+       ``clk`` half reports idle.
+     - ``reg_reset`` (reset during an interrupt-clearing write, access in the
+       first clock after the reset)
+   * - R5
+     - After a tune time-out the outstanding request was undefined; a late
+       acceptance could be taken for the next candidate's request.
+     - medium
+     - Valid and its payload stay unchanged until accepted; no new request
+       meanwhile; the late acceptance starts nothing.
+     - ``timeout`` (ready just after a time-out, and never)
+   * - R6
+     - The in-place smoothing pass has no full window for the words next to
+       every lane seam, because it starts at word 0 and overwrites words 0 to
+       h-1 before word 255 needs them.
+     - medium
+     - Read raw words 256-h to 255 first with the lanes rotated and keep raw
+       copies of words 0 to h-1 for the end of the pass.
+     - ``sources`` (seams and DC at h = 4), model self-test
