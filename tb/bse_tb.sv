@@ -468,12 +468,17 @@ module bse_tb;
       end
     foreach (tune_freq[i]) begin
       bit known;
+      string digits;
       known = 0;
       foreach (ch_file_freq[j])
         if (ch_file_freq[j] == tune_freq[i])
           known = 1;
+
+      // The case files name the frequency in upper-case hex, and %h prints
+      // lower case, so the digits are converted before the file is opened.
+      digits = $sformatf("%06h", tune_freq[i]);
       if (!known)
-        load_channelizer_file($sformatf("%sch_%06h.hex", case_dir, tune_freq[i]), tune_freq[i]);
+        load_channelizer_file({case_dir, "ch_", digits.toupper(), ".hex"}, tune_freq[i]);
     end
     load_channelizer_file({case_dir, "ch.hex"}, 24'hFFFFFF);
 
@@ -671,6 +676,9 @@ module bse_tb;
       tune_accepted++;
       if (case_timeout != 0 && next_edge - tune_rise >= longint'(case_timeout[23:0]))
         tune_late = 1;
+      else if (channelizer_file(tune_freq_held) < 0)
+        fail($sformatf("request for %h accepted in time, but the case has no channelizer stream for it",
+                       tune_freq_held));
       retune(channelizer_file(tune_freq_held), next_edge, case_settle[15:0]);
     end
   endtask
