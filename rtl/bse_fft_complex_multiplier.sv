@@ -20,31 +20,24 @@ module bse_fft_complex_multiplier #(
   output logic                         out_saturated
 );
 
-  localparam int PARTIAL_WIDTH = DATA_WIDTH + 9;
-  localparam int PRODUCT_WIDTH = DATA_WIDTH + 17;
+  localparam int PIECE_WIDTH = DATA_WIDTH + 6;
+  localparam int PART_WIDTH = DATA_WIDTH + 7;
   localparam int SUM_WIDTH = DATA_WIDTH + 18;
+  localparam logic signed [PART_WIDTH-1:0] ROUNDING = PART_WIDTH'(1 << 14);
 
   logic multiply_clk;
   logic [3:0] valid;
   logic [3:1] clean;
   logic [10:0] index [1:3];
 
-  logic signed [8:0] re_high;
-  logic signed [8:0] re_low;
-  logic signed [8:0] im_high;
-  logic signed [8:0] im_low;
-  logic signed [PARTIAL_WIDTH-1:0] x_wr_high;
-  logic signed [PARTIAL_WIDTH-1:0] x_wr_low;
-  logic signed [PARTIAL_WIDTH-1:0] y_wi_high;
-  logic signed [PARTIAL_WIDTH-1:0] y_wi_low;
-  logic signed [PARTIAL_WIDTH-1:0] x_wi_high;
-  logic signed [PARTIAL_WIDTH-1:0] x_wi_low;
-  logic signed [PARTIAL_WIDTH-1:0] y_wr_high;
-  logic signed [PARTIAL_WIDTH-1:0] y_wr_low;
-  logic signed [PRODUCT_WIDTH-1:0] x_wr;
-  logic signed [PRODUCT_WIDTH-1:0] y_wi;
-  logic signed [PRODUCT_WIDTH-1:0] x_wi;
-  logic signed [PRODUCT_WIDTH-1:0] y_wr;
+  logic signed [6:0] re_piece [3];
+  logic signed [6:0] im_piece [3];
+  logic signed [PIECE_WIDTH-1:0] x_wr [3];
+  logic signed [PIECE_WIDTH-1:0] y_wi [3];
+  logic signed [PIECE_WIDTH-1:0] x_wi [3];
+  logic signed [PIECE_WIDTH-1:0] y_wr [3];
+  logic signed [PART_WIDTH-1:0] part_re [3];
+  logic signed [PART_WIDTH-1:0] part_im [3];
   logic signed [SUM_WIDTH-1:0] sum_re;
   logic signed [SUM_WIDTH-1:0] sum_im;
   logic signed [SUM_WIDTH-16:0] rounded_re;
@@ -86,36 +79,41 @@ module bse_fft_complex_multiplier #(
     out_index <= index[3];
   end
 
-  // STAGE 1, HALF-WIDTH PRODUCTS
-  // Each coefficient is split into a signed high byte and an unsigned low byte.
-  assign re_high = coefficient_re[16:8];
-  assign re_low = {1'b0, coefficient_re[7:0]};
-  assign im_high = coefficient_im[16:8];
-  assign im_low = {1'b0, coefficient_im[7:0]};
+  // STAGE 1, PIECE PRODUCTS
+  // Each coefficient is cut into a signed top piece (bits 16:11) and two
+  // unsigned pieces (bits 10:5 and 4:0), because a full 9-bit piece leaves
+  // this stage short of margin at SS. Every piece lies in -32 to 63, so its
+  // product fits PIECE_WIDTH bits.
+  assign re_piece[2] = {coefficient_re[16], coefficient_re[16:11]};
+  assign re_piece[1] = {1'b0, coefficient_re[10:5]};
+  assign re_piece[0] = {2'b0, coefficient_re[4:0]};
+  assign im_piece[2] = {coefficient_im[16], coefficient_im[16:11]};
+  assign im_piece[1] = {1'b0, coefficient_im[10:5]};
+  assign im_piece[0] = {2'b0, coefficient_im[4:0]};
 
   always_ff @(posedge multiply_clk) begin
-    x_wr_high <= in_re * re_high;
-    x_wr_low <= in_re * re_low;
-    y_wi_high <= in_im * im_high;
-    y_wi_low <= in_im * im_low;
-    x_wi_high <= in_re * im_high;
-    x_wi_low <= in_re * im_low;
-    y_wr_high <= in_im * re_high;
-    y_wr_low <= in_im * re_low;
+    for (int k = 0; k < 3; k++) begin
+      x_wr[k] <= in_re * re_piece[k];
+      y_wi[k] <= in_im * im_piece[k];
+      x_wi[k] <= in_re * im_piece[k];
+      y_wr[k] <= in_im * re_piece[k];
+    end
   end
 
-  // STAGE 2, FULL PRODUCTS
+  // STAGE 2, PIECE SUMS WITH ROUNDING CONSTANT
   always_ff @(posedge multiply_clk) begin
-    x_wr <= (PRODUCT_WIDTH'(x_wr_high) <<< 8) + PRODUCT_WIDTH'(x_wr_low);
-    y_wi <= (PRODUCT_WIDTH'(y_wi_high) <<< 8) + PRODUCT_WIDTH'(y_wi_low);
-    x_wi <= (PRODUCT_WIDTH'(x_wi_high) <<< 8) + PRODUCT_WIDTH'(x_wi_low);
-    y_wr <= (PRODUCT_WIDTH'(y_wr_high) <<< 8) + PRODUCT_WIDTH'(y_wr_low);
+    part_re[0] <= PART_WIDTH'(x_wr[0]) - PART_WIDTH'(y_wi[0]) + ROUNDING;
+    part_im[0] <= PART_WIDTH'(x_wi[0]) + PART_WIDTH'(y_wr[0]) + ROUNDING;
+    for (int k = 1; k < 3; k++) begin
+      part_re[k] <= PART_WIDTH'(x_wr[k]) - PART_WIDTH'(y_wi[k]);
+      part_im[k] <= PART_WIDTH'(x_wi[k]) + PART_WIDTH'(y_wr[k]);
+    end
   end
 
-  // STAGE 3, SUMS WITH ROUNDING CONSTANT
+  // STAGE 3, ALIGNED SUM
   always_ff @(posedge multiply_clk) begin
-    sum_re <= SUM_WIDTH'(x_wr) - SUM_WIDTH'(y_wi) + SUM_WIDTH'(1 << 14);
-    sum_im <= SUM_WIDTH'(x_wi) + SUM_WIDTH'(y_wr) + SUM_WIDTH'(1 << 14);
+    sum_re <= (SUM_WIDTH'(part_re[2]) <<< 11) + (SUM_WIDTH'(part_re[1]) <<< 5) + SUM_WIDTH'(part_re[0]);
+    sum_im <= (SUM_WIDTH'(part_im[2]) <<< 11) + (SUM_WIDTH'(part_im[1]) <<< 5) + SUM_WIDTH'(part_im[0]);
   end
 
   // STAGE 4, SHIFT AND CLAMP

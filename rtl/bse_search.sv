@@ -94,12 +94,22 @@ module bse_search (
   );
 
   // EFFECTIVE PARAMETERS
-  logic [2:0] half_width;
-  logic [7:0] limit;
-  logic [9:0] h_wide;
+  // Copies one clock late keep the parameter ports off the long paths. They
+  // are exact, because the parameters hold still while a search runs and the
+  // idle state reads the ports.
+  logic [2:0]  half_width;
+  logic [7:0]  limit;
+  logic [23:0] split_held;
+  logic [23:0] base_held;
+  logic [9:0]  h_wide;
 
-  assign half_width = smooth > 3'd4 ? 3'd4 : smooth;
-  assign limit = step_limit == 8'd0 ? 8'd1 : step_limit;
+  always_ff @(posedge gclk) begin
+    half_width <= smooth > 3'd4 ? 3'd4 : smooth;
+    limit <= step_limit == 8'd0 ? 8'd1 : step_limit;
+    split_held <= split;
+    base_held <= base;
+  end
+
   assign h_wide = {7'd0, half_width};
 
   // MEMORIES
@@ -218,15 +228,15 @@ module bse_search (
   logic        all_above;
 
   always_ff @(posedge gclk) begin
-    offset_low <= 26'(base) - 26'd2048 - 26'(limit) + 26'd1;
-    offset_high <= 26'(base) - 26'd2048 + 26'(limit) - 26'd1;
+    offset_low <= 26'(base_held) - 26'd2048 - 26'(limit) + 26'd1;
+    offset_high <= 26'(base_held) - 26'd2048 + 26'(limit) - 26'd1;
   end
 
   assign bound_low = offset_low + 26'({peak_index, 1'b0});
   assign bound_high = offset_high + 26'({peak_index, 1'b0});
   assign bound_wraps = bound_low[25:24] != bound_high[25:24];
-  assign all_below = bound_high[23:0] < split;
-  assign all_above = bound_low[23:0] >= split;
+  assign all_below = bound_high[23:0] < split_held;
+  assign all_above = bound_low[23:0] >= split_held;
 
   always_ff @(posedge gclk) begin
     known_keep <= ~use_split | (~bound_wraps & (keep_below ? all_below : all_above));
@@ -293,7 +303,7 @@ module bse_search (
   logic        record_load;
   logic        count_walked;
 
-  assign kept = ~use_split | (keep_below ? frequency < split : frequency >= split);
+  assign kept = ~use_split | (keep_below ? frequency < split_held : frequency >= split_held);
   assign record_load = state == ACCEPT & ~walk_half & kept & ~record_busy;
   assign count_walked = state == ACCEPT & walk_half & kept;
 
@@ -392,7 +402,7 @@ module bse_search (
                 cand_count <= '0;
                 cand_overflow <= '0;
               end
-              if (half_width == 3'd0) begin
+              if (smooth == 3'd0) begin
                 state <= SCAN;
               end else begin
                 state <= SMOOTH;
@@ -466,7 +476,7 @@ module bse_search (
         end
 
         FREQUENCY: begin
-          frequency <= base + 24'({peak_index, 1'b0}) + 24'(right3) - 24'(left3) - 24'd2048;
+          frequency <= base_held + 24'({peak_index, 1'b0}) + 24'(right3) - 24'(left3) - 24'd2048;
           state <= ACCEPT;
         end
 
