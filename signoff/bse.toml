@@ -22,6 +22,13 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
 
+# BOUNDARY
+# The specification's driver and load at every port.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # MODES
 [[mode]]
 name = "func"

@@ -1,0 +1,85 @@
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+THREADS ?= 6
+BUILD := build/flow
+
+include flow/config.mk
+include flow/stages.mk
+
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+RTL = $(sort $(wildcard rtl/*.sv))
+SDC = constraints/bse_func.sdc constraints/bse_shift.sdc
+COMMON = flow/config.mk flow/stages.mk flow/scripts/load.tcl $(SDC)
+
+.PHONY: all synth scan floorplan pdn gplace place ci check bench early clean FORCE
+all: place
+
+# STAGE KEYS
+# A stage runs again only when the content of its inputs changes. Each key
+# holds a hash of the inputs and of the stage before, and is rewritten only
+# when that hash changes, so that make sees a new date on a real change alone.
+define stage_key
+$(BUILD)/$(1).key: FORCE $(3)
+	@mkdir -p $(BUILD)
+	@test -f $(BUILD)/$(1).odb || rm -f $(BUILD)/$(1).done
+	@sha256sum $(2) $(3) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_key,synth,$(RTL) flow/config.mk flow/scripts/synth_report.tcl,))
+$(eval $(call stage_key,scan,$(COMMON) flow/scripts/scan.tcl,$(BUILD)/synth.done))
+$(eval $(call stage_key,floorplan,$(COMMON) flow/scripts/floorplan.tcl,$(BUILD)/scan.done))
+$(eval $(call stage_key,pdn,$(COMMON) flow/scripts/pdn.tcl,$(BUILD)/floorplan.done))
+$(eval $(call stage_key,gplace,$(COMMON) flow/scripts/gplace.tcl,$(BUILD)/pdn.done))
+$(eval $(call stage_key,place,$(COMMON) flow/scripts/place.tcl flow/scripts/picture.py,$(BUILD)/gplace.done))
+
+# SYNTHESIS
+ORFS_WORK = $(abspath $(BUILD)/orfs)
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/bse/base
+
+$(BUILD)/synth.done: $(BUILD)/synth.key
+	rm -rf $(ORFS_WORK)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS="$(BSE_DONT_USE)" synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/synth.odb
+	cp $(ORFS_WORK)/reports/asap7/bse/base/synth_stat.txt $(BUILD)/synth_stat.txt
+	$(OPENROAD) flow/scripts/synth_report.tcl 2>&1 | tee $(BUILD)/synth_report.log; test $${PIPESTATUS[0]} -eq 0
+	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' $(BUILD)/synth_report.log
+	cp $< $@
+
+# OWN STAGES
+$(BUILD)/%.done: $(BUILD)/%.key
+	$(OPENROAD) flow/scripts/$*.tcl 2>&1 | tee $(BUILD)/$*.log; test $${PIPESTATUS[0]} -eq 0
+	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' $(BUILD)/$*.log
+	cp $< $@
+
+$(BUILD)/place.done: $(BUILD)/place.key
+	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(BUILD)/place.log; test $${PIPESTATUS[0]} -eq 0
+	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' $(BUILD)/place.log
+	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD)/place.def $(BUILD)/place.png
+	cp $< $@
+
+synth: $(BUILD)/synth.done
+scan: $(BUILD)/scan.done
+floorplan: $(BUILD)/floorplan.done
+pdn: $(BUILD)/pdn.done
+gplace: $(BUILD)/gplace.done
+place: $(BUILD)/place.done
+
+# CHECKS
+check:
+	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+bench:
+	signoff run signoff/bse.toml --only lock,design,bench
+
+early: gplace
+	signoff run signoff/bse.toml --early $(BUILD)/gplace.odb
+
+ci: bench gplace early check
+
+clean:
+	rm -rf $(BUILD)

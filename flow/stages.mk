@@ -1,0 +1,17 @@
+# SCAN
+export SCAN_CHAINS_CLK     = 16
+export SCAN_CHAINS_REG_CLK = 1
+
+# FLOORPLAN
+export CORE_UTILIZATION    = 46
+export CORE_ASPECT_RATIO   = 0.5
+export CORE_MARGIN         = 2.16
+export MACRO_HALO          = 2.16
+export PIN_CHANNEL         = 12
+export LOGIC_GAP           = 4.5
+export CORRIDOR_FRACTION   = 0.1111
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# PLACEMENT
+export PLACE_DENSITY       = 0.62

@@ -1,0 +1,74 @@
+Runs
+====
+
+Setup figures are at SS in the functional mode with the OCV derates and the
+uncertainty. Hold, DRC and overflow wait for the clock tree and routing
+where a cell reads "not run". Area is the standard-cell and macro area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC count
+     - area (um2)
+   * - synthesis_first, first RTL snapshot
+     - synthesis
+     - +42 (ideal, no wires)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 22,124
+   * - synthesis_first, second RTL snapshot
+     - synthesis
+     - -18.7 (ideal, no wires)
+     - -105.6
+     - not run
+     - not run
+     - not run
+     - 22,098
+   * - synthesis_first, third snapshot
+     - synthesis
+     - +10.7 (ideal, no wires)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 22,272
+   * - global_place_timing_driven
+     - global placement, stopped after 20 min
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - place_first, development run
+     - detailed placement
+     - -343.0
+     - -247,322
+     - not run
+     - not read (report incomplete)
+     - not run
+     - 23,791
+   * - scan_synchronizer_stages
+     - global placement
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - place_first
+     - detailed placement, global route
+     - -738.9
+     - -567,566
+     - not run
+     - 0
+     - not run
+     - 24,049
