@@ -6,6 +6,7 @@ BUILD := build/flow
 
 include flow/config.mk
 include flow/stages.mk
+include checks/checks.mk
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL = $(sort $(wildcard rtl/*.sv))

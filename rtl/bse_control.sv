@@ -255,7 +255,7 @@ module bse_control #(
   logic command_busy;
   logic snapshot;
 
-  assign control_write = write_to(CONTROL);
+  assign control_write = register_write && (decode_index == CONTROL);
   assign command_start = control_write && !decode_wdata[2] && (decode_wdata[0] || decode_wdata[1]);
   assign start_scan = command_start && engine_idle && decode_wdata[1];
   assign start_sweep = command_start && engine_idle && !decode_wdata[1];
@@ -331,7 +331,7 @@ module bse_control #(
   logic saturated;
   logic status_write;
 
-  assign status_write = write_to(STATUS);
+  assign status_write = register_write && (decode_index == STATUS);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -351,7 +351,7 @@ module bse_control #(
   logic [3:0] irq_clear;
 
   assign irq_event = {tune_timed_out, drop, scan_done, sweep_done};
-  assign irq_clear = write_to(IRQ_STATUS) ? decode_wdata[3:0] : 4'd0;
+  assign irq_clear = (register_write && (decode_index == IRQ_STATUS)) ? decode_wdata[3:0] : 4'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
