@@ -28,7 +28,7 @@ $(BUILD)/$(1).key: FORCE $(3)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stage_key,synth,$(RTL) flow/config.mk flow/scripts/synth_report.tcl,))
+$(eval $(call stage_key,synth,$(RTL) flow/config.mk flow/scripts/flatten.tcl flow/scripts/synth_report.tcl,))
 $(eval $(call stage_key,scan,$(COMMON) flow/scripts/scan.tcl,$(BUILD)/synth.done))
 $(eval $(call stage_key,floorplan,$(COMMON) flow/scripts/floorplan.tcl,$(BUILD)/scan.done))
 $(eval $(call stage_key,pdn,$(COMMON) flow/scripts/pdn.tcl,$(BUILD)/floorplan.done))
@@ -44,7 +44,12 @@ $(BUILD)/synth.done: $(BUILD)/synth.key
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
 	  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
 	  DONT_USE_CELLS="$(BSE_DONT_USE)" synth
-	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth_hier.v
+	yosys -q -c flow/scripts/flatten.tcl
+	cp $(BUILD)/synth.v $(ORFS_RESULTS)/1_2_yosys.v
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS="$(BSE_DONT_USE)" do-1_synth
 	cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/synth.odb
 	cp $(ORFS_WORK)/reports/asap7/bse/base/synth_stat.txt $(BUILD)/synth_stat.txt
 	$(OPENROAD) flow/scripts/synth_report.tcl 2>&1 | tee $(BUILD)/synth_report.log; test $${PIPESTATUS[0]} -eq 0

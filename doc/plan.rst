@@ -507,3 +507,84 @@ flow stitches them by location into 16 chains on ``clk`` (``scan_in[15:0]``
 to ``scan_out[15:0]``) and one on ``reg_clk`` (bit 16). In the RTL the scan
 outputs are tied low. The clock gates are transparent in shift through
 ``scan_en``, and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The block is a rectangle twice as wide as high, with the data flowing west to
+east. Its size follows from the counted cells. The first synthesis gave
+91,661 cells without buffers and ties (12,815 um2), and once the synthesis
+buffers are removed and the flip-flops swapped for scan flip-flops the
+standard cells take 13,409 um2. With the 18 macros (9,457 um2) at 46%
+utilization the core is 315 x 158 um (2.00:1), inside a die of
+319.2 x 162.0 um. The plan's first estimate of 8,500 um2 of logic would have
+given a 285 um core, on which the south belt and the north-east macro pair
+did not fit (DR10).
+
+Macros stand upright with their M4 pin edge facing the logic that uses them,
+flush with the north or south core edge, in five columns west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - south belt
+     - middle band
+     - north belt
+   * - 1
+     - ``ch_*`` pins
+     - input stage, ``fe*`` pins on the west edge
+     - window 256x64
+   * - 2
+     - stage 1 delay lines, two facing pairs of 128x64
+     - FFT stages 1 to 3, multiplier A
+     - twiddle A 256x32
+   * - 3
+     - stage 2 pair, stage 3 128x64 facing stage 4 64x64, stage 5 64x64
+     - FFT stages 4 to 11, multipliers B and W32
+     - twiddle B 256x32, bridge and control under the ``reg_*`` pins
+   * - 4
+     - averager banks 0 and 1, a facing pair
+     - bin power, accumulate, spectrum writer
+     - averager banks 2 and 3, a facing pair
+   * - 5
+     - search logic
+     - search logic, divider
+     - spectrum and candidate 256x128, a facing pair
+
+A facing pair shares a pin channel of 12 um. The first placement's density
+screen found no channel above 0.38 of its area in cells, so 12 um leaves room
+for the hold buffers that the macros' inputs will need after the clock tree.
+Macros that stand back to back are 4.5 um apart, the two 2.16 um keep-out
+rings.
+
+Pins are placed by interface: ``clk``, ``rst_n`` and the front ends on the
+west edge, the channelizer and tune request on the south edge, and the
+register port, ``reg_clk``, ``reg_rst_n`` and the test ports on the north
+edge.
+
+Routing and power grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signals and clocks use M2 to M7. M7 runs vertically with a pitch of 64 nm,
+so the die has 5,026 M7 tracks. A third of them belongs to the top-level buses
+that cross the block from the front end to the demodulators: three corridors,
+each one ninth of the die width (35.5 um), at a sixth, a half and five sixths
+of the width, held by routing blockages for signal and supply wires.
+
+The grid has M1 and M2 rails on every row, M5 and M6 straps at a 5.4 um
+pitch, and M7 straps (0.544 um wide, 10.8 um pitch) outside the corridors,
+which are the block's supply pins. The chip feeds them from M8 straps. We
+assume M8 supply straps at a 20 um pitch for each net, crossing every M7 strap,
+and the IR analysis feeds the grid only at those crossings.
+
+The pitch is derived from the drop along an M7 strap fed at both ends of a
+segment of length ``p``: ``dV = j * r * p^2 / 8``. The M7 sheet resistance
+is about 0.4 ohm a square (12.5 ohm/um at the minimum width of 32 nm), so a
+0.544 um strap has ``r = 0.74 ohm/um``. At an estimated 0.2 A for the block
+(the macros' 45 mW and about 100 mW of logic at 0.7 V) spread over about
+20 M7 straps of 162 um per net, ``j = 63 uA/um``, and a 20 um pitch gives
+2.3 mV on M7, a third of the 1% of the supply that we keep for the block's
+own grid. The remaining 2% of the specification's 3% is left to the chip's
+M8, M9 and bumps, since drops of the levels add. The power figure is an
+estimate until the sign-off power run on the sustained workload replaces it.

@@ -38,3 +38,7 @@ export BSE_SLOW_LIBS = $(foreach vt,$(BSE_VT_TAGS), \
   $(BSE_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz) \
   $(ADDITIONAL_LIBS)
 export BSE_DONT_USE
+
+# HIERARCHY
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0

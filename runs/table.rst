@@ -72,3 +72,11 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0
      - not run
      - 24,049
+   * - synthesis_hierarchical
+     - detailed placement
+     - -405.5
+     - -102,688
+     - not run
+     - not read
+     - not run
+     - 25,299
