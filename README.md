@@ -10,9 +10,12 @@ envelope's spectral line. The host reads up to 256 candidates over a
 request-and-acknowledge register port. The block is one flat level, `bse`, in
 ASAP7 at a 1.0 GHz sample clock, with 18 SRAM macros.
 
-![placed layout](doc/layout.png)
+## Status
 
-STATUS_TABLE
+The trial netlist is being closed: the RTL is complete at full size and
+passes the bench; placed timing at SS misses the period (see `runs/`). Nothing
+is signed off. The table of targets against measured results follows with
+the first placement that meets the timing gate.
 
 ## Using the repository
 
