@@ -49,7 +49,7 @@ COMMAND_SCAN = 0x2
 ID_VALUE = 0x42534531
 
 # Smallest N that drops nothing: the worst-case search at STEP_LIMIT 128 and
-# SMOOTH 4 takes 71,204 clocks, P + Q = 48, and (N - 2) * 2048 - 48 must reach
+# SMOOTH 4 takes 71,204 clocks, P + Q = 51, and (N - 2) * 2048 - 51 must reach
 # it, so N - 2 >= 34.8.
 WORKLOAD_FRAMES = 37
 
@@ -102,11 +102,12 @@ def register_setup(config, source=0, envelope=False):
 
 def write_case(root, name, about, config, outcome, command, source=0,
                envelope=False, fe0=None, fe1=None, channel=None, extra=None,
-               sweeps=1):
+               sweeps=1, saturates=False):
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
 
-    assert outcome.statistics.fft_saturated == 0, f"{name}: FFT saturates"
+    clamped = outcome.statistics.fft_saturated > 0
+    assert clamped == saturates, f"{name}: FFT clamps {outcome.statistics.fft_saturated} values"
     assert outcome.statistics.bins_saturated == 0, f"{name}: averager clips"
 
     write_writes(os.path.join(folder, "setup.txt"), register_setup(config, source, envelope))
@@ -149,6 +150,7 @@ def write_case(root, name, about, config, outcome, command, source=0,
         ("continuous", int(config.continuous)),
         ("candidates", outcome.count),
         ("overflow", outcome.overflow),
+        ("fft_saturated", int(clamped)),
     ]
     if outcome.requests:
         keys.append(("line_frames", config.line_frames))
@@ -212,6 +214,22 @@ def case_tone(root):
     outcome = scan.run_sweep(config, datapath.SOURCE_FE0, False, *fe0)
     write_case(root, "tone", "single sweep of front end 0 with tones through the pi/4 row, stages 5 and 11 unscaled",
                config, outcome, COMMAND_SWEEP, source=0, fe0=fe0)
+
+
+def case_clip(root):
+    # No stage is scaled, so the tone clamps in the butterflies and sets
+    # STATUS.FFT_SATURATED. The model clamps alike, so the spectrum is exact.
+    rng = np.random.default_rng(109)
+    config = scan.Config(frames=1, fft_scale=0x000, power_offset=16,
+                         average_shift=0, smooth=0, step_limit=16, threshold=1000)
+    count = FRAME
+    total = (signals.tone(count, 300 / 2048, 20, 0.3)
+             + signals.tone(count, -700.4 / 2048, 1.5, 1.3)
+             + signals.noise(rng, count, 1.0))
+    fe0 = signals.quantize(total, 12)
+    outcome = scan.run_sweep(config, datapath.SOURCE_FE0, False, *fe0)
+    write_case(root, "clip", "single sweep of front end 0 with no stage scaled, so that the FFT clamps",
+               config, outcome, COMMAND_SWEEP, source=0, fe0=fe0, saturates=True)
 
 
 def case_average(root):
@@ -341,6 +359,44 @@ def case_timeout(root):
     assert timed_out == [0, 1, 1, 0, 1, 1], timed_out
 
 
+def case_split(root):
+    # With both bases at zero, front end 0 keeps its positive half and fills
+    # the table, and front end 1 keeps its negative half, where F wraps to
+    # the top of the 24-bit range. The front end 1 carrier at DC has F = 0
+    # and is dropped, though the F range that its peak allows wraps through
+    # zero. The one request is never accepted, so every candidate times out.
+    rng = np.random.default_rng(110)
+    config = scan.Config(frames=6, fft_scale=0x7FF, power_offset=2,
+                         average_shift=2, smooth=0, step_limit=4,
+                         threshold=3000, kmin=8, line_frames=1,
+                         tune_timeout=16, settle=64, base0=0, base1=0,
+                         split=2048)
+    count = config.frames * FRAME
+    total = signals.noise(rng, count, 3.0)
+    comb = [4 + 3 * index for index in range(333)]
+    for bin_index in comb:
+        total = total + signals.tone(count, bin_index / 2048.0, 16.0, rng.uniform(0, 2 * np.pi))
+    fe0 = signals.quantize(total, 12)
+    total = signals.noise(rng, count, 3.0)
+    for bin_index in (0, 300, 1500 - 2048, 1700 - 2048):
+        total = total + signals.tone(count, bin_index / 2048.0, 16.0, rng.uniform(0, 2 * np.pi))
+    fe1 = signals.quantize(total, 12)
+
+    spectra = []
+    scan.front_end_search(config, fe0, fe1, spectra=spectra)
+    regions = search.search_spectrum(spectra[1], scan.spectrum_params(config, datapath.SOURCE_FE1, True)).regions
+    dc = [region for region in regions if region["peak_bin"] == 0]
+    assert len(dc) == 1 and dc[0]["frequency"] == 0 and not dc[0]["kept"], dc
+    outcome = scan.run_scan(config, fe0, fe1, {}, [scan.NEVER])
+    assert outcome.count == 256 and outcome.overflow == len(comb) - 256 + 2, (outcome.count, outcome.overflow)
+    assert all((entry >> 29) & 1 for entry in outcome.entries)
+    write_case(root, "split", "scan with a full table from front end 0 and a front end 1 carrier at F = 0 beside SPLIT",
+               config, outcome, COMMAND_SCAN, fe0=fe0, fe1=fe1, sweeps=2, extra=[
+                   ("tune_timeout", config.tune_timeout),
+                   ("settle", config.settle),
+               ])
+
+
 def case_envelope(root):
     rng = np.random.default_rng(107)
     config = scan.Config(frames=4, fft_scale=0x7FF, power_offset=4,
@@ -373,8 +429,8 @@ def case_workload(root):
                       ("stop", "abort after the search of the last sweep, then read")])
 
 
-CASES = [case_tone, case_average, case_seams, case_dense, case_scan,
-         case_timeout, case_envelope, case_workload]
+CASES = [case_tone, case_clip, case_average, case_seams, case_dense, case_scan,
+         case_timeout, case_split, case_envelope, case_workload]
 
 
 def generate(root):

@@ -8,10 +8,13 @@ module bse_tb;
   localparam logic [15:0] IRQ_ENABLE   = 16'h0004;
   localparam logic [15:0] SWEEP        = 16'h0005;
   localparam logic [15:0] SCALING      = 16'h0006;
+  localparam logic [15:0] SEARCH       = 16'h0007;
+  localparam logic [15:0] LINE         = 16'h0008;
   localparam logic [15:0] TUNE_TIMEOUT = 16'h0009;
   localparam logic [15:0] SETTLE       = 16'h000A;
   localparam logic [15:0] BASE0        = 16'h000B;
   localparam logic [15:0] BASE1        = 16'h000C;
+  localparam logic [15:0] SPLIT        = 16'h000D;
   localparam logic [15:0] CANDIDATES   = 16'h000E;
   localparam logic [15:0] FRAME_COUNT  = 16'h000F;
   localparam logic [15:0] DROP_COUNT   = 16'h0010;
@@ -36,7 +39,8 @@ module bse_tb;
   localparam int DROP         = 2;
   localparam int TIMEOUT_IRQ  = 3;
 
-  localparam int BUSY_ACCESS  = 8;
+  localparam int BUSY_ACCESS   = 8;
+  localparam int FFT_SATURATED = 9;
 
   // Reset views inside the design are retimed, so an output may still move for
   // a few clocks after a reset pin falls.
@@ -125,7 +129,9 @@ module bse_tb;
     end
   endtask
 
-  // The register clock starts at an odd phase to the sample clock.
+  // The register clock starts at an odd phase to the sample clock and runs
+  // 0.75% slow, so that its phase drifts through the clk period and accesses
+  // reach the clk domain at either parity of clk edges.
   initial begin
     clk = 0;
     reg_clk = 0;
@@ -134,7 +140,7 @@ module bse_tb;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 1.0;
     if (!$value$plusargs("reg_period_ns=%f", reg_period))
-      reg_period = 4.0;
+      reg_period = 4.03;
     fork
       forever begin
         #(clk_period / 2.0);
@@ -239,6 +245,32 @@ module bse_tb;
   task automatic command(input int bit_number);
     reg_write(CONTROL, 32'd1 << bit_number);
   endtask
+
+  // Value that a configuration register holds after a write of data. Fields
+  // out of range are stored at the nearest limit and unused bits read zero.
+  function automatic logic [31:0] stored_value(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    case (address)
+      IRQ_ENABLE: value = data & 32'h0000_000F;
+      SWEEP:      value = data & 32'h0000_FF0F;
+      SCALING: begin
+        value = data & 32'h0000_07FF;
+        value[20:16] = data[20:16] > 5'd16 ? 5'd16 : data[20:16];
+        value[27:24] = data[27:24] > 4'd8 ? 4'd8 : data[27:24];
+      end
+      SEARCH: begin
+        value = data & 32'hFFFF_0000;
+        value[2:0] = data[2:0] > 3'd4 ? 3'd4 : data[2:0];
+        value[15:8] = data[15:8] == 8'd0 ? 8'd1 : data[15:8];
+      end
+      LINE:       value = data & 32'h00FF_03FF;
+      SETTLE:     value = data & 32'h0000_FFFF;
+      TUNE_TIMEOUT, BASE0, BASE1, SPLIT:
+                  value = data & 32'h00FF_FFFF;
+      default:    value = data;
+    endcase
+    return value;
+  endfunction
 
   // Port rules: one-clock reg_ack, only for an open request, never in reset
   logic previous_ack;
@@ -367,6 +399,7 @@ module bse_tb;
   logic [31:0] case_settle;
   logic [31:0] case_timeout;
   bit          case_scan;
+  bit          case_saturates;            // the FFT clamps, so FFT_SATURATED is set
 
   task automatic load_case(input string name);
     string lines[$];
@@ -400,6 +433,7 @@ module bse_tb;
     case_settle = 0;
     case_timeout = 0;
     case_scan = 0;
+    case_saturates = 0;
 
     if (read_lines({case_dir, "setup.txt"}, lines) < 0)
       fail({"missing ", case_dir, "setup.txt"});
@@ -502,6 +536,9 @@ module bse_tb;
           else
             void'($sscanf(value, "%d", case_sweeps));
         end
+      foreach (lines[i])
+        if ($sscanf(lines[i], "%s = %s", key, value) == 2 && key == "fft_saturated")
+          case_saturates = value == "1";
     end
     if (case_sweeps < 1)
       case_sweeps = 1;
@@ -836,6 +873,23 @@ module bse_tb;
     reg_write(IRQ_ENABLE, irq_mask);
     reg_write(STATUS, 32'hFFFF_FF00);
     reg_write(IRQ_STATUS, 32'hF);
+    check_configuration();
+  endtask
+
+  // Every configuration register that the setup wrote reads back its last
+  // write. The reads fall at varying clk phases to the writes.
+  task automatic check_configuration();
+    for (int i = 0; i < setup_address.size(); i++)
+      if (setup_address[i] >= SWEEP && setup_address[i] <= SPLIT) begin
+        bit rewritten;
+        rewritten = 0;
+        for (int j = i + 1; j < setup_address.size(); j++)
+          if (setup_address[j] == setup_address[i])
+            rewritten = 1;
+        if (!rewritten)
+          expect_read(setup_address[i], stored_value(setup_address[i], setup_data[i]), "configuration read-back");
+      end
+    expect_read(IRQ_ENABLE, stored_value(IRQ_ENABLE, irq_mask), "IRQ_ENABLE read-back");
   endtask
 
   // Source streams for the case's command: the other inputs carry noise.
@@ -991,7 +1045,17 @@ module bse_tb;
       wait_idle("after the case");
       check_registers(0);
     end
+    check_saturation(name);
     check_tables(name);
+  endtask
+
+  // STATUS was cleared before the case, so FFT_SATURATED shows whether the
+  // case clamped inside the FFT.
+  task automatic check_saturation(input string what);
+    logic [31:0] status;
+    reg_read(STATUS, status);
+    if (status[FFT_SATURATED] !== case_saturates)
+      fail($sformatf("%s: STATUS %h, FFT_SATURATED should be %0d", what, status, case_saturates));
   endtask
 
   // START VALUES
@@ -1048,6 +1112,7 @@ module bse_tb;
     case_settle = 0;
     case_timeout = 0;
     case_scan = 0;
+    case_saturates = 0;
     ack_limit = 400;
     irq_at_ack = 0;
     ack_clk_edge = 0;
@@ -1083,13 +1148,41 @@ module bse_tb;
   end
 
   // Register basics, tables, a single sweep from idle with the pi/4 rows,
-  // busy access and a command written while the sweep runs.
+  // busy access and a command written while the sweep runs, then a sweep
+  // that clamps in the FFT.
   task automatic run_tone();
     logic [31:0] data;
     logic [31:0] first;
     logic [31:0] second;
     logic [15:0] unused [$] = '{16'h0014, 16'h00FF, 16'h0FFF, 16'h1200, 16'h1FFF, 16'h2200,
                                 16'h2FFF, 16'h3400, 16'h4400, 16'h8000, 16'hFFFF};
+    logic [15:0] register_address [$] = '{ID, CONTROL, STATUS, IRQ_STATUS, IRQ_ENABLE, SWEEP, SCALING, SEARCH,
+                                          LINE, TUNE_TIMEOUT, SETTLE, BASE0, BASE1, SPLIT, CANDIDATES,
+                                          FRAME_COUNT, DROP_COUNT, SNAP_FRAMES, SNAP_CLOCKS, SATURATION};
+    logic [31:0] reset_value [$] = '{ID_VALUE, 0, 0, 0, 0, 32'h0000_0300, 32'h0210_07FF, 32'h1000_8002,
+                                     32'h0007_0008, 32'h000F_4240, 32'h0000_0400, 0, 0, 0, 0,
+                                     0, 0, 0, 0, 0};
+
+    // Reset values, each read twice some clocks apart
+    for (int pass = 0; pass < 2; pass++)
+      foreach (register_address[i])
+        expect_read(register_address[i], reset_value[i], "reset value");
+
+    // Out-of-range fields stored at their limits, unused bits zero
+    foreach (register_address[i])
+      if (register_address[i] == IRQ_ENABLE || (register_address[i] >= SWEEP && register_address[i] <= SPLIT)) begin
+        reg_write(register_address[i], 32'hFFFF_FFFF);
+        expect_read(register_address[i], stored_value(register_address[i], 32'hFFFF_FFFF),
+                    "configuration written with all ones");
+      end
+    reg_write(SCALING, 32'h0911_0123);
+    expect_read(SCALING, stored_value(SCALING, 32'h0911_0123), "SCALING beyond both limits");
+    reg_write(SEARCH, 32'h1234_00FD);
+    expect_read(SEARCH, stored_value(SEARCH, 32'h1234_00FD), "SEARCH with SMOOTH 5 and STEP_LIMIT 0");
+    reg_write(SWEEP, 32'h0000_AA05);
+    expect_read(SWEEP, 32'h0000_AA05, "SWEEP");
+    expect_read(SWEEP, 32'h0000_AA05, "SWEEP read again");
+    reg_write(IRQ_ENABLE, 0);
 
     // Reserved and unused addresses
     expect_read(SATURATION, 0, "SATURATION (reserved)");
@@ -1187,6 +1280,22 @@ module bse_tb;
     start_case();
     wait_case_done(case_limit());
     finish_case("tone, second sweep");
+
+    // No stage scaled: FFT_SATURATED is set, and cleared by writing one
+    load_case("clip");
+    if (!case_saturates)
+      fail("the clip case does not saturate the FFT");
+    apply_setup(0);
+    arm_streams(0, 30, 0);
+    start_case();
+    wait_case_done(case_limit());
+    finish_case("clip");
+    reg_write(STATUS, 32'd1 << BUSY_ACCESS);
+    reg_read(STATUS, data);
+    if (!data[FFT_SATURATED])
+      fail($sformatf("STATUS %h: FFT_SATURATED cleared by writing one to BUSY_ACCESS", data));
+    reg_write(STATUS, 32'd1 << FFT_SATURATED);
+    expect_read(STATUS, 0, "STATUS after FFT_SATURATED was cleared");
   endtask
 
   // Sweeps of front end 1 with gaps in valid, then of front end 0
@@ -1195,6 +1304,8 @@ module bse_tb;
     run_case("seams", 10, 1);
   endtask
 
+  // A full table, then a scan that fills the table from front end 0 before
+  // front end 1 meets SPLIT with a carrier whose frequency wraps through zero.
   task automatic run_dense();
     logic [31:0] drops;
     run_case("dense", 0, 1);
@@ -1203,6 +1314,9 @@ module bse_tb;
       if (drops == 0)
         fail("continuous sweeps of two frames dropped no frame");
     end
+    run_case("split", 0, 0);
+    if (tune_next != tune_freq.size())
+      fail($sformatf("%0d tune requests issued, the model expects %0d", tune_next, tune_freq.size()));
   endtask
 
   // Continuous one-frame sweeps of a stationary tone drop frames, and each
@@ -1475,6 +1589,21 @@ module bse_tb;
     check_tables("tone after reg_rst_n with an interrupt pending");
   endtask
 
+  // The clock count of a SNAPSHOT moves with the bench's own count of clk
+  // edges between the acknowledges, give or take the crossing of each.
+  task automatic check_snapshot_clocks(input longint earlier_edge, input logic [31:0] earlier_clocks,
+                                       input longint later_edge);
+    logic [31:0] clocks;
+    longint      counted;
+    longint      difference;
+    reg_read(SNAP_CLOCKS, clocks);
+    counted = later_edge - earlier_edge;
+    difference = longint'(clocks - earlier_clocks) - counted;
+    if (difference > 12 || difference < -12)
+      fail($sformatf("SNAP_CLOCKS moved by %0d between two snapshots %0d clocks apart",
+                     clocks - earlier_clocks, counted));
+  endtask
+
   // Continuous sweeps of fe0 at full rate: clocks per spectrum from the
   // engine's counters, no drops, and the model's result.
   task automatic run_workload();
@@ -1484,6 +1613,7 @@ module bse_tb;
     logic [31:0] clocks_after;
     logic [31:0] frames;
     logic [31:0] drops;
+    longint snapshot_edge;
     int sweeps_done;
     bit measured;
 
@@ -1495,8 +1625,12 @@ module bse_tb;
     start_case();
     wait_event(SWEEP_DONE, case_limit(), "first SWEEP_DONE");
     command(CMD_SNAPSHOT);
+    snapshot_edge = ack_clk_edge;
     reg_read(SNAP_FRAMES, frames_before);
     reg_read(SNAP_CLOCKS, clocks_before);
+    wait_clocks(500);
+    expect_read(SNAP_FRAMES, frames_before, "SNAP_FRAMES with no SNAPSHOT since");
+    expect_read(SNAP_CLOCKS, clocks_before, "SNAP_CLOCKS with no SNAPSHOT since");
     sweeps_done = 1;
     measured = 0;
 
@@ -1507,6 +1641,7 @@ module bse_tb;
       sweeps_done++;
     end
     command(CMD_SNAPSHOT);
+    check_snapshot_clocks(snapshot_edge, clocks_before, ack_clk_edge);
     reg_read(SNAP_FRAMES, frames_after);
     reg_read(SNAP_CLOCKS, clocks_after);
     measured = frames_after - frames_before >= 8;

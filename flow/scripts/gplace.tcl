@@ -5,9 +5,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # GLOBAL PLACEMENT
-# Timing-driven mode rebuffers the whole netlist on every pass, which took
-# over 20 minutes here. Timing is repaired after placement instead.
-global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# Timing-driven, with net weights set at two overflows only. Each reweight
+# rebuffers the whole netlist, and the default six took over 20 minutes.
+global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 \
+  -timing_driven -timing_driven_net_reweight_overflow {60 30}
 
 # TIE CELLS
 # Synthesis leaves one tie cell of each kind for the whole block, whose nets
