@@ -13,7 +13,7 @@ RTL = $(sort $(wildcard rtl/*.sv))
 SDC = constraints/bse_func.sdc constraints/bse_shift.sdc
 COMMON = flow/config.mk flow/stages.mk flow/scripts/load.tcl $(SDC)
 
-.PHONY: all synth scan floorplan pdn gplace place ci check bench early clean FORCE
+.PHONY: all synth scan floorplan pdn gplace place ci check bench function early clean FORCE
 all: place
 
 # STAGE KEYS
@@ -80,12 +80,15 @@ check:
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
 bench:
-	signoff run signoff/bse.toml --only lock,design,bench
+	signoff run signoff/bse.toml --only lock,design,bench --out build/signoff-bench -j $(THREADS)
+
+function: bench
+	signoff run signoff/bse.toml --only mutants,coverage --out build/signoff-function -j $(THREADS)
 
 early: gplace
-	signoff run signoff/bse.toml --early $(BUILD)/gplace.odb
+	signoff run signoff/bse.toml --early $(BUILD)/gplace.odb --out build/signoff-early -j $(THREADS)
 
-ci: bench gplace early check
+ci: function gplace early check
 
 clean:
 	rm -rf $(BUILD)
