@@ -80,3 +80,11 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - not read
      - not run
      - 25,299
+   * - place_timing_driven
+     - detailed placement, global route
+     - -15.2
+     - -168.8
+     - not run
+     - 0
+     - not run
+     - 25,119
