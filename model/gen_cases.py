@@ -19,6 +19,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
 import datapath      # noqa: E402
+import fft           # noqa: E402
 import scan          # noqa: E402
 import search        # noqa: E402
 import signals       # noqa: E402
@@ -43,6 +44,9 @@ SPLIT = 0x000D
 CANDIDATES = 0x000E
 DROP_COUNT = 0x0010
 SATURATION = 0x0013
+
+# DATA_WIDTH of the built block
+DATA_WIDTH = 14
 
 COMMAND_SWEEP = 0x1
 COMMAND_SCAN = 0x2
@@ -194,11 +198,24 @@ def channel_samples(rng, count, candidate, carriers):
     return signals.quantize(total, 16)
 
 
+def wrapped_row_256():
+    """Multiplier A's coefficients with row 256 read as row 0, as an 8-bit
+    row address would give."""
+    wr, wi = (array.copy() for array in fft.ROTATIONS[3])
+    t = np.arange(FRAME)
+    e = (t & 0xFF) * ((t >> 10 & 1) + 2 * (t >> 9 & 1) + 4 * (t >> 8 & 1))
+    for position in np.flatnonzero((e & 0x1FF) == 256):
+        wr[position], wi[position] = tables.fold_a(int(e[position]) & ~0x1FF)
+    rotations = dict(fft.ROTATIONS)
+    rotations[3] = (wr, wi)
+    return rotations
+
+
 # CASES
 
 def case_tone(root):
     rng = np.random.default_rng(101)
-    config = scan.Config(frames=1, fft_scale=0x3EF, power_offset=10,
+    config = scan.Config(dw=DATA_WIDTH, frames=1, fft_scale=0x3EF, power_offset=6,
                          average_shift=0, smooth=0, step_limit=32, threshold=400)
     count = FRAME
     # Bins 300, 1010 and 1542 are 4, 2 and 6 modulo 8, so their energy passes
@@ -212,6 +229,15 @@ def case_tone(root):
              + signals.noise(rng, count, 1.0))
     fe0 = signals.quantize(total, 12)
     outcome = scan.run_sweep(config, datapath.SOURCE_FE0, False, *fe0)
+
+    saved = fft.ROTATIONS
+    fft.ROTATIONS = wrapped_row_256()
+    try:
+        wrapped = scan.run_sweep(config, datapath.SOURCE_FE0, False, *fe0)
+    finally:
+        fft.ROTATIONS = saved
+    changed = np.count_nonzero(wrapped.spectra[0] != outcome.spectra[0])
+    assert changed > 0, "a wrapped row 256 does not show in the tone spectrum"
     write_case(root, "tone", "single sweep of front end 0 with tones through the pi/4 row, stages 5 and 11 unscaled",
                config, outcome, COMMAND_SWEEP, source=0, fe0=fe0)
 
@@ -220,7 +246,7 @@ def case_clip(root):
     # No stage is scaled, so the tone clamps in the butterflies and sets
     # STATUS.FFT_SATURATED. The model clamps alike, so the spectrum is exact.
     rng = np.random.default_rng(109)
-    config = scan.Config(frames=1, fft_scale=0x000, power_offset=16,
+    config = scan.Config(dw=DATA_WIDTH, frames=1, fft_scale=0x000, power_offset=12,
                          average_shift=0, smooth=0, step_limit=16, threshold=1000)
     count = FRAME
     total = (signals.tone(count, 300 / 2048, 20, 0.3)
@@ -234,7 +260,7 @@ def case_clip(root):
 
 def case_average(root):
     rng = np.random.default_rng(102)
-    config = scan.Config(frames=4, fft_scale=0x7FF, power_offset=5,
+    config = scan.Config(dw=DATA_WIDTH, frames=4, fft_scale=0x7FF, power_offset=1,
                          average_shift=2, smooth=0, step_limit=64,
                          threshold=600, base1=7578)
     count = config.frames * FRAME
@@ -246,7 +272,7 @@ def case_average(root):
 
 def case_seams(root):
     rng = np.random.default_rng(103)
-    config = scan.Config(frames=2, fft_scale=0x7FF, power_offset=4,
+    config = scan.Config(dw=DATA_WIDTH, frames=2, fft_scale=0x7FF, power_offset=0,
                          average_shift=1, smooth=4, step_limit=128,
                          threshold=300, base0=5120)
     count = config.frames * FRAME
@@ -265,8 +291,10 @@ def case_seams(root):
 
 
 def case_dense(root):
+    # Stage 11 is not scaled, so that the tones stand well above THRESHOLD
+    # at POWER_OFFSET 0.
     rng = np.random.default_rng(104)
-    config = scan.Config(frames=2, fft_scale=0x7FF, power_offset=2,
+    config = scan.Config(dw=DATA_WIDTH, frames=2, fft_scale=0x3FF, power_offset=0,
                          average_shift=1, smooth=0, step_limit=16,
                          threshold=500, base0=5120)
     count = config.frames * FRAME
@@ -295,7 +323,7 @@ SCAN_CARRIERS = [
 
 
 def scan_config():
-    return scan.Config(frames=3, fft_scale=0x7FF, power_offset=5,
+    return scan.Config(dw=DATA_WIDTH, frames=3, fft_scale=0x7FF, power_offset=1,
                        average_shift=1, smooth=3, step_limit=200,
                        threshold=1000, kmin=8, line_frames=4,
                        tune_timeout=2000, settle=64, base0=5120, base1=7578,
@@ -365,8 +393,9 @@ def case_split(root):
     # the top of the 24-bit range. The front end 1 carrier at DC has F = 0
     # and is dropped, though the F range that its peak allows wraps through
     # zero. The one request is never accepted, so every candidate times out.
+    # Stage 11 is not scaled, as in the dense case.
     rng = np.random.default_rng(110)
-    config = scan.Config(frames=6, fft_scale=0x7FF, power_offset=2,
+    config = scan.Config(dw=DATA_WIDTH, frames=6, fft_scale=0x3FF, power_offset=0,
                          average_shift=2, smooth=0, step_limit=4,
                          threshold=3000, kmin=8, line_frames=1,
                          tune_timeout=16, settle=64, base0=0, base1=0,
@@ -399,7 +428,7 @@ def case_split(root):
 
 def case_envelope(root):
     rng = np.random.default_rng(107)
-    config = scan.Config(frames=4, fft_scale=0x7FF, power_offset=4,
+    config = scan.Config(dw=DATA_WIDTH, frames=4, fft_scale=0x7FF, power_offset=0,
                          average_shift=2, kmin=8)
     count = config.frames * FRAME
     total = signals.qpsk_carrier(rng, count, 0.17, 0.002, 9000.0) + signals.noise(rng, count, 300.0)
@@ -414,8 +443,8 @@ def case_envelope(root):
 def case_workload(root):
     rng = np.random.default_rng(108)
     sweeps = 2
-    config = scan.Config(frames=WORKLOAD_FRAMES, continuous=True, fft_scale=0x7FF,
-                         power_offset=4, average_shift=5, smooth=2,
+    config = scan.Config(dw=DATA_WIDTH, frames=WORKLOAD_FRAMES, continuous=True,
+                         fft_scale=0x7FF, power_offset=0, average_shift=5, smooth=2,
                          step_limit=128, threshold=1000, base0=5120)
     # One more frame than the sweeps need: it is the first frame of the next
     # sweep and pushes the last frame of the final sweep out of the FFT.

@@ -1,6 +1,6 @@
 // Blind-scan spectrum engine, top level.
 module bse #(
-  parameter int DATA_WIDTH = 16
+  parameter int DATA_WIDTH = 14
 ) (
   input  logic        clk,
   input  logic        rst_n,
