@@ -291,7 +291,9 @@ way: ``POWER_OFFSET`` above 16 as 16, ``AVERAGE_SHIFT`` above 8 as 8,
 ``SMOOTH`` above 4 as 4 and ``STEP_LIMIT`` 0 as 1. Unused bits read zero.
 
 The reset values give a sweep of front end 0 with N = 4, every FFT stage
-scaled, the top 16 bits of power and a shift of 2, so a tone does not clip.
+scaled, a power offset of 16 and a shift of 2, so a tone does not clip. At
+DATA_WIDTH 14 that offset keeps the top 12 of the power's 27 bits, and a
+host that wants all 16 sets the offset to 12.
 ``BASE0``, ``BASE1`` and ``SPLIT`` reset to zero and must be set before a
 scan. ``TUNE_TIMEOUT`` resets to 1,000,000 clocks (1 ms).
 
