@@ -88,3 +88,11 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0
      - not run
      - 25,119
+   * - place_dw14
+     - detailed placement, global route
+     - -65.7
+     - -2,151.6
+     - +12.3 (ideal clocks)
+     - 0
+     - not run
+     - 24,088
