@@ -240,6 +240,9 @@ module bse_control_sequencer #(
   // An envelope sweep is always of the channelizer, and source 3 acts as 2.
   assign plain_source = (sweep_envelope || sweep_source[1]) ? SOURCE_CHANNEL : sweep_source;
 
+  // The envelope command is set up when the candidate's entry has been read,
+  // well before cmd_valid rises. The input stage compares the settle time a
+  // clock late, so it must not change in the clock that raises cmd_valid.
   always_ff @(posedge clk) begin
     if (rst) begin
       cmd_source <= SOURCE_FE0;
@@ -258,7 +261,7 @@ module bse_control_sequencer #(
       cmd_settle <= 16'd0;
     end else if (state == SPECTRUM && last_accepted && !upper_half) begin
       cmd_source <= SOURCE_FE1;
-    end else if (state == TUNE && tune_accepted) begin
+    end else if (entry_ready) begin
       cmd_source <= SOURCE_CHANNEL;
       cmd_envelope <= 1'b1;
       cmd_frames <= line_frames;

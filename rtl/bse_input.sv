@@ -88,19 +88,23 @@ module bse_input #(
   // Clocks since the tune transfer edge t0. The registered transfer is high
   // in the clock that holds the sample of edge t0, which counts as zero.
   logic [15:0] since_tune;
-  logic [15:0] elapsed;
+  logic [15:0] since_tune_next;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (rst || abort) begin
-      since_tune <= 16'hFFFF;
+      since_tune_next = 16'hFFFF;
     end else if (tune_accepted) begin
-      since_tune <= 16'd1;
+      since_tune_next = 16'd1;
     end else if (since_tune != 16'hFFFF) begin
-      since_tune <= since_tune + 16'd1;
+      since_tune_next = since_tune + 16'd1;
+    end else begin
+      since_tune_next = since_tune;
     end
   end
 
-  assign elapsed = tune_accepted ? 16'd0 : since_tune;
+  always_ff @(posedge clk) begin
+    since_tune <= since_tune_next;
+  end
 
   // SWEEP SEQUENCER
   logic [1:0]  state;
@@ -117,10 +121,10 @@ module bse_input #(
 
   logic [1:0]  active_source;
   logic        active_envelope;
-  logic [15:0] active_settle;
   logic        active_valid;
   logic        settle_ok;
   logic        idle_accept;
+  logic        accept;
   logic        take;
   logic        flush_take;
   logic        frame_start;
@@ -136,16 +140,44 @@ module bse_input #(
   logic        sweep_end;
   logic        continue_sweep;
 
+  // SETTLE COMPARE
+  // Both compares run a clock ahead on the next timer value, so the settle
+  // time from control reaches flip-flops only. A command is compared with the
+  // settle time of the previous clock. Control changes that time only while
+  // cmd_valid is low, or to zero, and zero is taken from the port at once.
+  logic command_settled;        // since_tune >= cmd_settle of the previous clock
+  logic command_zero;           // cmd_settle of the previous clock is zero
+  logic sweep_settled;          // since_tune >= settle
+  logic command_settle_ok;
+  logic sweep_settle_ok;
+
+  always_ff @(posedge clk) begin
+    command_settled <= (since_tune_next >= cmd_settle);
+    command_zero <= (cmd_settle == 16'd0);
+    sweep_settled <= (since_tune_next >= settle);
+  end
+
+  assign command_settle_ok = (cmd_settle == 16'd0) || (!tune_accepted && command_settled);
+
+  // In the clock after a command is taken the settle register is new, and
+  // the command compare of the previous clock applies to it.
+  always_comb begin
+    if (cmd_accept) begin
+      sweep_settle_ok = command_zero || (!tune_accepted && command_settled);
+    end else begin
+      sweep_settle_ok = (settle == 16'd0) || (!tune_accepted && sweep_settled);
+    end
+  end
+
   // In idle the command fields act at once, so that the sample in the pin
   // register of the accepting clock can already be sample 0.
   assign active_source = (state == IDLE) ? cmd_source : source;
   assign active_envelope = (state == IDLE) ? cmd_envelope : envelope;
-  assign active_settle = (state == IDLE) ? cmd_settle : settle;
   assign active_frames = (state == IDLE) ? cmd_frames : frames;
   assign active_frame = (state == RUN) ? frame : 8'd0;
 
   assign active_valid = active_source[1] ? ch_valid_pin : (active_source[0] ? fe1_valid_pin : fe0_valid_pin);
-  assign settle_ok = (elapsed >= active_settle);
+  assign settle_ok = (state == IDLE) ? command_settle_ok : sweep_settle_ok;
   assign idle_accept = (state == IDLE) && cmd_valid && !rst && !abort;
 
   always_comb begin
@@ -174,11 +206,26 @@ module bse_input #(
   // continues the sweep without flush.
   assign sweep_end = frame_end && frame_last;
   assign continue_sweep = sweep_end && cmd_valid && !abort && (cmd_source == source) && (cmd_envelope == envelope)
-                        && (elapsed >= cmd_settle);
-  assign cmd_accept = idle_accept || continue_sweep;
+                        && command_settle_ok;
+  assign accept = idle_accept || continue_sweep;
 
+  // Registered on its way to control, so cmd_valid stays high for one clock
+  // after the command is taken. Nothing reads it then, because in that clock
+  // the input is neither idle nor at the end of a sweep.
   always_ff @(posedge clk) begin
-    if (idle_accept || continue_sweep) begin
+    if (rst || abort) begin
+      cmd_accept <= 1'b0;
+    end else begin
+      cmd_accept <= accept;
+    end
+  end
+
+  // The copies follow the command while idle and load it at the end of every
+  // sweep, so that their enable stays off the path from control. Between the
+  // end of a sweep that is not continued and the next idle clock, they are
+  // read by nothing but the flush, which feeds zeros.
+  always_ff @(posedge clk) begin
+    if ((state == IDLE) || sweep_end) begin
       source <= cmd_source;
       envelope <= cmd_envelope;
       frames <= cmd_frames;

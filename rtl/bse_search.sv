@@ -101,6 +101,8 @@ module bse_search (
   logic [7:0]  limit;
   logic [23:0] split_held;
   logic [23:0] base_held;
+  logic [15:0] threshold_held;
+  logic [9:0]  kmin_held;
   logic [9:0]  h_wide;
 
   always_ff @(posedge gclk) begin
@@ -108,6 +110,8 @@ module bse_search (
     limit <= step_limit == 8'd0 ? 8'd1 : step_limit;
     split_held <= split;
     base_held <= base;
+    threshold_held <= threshold;
+    kmin_held <= kmin;
   end
 
   assign h_wide = {7'd0, half_width};
@@ -432,7 +436,7 @@ module bse_search (
             found3 <= 1'b0;
             state <= WALK;
           end else if (result_valid) begin
-            if (result_level >= threshold) begin
+            if (result_level >= threshold_held) begin
               if (~in_region | result_level > peak_level) begin
                 peak_level <= result_level;
                 peak_index <= result_tag;
@@ -500,7 +504,7 @@ module bse_search (
           end
           if (result_valid) begin
             for (int lane = 0; lane < 4; lane++) begin
-              if ({2'(lane), result_tag[7:0]} >= kmin) begin
+              if ({2'(lane), result_tag[7:0]} >= kmin_held) begin
                 if (~line_found[lane] | spectrum_word[16*lane +: 16] > line_best[lane]) begin
                   line_found[lane] <= 1'b1;
                   line_best[lane] <= spectrum_word[16*lane +: 16];
@@ -610,8 +614,7 @@ module bse_search (
     end
   end
 
-  // The smoothed word is loaded one clock before its write command, and nothing
-  // else loads the write data in between.
+  // A smoothed word is loaded at the same edge as its write command.
   always_ff @(posedge gclk) begin
     if (spec_we) begin
       spectrum_wdata <= spec_wdata;

@@ -5,7 +5,7 @@ module bse_search_smooth (
   input  logic [9:0]   pass_clock,  // clock count within the pass
   input  logic [2:0]   smooth,      // h, 1 to 4 while active
   input  logic [127:0] read_word,   // registered macro output
-  output logic         load_wdata,  // result word valid below, one clock ahead of its write
+  output logic         load_wdata,  // wdata holds a result, loaded with its write command
   output logic [127:0] wdata
 );
 
@@ -14,173 +14,253 @@ module bse_search_smooth (
   // ENTRY SCHEDULE
   // Entry e is read at pass clock 2e and enters the sum at 2e+3. Entries 0 to h-1
   // are words 256-h to 255, entries h to 255+h are words 0 to 255, and entries
-  // 256+h to 255+2h are the saved copies of words 0 to h-1.
-  logic [9:0] entry;
-  logic       sum_slot;
+  // 256+h to 255+2h are the saved copies of words 0 to h-1. The controls are
+  // decoded a clock ahead and registered in every lane, so that neither the
+  // pass counter nor h fans out across the 128-bit word.
   logic [9:0] h_wide;
-  logic       from_early;
-  logic       from_copy;
-  logic       save_copy;
-  logic       drop_oldest;
-  logic [1:0] copy_read_index;
-  logic [1:0] copy_write_index;
+  logic [9:0] next_clock;
+  logic [9:0] next_entry;
+  logic       next_slot;
+  logic       next_restart;
+  logic       next_early;
+  logic       next_from_copy;
+  logic       next_drop;
+  logic [3:0] next_copy_read;   // one-hot copy to read
+  logic [3:0] next_copy_write;  // one-hot copy to write, in a slot, unused from copy h on
+  logic       next_load;
 
   assign h_wide = {7'd0, smooth};
-  assign entry = (pass_clock - 10'd3) >> 1;
-  assign sum_slot = active & pass_clock[0] & (pass_clock >= 10'd3) & (entry < 10'd256 + 2 * h_wide);
-  assign from_early = entry < h_wide;
-  assign from_copy = entry >= 10'd256 + h_wide;
-  assign save_copy = (entry >= h_wide) & (entry < 2 * h_wide);
-  assign drop_oldest = entry > 2 * h_wide;
-  assign copy_read_index = 2'(entry - 10'd256 - h_wide);
-  assign copy_write_index = 2'(entry - h_wide);
+  assign next_clock = pass_clock + 10'd1;
+  assign next_entry = (next_clock - 10'd3) >> 1;
+  assign next_slot = active & next_clock[0] & (next_clock >= 10'd3) & (next_entry < 10'd256 + 2 * h_wide);
+  assign next_restart = next_entry == 10'd0;
+  assign next_early = next_entry < h_wide;
+  assign next_from_copy = next_entry >= 10'd256 + h_wide;
+  assign next_drop = next_entry > 2 * h_wide;
 
-  // INPUT SELECT
-  logic [127:0] copies [0:3];
-  logic [127:0] rotated_up;
-  logic [127:0] rotated_down;
-  logic [127:0] entry_word;
-
-  assign rotated_up = {read_word[111:0], read_word[127:112]};
-  assign rotated_down = {read_word[15:0], read_word[127:16]};
-
-  always_comb begin
-    if (from_copy) begin
-      entry_word = copies[copy_read_index];
-    end else if (from_early) begin
-      entry_word = rotated_up;
-    end else begin
-      entry_word = read_word;
-    end
+  for (genvar i = 0; i < 4; i++) begin : g_copy
+    assign next_copy_read[i] = next_entry == 10'd256 + h_wide + 10'(i);
+    assign next_copy_write[i] = next_slot & (next_entry == h_wide + 10'(i));
   end
+
+  // A result of entry e leaves the last stage at pass clock 2e+7, together
+  // with its write command.
+  assign next_load = active & next_clock[0] & (next_clock >= 10'd7 + 4 * h_wide);
 
   always_ff @(posedge clk) begin
-    if (sum_slot & save_copy) begin
-      copies[copy_write_index] <= rotated_down;
-    end
+    load_wdata <= next_load;
   end
 
-  // WINDOW
-  logic [127:0] window [0:8];
-  logic [127:0] oldest;
-
-  assign oldest = window[{smooth[2:0], 1'b0}];
-
-  always_ff @(posedge clk) begin
-    if (sum_slot) begin
-      window[0] <= entry_word;
-      for (int i = 1; i < 9; i++) begin
-        window[i] <= window[i-1];
-      end
-    end
-  end
-
-  // RUNNING SUMS AND SCALING
-  // The scale factor K[h] is built from three shift-and-add steps:
-  // 5*17*257, 3*17*257, 2*(9*513+64) and 2*(7*65*8+1).
-  logic [2:0] sa;
-  logic       subtract_x;
-  logic [3:0] sb;
-  logic [3:0] sc;
-  logic [1:0] final_select;
+  // SCALE FACTOR SELECT
+  // The product is a sum of shifted copies of t, which is 5, 3, 9 or 7 times
+  // the window sum, and of the sum itself: K[1] = 5 * 0x1111,
+  // K[2] = 3 * 0x1111, K[3] = 2 * (9 * 513 + 64) and K[4] = 2 * (7 * 520 + 1).
+  // K[3] and K[4] carry a factor of two, so they drop 15 bits instead of 16.
+  logic [3:0] next_oldest;      // one-hot, window entry 2h
+  logic [2:0] next_shift;       // one-hot, t = sum << 1, 2 or 3 plus or minus sum
+  logic       next_subtract;
+  logic       next_wide;        // h = 1 or 2, terms of 0x1111, 16 bits dropped
+  logic       next_nine;        // h = 3
 
   always_comb begin
     case (smooth)
-      3'd1: begin
-        sa = 3'd2;
-        subtract_x = 1'b0;
-        sb = 4'd4;
-      end
-      3'd2: begin
-        sa = 3'd1;
-        subtract_x = 1'b0;
-        sb = 4'd4;
-      end
-      3'd3: begin
-        sa = 3'd3;
-        subtract_x = 1'b0;
-        sb = 4'd9;
-      end
-      default: begin
-        sa = 3'd3;
-        subtract_x = 1'b1;
-        sb = 4'd6;
-      end
+      3'd1:    next_oldest = 4'b0001;
+      3'd2:    next_oldest = 4'b0010;
+      3'd3:    next_oldest = 4'b0100;
+      default: next_oldest = 4'b1000;
     endcase
   end
 
-  always_comb begin
-    case (smooth)
-      3'd3: begin
-        sc = 4'd0;
-        final_select = 2'd1;
-      end
-      3'd4: begin
-        sc = 4'd3;
-        final_select = 2'd2;
-      end
-      default: begin
-        sc = 4'd8;
-        final_select = 2'd0;
-      end
-    endcase
-  end
+  assign next_shift = {next_oldest[2] | next_oldest[3], next_oldest[0], next_oldest[1]};
+  assign next_subtract = next_oldest[3];
+  assign next_wide = next_oldest[0] | next_oldest[1];
+  assign next_nine = next_oldest[2];
 
   logic [127:0] packed_result;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [19:0] sum;
-    logic [19:0] sum_next;
-    logic [19:0] x_delayed;
-    logic [23:0] stage_a;
-    logic [32:0] stage_b;
-    logic [34:0] stage_c;
-    logic [34:0] addend;
-    logic [19:0] scaled;
-    logic [15:0] result;
+    localparam int BELOW = (lane + LANES - 1) % LANES;
+    localparam int ABOVE = (lane + 1) % LANES;
 
-    // running sum over the window, restarted at entry 0
-    assign sum_next = (entry == 10'd0 ? 20'd0 : sum)
-                    + 20'(entry_word[16*lane +: 16])
-                    - (drop_oldest ? 20'(oldest[16*lane +: 16]) : 20'd0);
+    // LANE CONTROLS
+    // The scale selects are loaded every clock. That is exact, because h
+    // holds still while the engine runs. The block is kept, because synthesis
+    // would otherwise merge the eight equal copies back into one.
+    logic [3:0] oldest_select;
+    logic [2:0] shift;
+    logic       subtract;
+    logic       wide;
+    logic       nine;
+    logic       slot;
+    logic       restart;
+    logic       early;
+    logic       from_copy;
+    logic       drop;
+    logic [3:0] copy_read;
+    logic [3:0] copy_write;
 
+    (* keep *)
     always_ff @(posedge clk) begin
-      if (sum_slot) begin
-        sum <= sum_next;
-      end
+      oldest_select <= next_oldest;
+      shift <= next_shift;
+      subtract <= next_subtract;
+      wide <= next_wide;
+      nine <= next_nine;
+      slot <= next_slot;
+      restart <= next_restart;
+      early <= next_early;
+      from_copy <= next_from_copy;
+      drop <= next_drop;
+      copy_read <= next_copy_read;
+      copy_write <= next_copy_write;
     end
 
-    // the sum holds for two clocks, so stage a reads it directly
-    always_ff @(posedge clk) begin
-      if (subtract_x) begin
-        stage_a <= (24'(sum) << sa) - 24'(sum);
-      end else begin
-        stage_a <= (24'(sum) << sa) + 24'(sum);
+    // INPUT SELECT
+    // Words 256-h to 255 come from the lane below, the saved copies of words
+    // 0 to h-1 from the lane above.
+    logic [15:0] copies [0:3];
+    logic [15:0] copy_value;
+    logic [15:0] entry_value;
+
+    always_comb begin
+      copy_value = 16'd0;
+      for (int i = 0; i < 4; i++) begin
+        copy_value = copy_value | (copy_read[i] ? copies[i] : 16'd0);
       end
-      stage_b <= 33'(stage_a) + (33'(stage_a) << sb);
-      x_delayed <= sum;
     end
 
     always_comb begin
-      case (final_select)
-        2'd1: addend = 35'(x_delayed) << 6;
-        2'd2: addend = 35'(x_delayed);
-        default: addend = 35'(stage_b);
-      endcase
+      if (from_copy) begin
+        entry_value = copy_value;
+      end else if (early) begin
+        entry_value = read_word[16*BELOW +: 16];
+      end else begin
+        entry_value = read_word[16*lane +: 16];
+      end
     end
 
-    assign stage_c = (35'(stage_b) << sc) + addend;
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < 4; i++) begin
+        if (copy_write[i]) begin
+          copies[i] <= read_word[16*ABOVE +: 16];
+        end
+      end
+    end
 
-    // K[3] and K[4] carry a factor of two, so they drop 15 bits instead of 16
-    assign scaled = final_select == 2'd0 ? 20'(stage_c[34:16]) : stage_c[34:15];
-    assign result = |scaled[19:16] ? 16'hFFFF : scaled[15:0];
+    // WINDOW
+    logic [15:0] window [0:8];
+    logic [15:0] oldest;
 
-    assign packed_result[16*lane +: 16] = result;
+    always_comb begin
+      oldest = 16'd0;
+      for (int i = 0; i < 4; i++) begin
+        oldest = oldest | (oldest_select[i] ? window[2*i+2] : 16'd0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (slot) begin
+        window[0] <= entry_value;
+        for (int i = 1; i < 9; i++) begin
+          window[i] <= window[i-1];
+        end
+      end
+    end
+
+    // RUNNING SUM
+    logic [19:0] sum;
+
+    always_ff @(posedge clk) begin
+      if (slot) begin
+        sum <= (restart ? 20'd0 : sum) + 20'(entry_value) - (drop ? 20'(oldest) : 20'd0);
+      end
+    end
+
+    // STAGE 1: FIRST FACTOR
+    logic [23:0] sum_shifted;
+    logic [23:0] times;
+
+    always_comb begin
+      sum_shifted = 24'd0;
+      for (int i = 0; i < 3; i++) begin
+        sum_shifted = sum_shifted | (shift[i] ? 24'(sum) << (i + 1) : 24'd0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (subtract) begin
+        times <= sum_shifted - 24'(sum);
+      end else begin
+        times <= sum_shifted + 24'(sum);
+      end
+    end
+
+    // STAGE 2: CARRY-SAVE SUM OF THE SHIFTED TERMS
+    // The sum holds for two clocks, so this stage still reads the value that
+    // stage 1 used.
+    logic [34:0] term [0:3];
+    logic [34:0] first_sum;
+    logic [34:0] first_carry;
+    logic [34:0] product_sum;
+    logic [34:0] product_carry;
+
+    always_comb begin
+      if (wide) begin
+        term[0] = 35'(times) << 12;
+        term[1] = 35'(times) << 8;
+        term[2] = 35'(times) << 4;
+        term[3] = 35'(times);
+      end else if (nine) begin
+        term[0] = 35'(times) << 9;
+        term[1] = 35'(times);
+        term[2] = 35'(sum) << 6;
+        term[3] = 35'd0;
+      end else begin
+        term[0] = 35'(times) << 9;
+        term[1] = 35'(times) << 3;
+        term[2] = 35'(sum);
+        term[3] = 35'd0;
+      end
+    end
+
+    assign first_sum = term[0] ^ term[1] ^ term[2];
+    assign first_carry = ((term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2])) << 1;
+
+    always_ff @(posedge clk) begin
+      product_sum <= first_sum ^ first_carry ^ term[3];
+      product_carry <= ((first_sum & first_carry) | (first_sum & term[3]) | (first_carry & term[3])) << 1;
+    end
+
+    // STAGE 3: LOW BITS AND BOTH UPPER SUMS
+    // Bits 15 to 22 are kept with the carry into bit 23. The bits below 15
+    // count only through that carry. Bits 23 to 34 are summed for either
+    // carry, so that the last stage only selects.
+    logic [23:0] low;
+    logic [7:0]  low_bits;
+    logic        low_carry;
+    logic [11:0] upper;
+    logic [11:0] upper_plus;
+
+    assign low = {1'b0, product_sum[22:0]} + {1'b0, product_carry[22:0]};
+
+    always_ff @(posedge clk) begin
+      low_bits <= low[22:15];
+      low_carry <= low[23];
+      upper <= product_sum[34:23] + product_carry[34:23];
+      upper_plus <= product_sum[34:23] + product_carry[34:23] + 12'd1;
+    end
+
+    // STAGE 4: SHIFT AND CLAMP
+    // Only h = 4 can exceed 0xFFFF, by one.
+    logic [19:0] product;       // bits 34 to 15
+    logic [19:0] scaled;
+
+    assign product = {low_carry ? upper_plus : upper, low_bits};
+    assign scaled = wide ? (product >> 1) : product;
+
+    assign packed_result[16*lane +: 16] = (|scaled[19:16]) ? 16'hFFFF : scaled[15:0];
   end
 
-  // RESULT
-  // A result of entry e is ready at pass clock 2e+6 and written at 2e+7.
-  assign load_wdata = active & ~pass_clock[0] & (pass_clock >= 10'd6 + 4 * h_wide);
   assign wdata = packed_result;
 
 endmodule
