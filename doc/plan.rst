@@ -13,7 +13,9 @@ that the host reads over the register port.
 The block is one flat level, ``bse``, in ASAP7 with 18 SRAM macros. The
 sizing parameter ``DATA_WIDTH`` (DW below) is the number of bits of each I or
 Q component from the window to the bin power. It may be 14, 15 or 16. Macros
-and throughput do not change with it. Ports and registers are in the
+and throughput do not change with it. We build the block at DW 14, the
+width in that range that comes nearest the planned 50,000 cells, because the
+first synthesis at DW 16 counted 91,661. Ports and registers are in the
 interface specification (doc/interface.rst is its file; the rules for meeting
 requests are there too).
 
@@ -135,7 +137,9 @@ Twiddle tables
 Bin power
   ``p = min((re*re + im*im) >> POWER_OFFSET, 0xFFFF)`` with ``POWER_OFFSET``
   0 to 16 (reference detector, magnitude estimator section: squared
-  magnitude, a window of bits kept above a programmable offset).
+  magnitude, a window of bits kept above a programmable offset). The sum is
+  at most ``2^(2*DW-1)``, so at DW 14 an offset of 12 keeps its top 16 bits
+  and the reset value of 16 keeps 12.
 
 Averager
   For a frame tagged ``first``: ``sum = p``. Otherwise
@@ -152,10 +156,12 @@ Memory layouts
 ~~~~~~~~~~~~~~
 
 - Delay lines of stages 1 to 5 (1024, 512, 256, 128 and 64 samples) are in
-  1R1W macros, two complex samples to a 64-bit word (each sample
-  ``{im, re}`` in 32 bits, low DW bits used): stage 1 in four 128x64, stage 2
-  in two, stage 3 in one, stage 4 in one 64x64 and stage 5 in one 64x64, half
-  used. Stages 6 to 11 (63 samples in all) are flip-flops.
+  1R1W macros, two complex samples to a 64-bit word: stage 1 in four
+  128x64, stage 2 in two, stage 3 in one, stage 4 in one 64x64 and stage 5
+  in one 64x64, half used. A sample takes 32 bits, ``re`` in the low 16 and
+  ``im`` in the high 16, each in the low DW bits of its half with the rest
+  zero (bits 13..0 and 29..16 at DW 14). Stages 6 to 11 (63 samples in
+  all) are flip-flops.
 - Averager: bins ``b`` and ``b+1024`` share word ``b`` (0 to 1023), sum of
   ``b`` in bits 23..0 and of ``b+1024`` in bits 47..24; bank = ``b[9:8]``,
   row = ``b[7:0]``. In bit-reversed order the two bins leave the FFT back to
@@ -215,7 +221,8 @@ when its ``valid`` is high at that rising edge of ``clk``.
   ``t+2049`` or later.
 - In a scan, sample 0 of an envelope sweep is the first channelizer sample
   presented at ``t0 + SETTLE`` or later, where ``t0`` is the edge at which
-  ``ch_tune_valid`` and ``ch_tune_ready`` are both high.
+  ``ch_tune_valid`` and ``ch_tune_ready`` are both high. A ``SETTLE`` of 0
+  acts as 1, since the sample at ``t0`` itself is never taken.
 - A dropped frame is a whole frame of the source, marked ``discard``; the
   next frame starts with the next sample.
 
@@ -223,10 +230,11 @@ Latencies and the search budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The input stage takes 9 clocks from a sample at the pins to the FFT input.
-- The FFT gives bin ``i`` of frame ``f`` 40 clocks after sample ``i`` of
-  frame ``f+1`` enters (``P = 40``): an input register, 11 butterflies, four
-  -j rotations of one clock, three W8 rotations and three multipliers of four
-  clocks each.
+- The FFT gives bin ``i`` of frame ``f`` 43 clocks after sample ``i`` of
+  frame ``f+1`` enters (``P = 43``): an input register, 11 butterflies, four
+  -j rotations of one clock, three W8 rotations of four clocks and three
+  multipliers of five clocks each. A multiplier's first clock only copies
+  its operands into registers placed beside the partial products.
 - Bin power takes 3 clocks, and the last spectrum word is written 8 clocks
   after the last bin leaves the FFT (``Q = 8``).
 - The search takes ``T = S(h) + 2062 + sum(a + b + 12)`` clocks from the last
@@ -237,7 +245,7 @@ Latencies and the search budget
   sweep. The worst case at ``SMOOTH`` 4 and ``STEP_LIMIT`` 128 is
   ``534 + 2062 + 256 * 268 = 71,204`` clocks (at ``STEP_LIMIT`` 255,
   136,228). The line search of an envelope sweep takes 263 to 266 clocks.
-- The no-drop condition ``(N - 2) * 2048 - 48 >= 71,204`` gives ``N = 37``
+- The no-drop condition ``(N - 2) * 2048 - 51 >= 71,204`` gives ``N = 37``
   at the reset value of ``STEP_LIMIT``, and the sustained workload runs at
   that N. In a scan the front end 0 search runs with the ``SPLIT`` rule,
   which can walk up to ``256 + 64`` regions (88,356 clocks), so a scan at
@@ -389,7 +397,8 @@ idle: ``tbl_req`` is one clock with ``tbl_we``, ``tbl_addr`` and
        ``cmd_settle[15:0]``
    * - ``bse_input``
      - ``bse_control``
-     - ``cmd_accept`` (one clock, the command is taken), ``last_accepted``
+     - ``cmd_accept`` (one clock, registered, in the clock after the command
+       is taken), ``last_accepted``
        (one clock, at sample 0 of an accepted last frame), ``drop`` (one
        clock), ``input_idle`` (no sweep, settle or flush in progress)
    * - ``bse_search``
@@ -512,10 +521,10 @@ Floorplan
 ---------
 
 The block is a rectangle twice as wide as high, with the data flowing west to
-east. Its size follows from the counted cells. The first synthesis gave
-91,661 cells without buffers and ties (12,815 um2), and once the synthesis
-buffers are removed and the flip-flops swapped for scan flip-flops the
-standard cells take 13,409 um2. With the 18 macros (9,457 um2) at 46%
+east. Its size follows from the counted cells. The first synthesis, at
+DW 16, gave 91,661 cells without buffers and ties (12,815 um2), and once
+the synthesis buffers are removed and the flip-flops swapped for scan
+flip-flops the standard cells take 13,409 um2. With the 18 macros (9,457 um2) at 46%
 utilization the core is 315 x 158 um (2.00:1), inside a die of
 319.2 x 162.0 um. The plan's first estimate of 8,500 um2 of logic would have
 given a 285 um core, on which the south belt and the north-east macro pair

@@ -39,7 +39,7 @@ module bse_fft #(
 
   // Clocks from a sample presented at x to the bin of the same index of the
   // previous frame at y.
-  localparam int PIPELINE_DEPTH = 40;
+  localparam int PIPELINE_DEPTH = 43;
   localparam int PREFETCH = 3;
   localparam int LINKS = 22;
   localparam int UNITS = LINKS - 1;
