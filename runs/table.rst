@@ -96,3 +96,11 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0
      - not run
      - 24,088
+   * - place_gate
+     - detailed placement, global route
+     - +32.6 (worst slack)
+     - 0
+     - +12.3 (ideal clocks)
+     - 0
+     - not run
+     - 24,384

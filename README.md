@@ -14,26 +14,25 @@ ASAP7 at a 1.0 GHz sample clock, with 18 SRAM macros.
 
 ## Targets and results
 
-Figures are from the placement run `runs/place_dw14.rst` (commit 1dd1636,
-DATA_WIDTH 14) at SS in the functional mode, with scan flip-flops, clock
-gates, 5% OCV derates, 30 ps uncertainty, placement parasitics and ideal
-clocks, unless the row names another run. Nothing has been routed yet.
+Figures are from the placement run `runs/place_gate.rst` (RTL of commit
+dd4d381, DATA_WIDTH 14) at SS in the functional mode, with scan flip-flops,
+clock gates, 5% OCV derates, 30 ps uncertainty, placement parasitics and
+ideal clocks, unless the row names another run. Nothing has been routed yet.
 
 | target (specification) | measured | run |
 |---|---|---|
-| 1.0 GHz at SS, placed within 5% of the period (WNS >= -50 ps) | WNS -65.7 ps, TNS -2,152 ps, all 138 misses in the search's smoothing sums | place_dw14 |
-| same gate, DATA_WIDTH 16 | WNS -15.2 ps | place_timing_driven (commit 33ada9d) |
-| accumulate keeps 150 ps for ECO 1 | +483.9 ps | place_dw14 |
-| front-end inputs 350 ps, channelizer inputs 500 ps | +503.0 ps, +316.2 ps slack | place_dw14 |
-| tune request outputs 450 ps, `ch_tune_ready` to `ch_tune_valid` timed and met | +76.0 ps, +132.7 ps | place_dw14 |
-| register port 1.6 ns each way | +2,260 ps in, +2,207 ps out | place_dw14 |
-| about 50,000 cells; DATA_WIDTH 14 to 16 | 97,344 at 14 (91,661 at 16, flat), built at 14 | data_width |
+| 1.0 GHz at SS, placed within 5% of the period (WNS >= -50 ps) | met: worst slack +32.6 ps, TNS 0 | place_gate |
+| accumulate keeps 150 ps for ECO 1 | +480.7 ps | place_gate |
+| front-end inputs 350 ps, channelizer inputs 500 ps | +499.6 ps, +311.3 ps slack | place_gate |
+| tune request outputs 450 ps, `ch_tune_ready` to `ch_tune_valid` timed and met | +84.2 ps, +111.3 ps | place_gate |
+| register port 1.6 ns each way | +2,261 ps in, +2,218 ps out | place_gate |
+| about 50,000 cells; DATA_WIDTH 14 to 16 | 98,781 at 14 (91,661 at 16, flat first synthesis), built at 14 | data_width, place_gate |
 | one spectrum every 2,048 clocks | `FIGURE spectrum_cycles 2048`, no drops at N = 37 | bench `+test=workload` |
 | rectangle about 2:1, starting utilization 46% | 2.00:1, 46.0% | floorplan_first, floorplan check |
-| signals on M1 to M7, a third of M7 free | routing M2 to M7; 4,675 of 5,026 M7 tracks free (DATA_WIDTH 16 placement) | checks/m7_free |
-| SLVT at most 25% of cells | 17.7% (DATA_WIDTH 16 placement) | checks/slvt |
+| signals on M1 to M7, a third of M7 free | routing M2 to M7; 4,723 of 5,083 M7 tracks free | place_gate, checks/m7_free |
+| SLVT at most 25% of cells | 18.0% | place_gate, checks/slvt |
 | static IR drop within 3% per rail | not measured: needs the routed grid and the workload's power | open |
-| hold at FF, clock skew, DRC, LVS, antennas | not measured: no clock tree or routing yet | open |
+| hold at FF, clock skew, DRC, LVS, antennas, shift mode | not measured: no clock tree or routing yet | open |
 
 ## Status
 
@@ -41,14 +40,13 @@ Closed: the specification, interface and review table; the bit-exact model
 and its generated cases; the whole RTL at full size with all 18 macros; the
 testbench (ten runs, all pass) with mutants (28 of 30 and 18 of 20 caught)
 and coverage (99.1% of lines, 97.8% of branches) in CI; constraints for
-`func` and `shift`; the flow through placement on the designed floorplan;
-the project's own checks.
+`func` and `shift`; the flow through placement on the designed floorplan,
+which meets the trial timing gate; the project's own checks.
 
-Open: the placed timing gate misses by 16 ps at DATA_WIDTH 14 (the RTL of
-the smoothing lanes is being cut into shorter adds); clock trees, routing,
-GDS and the full sign-off run; static IR drop. Nothing is signed off: the
-only sign-off is a SIGNOFF PASS of `signoff run signoff/bse.toml`, which has
-not been run in full.
+Open: clock trees, routing, GDS and the full sign-off run in both modes;
+hold with real clocks; static IR drop. Nothing is signed off: the only
+sign-off is a SIGNOFF PASS of `signoff run signoff/bse.toml`, which has not
+been run in full.
 
 ## Using the repository
 
