@@ -68,3 +68,48 @@ The flip-flop count rose by 1,758 with the operand copies and the per-lane
 select registers. The densest pin channel holds 0.36 of its area in cells.
 Not run here: the clock tree, hold at FF with real clocks, the shift mode's
 timing and routing.
+
+The worst path of the run, in the edge stepping of the search::
+
+   Startpoint: u_search.state[0]$_SDFFE_PP0P_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_search.left3[4]$_DFFE_PP_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: max
+    Delay   Time   Description
+   -------------------------------------------------------
+      0.0    0.0   clock clk (rise edge)
+      0.0    0.0   clock network delay (ideal)
+      0.0    0.0 ^ u_search.state[0]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+     85.2   85.2 v u_search.state[0]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+     45.7  130.9 v place6159/Y (BUFx3_ASAP7_75t_L)
+     26.6  157.5 v u_search._09116_/Y (XOR2x2_ASAP7_75t_SL)
+     70.7  228.2 v u_search._09117_/Y (OR4x2_ASAP7_75t_SL)
+     97.5  325.7 v place4843/Y (BUFx2_ASAP7_75t_L)
+     47.5  373.2 v u_search._09303_/Y (AO221x1_ASAP7_75t_L)
+     53.3  426.4 v u_search._09304_/Y (OA211x2_ASAP7_75t_SL)
+     40.8  467.3 ^ u_search._09305_/Y (NOR2x1_ASAP7_75t_SL)
+     65.9  533.1 v u_search._09306_/Y (XNOR2x2_ASAP7_75t_R)
+     43.4  576.6 v u_search._09327_/Y (OR5x1_ASAP7_75t_SL)
+     40.3  616.9 v u_search._09339_/Y (OA31x2_ASAP7_75t_SL)
+     64.0  680.9 v place4630/Y (BUFx2_ASAP7_75t_L)
+     26.5  707.4 v u_search._09340_/Y (AND3x1_ASAP7_75t_SL)
+     50.3  757.7 v u_search._09537_/Y (OA31x2_ASAP7_75t_SL)
+     48.0  805.7 v u_search._09746_/Y (AND2x2_ASAP7_75t_SL)
+     65.8  871.5 ^ u_search._09747_/Y (NAND2x1_ASAP7_75t_SL)
+     37.0  908.5 ^ u_search._09765_/Y (OA21x2_ASAP7_75t_SL)
+      0.0  908.6 ^ u_search.left3[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+           908.6   data arrival time
+   1000.0 1000.0   clock clk (rise edge)
+      0.0 1000.0   clock network delay (ideal)
+    -30.0  970.0   clock uncertainty
+      0.0  970.0   clock reconvergence pessimism
+           970.0 ^ u_search.left3[4]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+    -28.8  941.2   library setup time
+           941.2   data required time
+   -------------------------------------------------------
+           941.2   data required time
+          -908.6   data arrival time
+   -------------------------------------------------------
+            32.6   slack (MET)
