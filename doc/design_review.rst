@@ -90,7 +90,7 @@ reading of the plan gave six more cases (R1 to R6), handled the same way.
        ``reg_ack``.
      - ``scan`` (ready at once and late), ``timeout`` (ready never, and late
        after a time-out), back-to-back accesses in ``tone``; placed timing of
-       the ready-to-valid path in ``runs/``
+       the ready-to-valid path (+111.3 ps) in the place_gate run record
    * - DR9
      - The handler clears sweep-done; the acknowledge reaches ``reg_clk`` a
        clock before the interrupt level falls, and the host takes a spurious
@@ -106,7 +106,9 @@ reading of the plan gave six more cases (R1 to R6), handled the same way.
      - medium
      - Averager banks split into a south and a north pair in one column;
        channel widths set from the first placement with a density screen.
-     - Placement run record in ``runs/`` (congestion map, channel density)
+     - Run records floorplan_first (belt widths on the 315 um core) and
+       place_gate (no pin channel above 0.36 in cells, no global-route
+       overflow)
    * - R1
      - A last frame is written at ``4096 + P + Q``; with N = 2 the next last
        frame is judged at 4096, is accepted because the search has not
@@ -131,8 +133,8 @@ reading of the plan gave six more cases (R1 to R6), handled the same way.
      - high
      - Each reset synchronizer is followed by two plain flip-flops of its
        domain; only that output feeds logic and clock-gate enables.
-     - Structure of ``bse_reset_sync``; timed as ordinary paths in the
-       placement run; ``clk_reset`` and ``reg_reset``
+     - Structure of ``bse_reset_sync``, whose retimed outputs are timed as
+       ordinary paths in the place_gate run; ``clk_reset`` and ``reg_reset``
    * - R4
      - A ``reg_clk`` reset during a write that waits for the interrupt level
        leaves the ``clk`` half's acknowledge pending, and it answers the next
