@@ -104,3 +104,11 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0
      - not run
      - 24,384
+   * - ci_clean_checkout
+     - global placement (CI)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
