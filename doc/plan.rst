@@ -15,9 +15,8 @@ sizing parameter ``DATA_WIDTH`` (DW below) is the number of bits of each I or
 Q component from the window to the bin power. It may be 14, 15 or 16. Macros
 and throughput do not change with it. We build the block at DW 14, the
 width in that range that comes nearest the planned 50,000 cells, because the
-first synthesis at DW 16 counted 91,661. Ports and registers are in the
-interface specification (doc/interface.rst is its file; the rules for meeting
-requests are there too).
+first synthesis at DW 16 counted 91,661. Ports and registers, and the rules where
+requests meet, are in the interface specification.
 
 Data path
 ---------

@@ -1,0 +1,74 @@
+BACKEND = flow/backend.mk flow/scripts/corners.tcl
+HANDOFF = $(BUILD)/handoff
+
+# OUTPUT KEYS
+# As the stage keys, for stages that save no database under their own name.
+define output_key
+$(BUILD)/$(1).key: FORCE $(4)
+	@mkdir -p $(BUILD)
+	@test -f $(2) || rm -f $(BUILD)/$(1).done
+	@sha256sum $(3) $(4) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_key,scan_stitch,$(COMMON) $(BACKEND) flow/scripts/scan_stitch.tcl flow/scripts/scan_trace.tcl,$(BUILD)/place.done))
+$(eval $(call stage_key,cts,$(COMMON) $(BACKEND) flow/scripts/cts.tcl,$(BUILD)/scan_stitch.done))
+$(eval $(call stage_key,groute,$(COMMON) $(BACKEND) flow/scripts/groute.tcl,$(BUILD)/cts.done))
+$(eval $(call stage_key,droute,$(COMMON) $(BACKEND) flow/scripts/droute.tcl,$(BUILD)/groute.done))
+$(eval $(call output_key,finish,$(BUILD)/final.odb,$(COMMON) $(BACKEND) flow/scripts/finish.tcl flow/scripts/scan_trace.tcl,$(BUILD)/droute.done))
+$(eval $(call output_key,gds,$(BUILD)/final.gds,$(BACKEND) flow/scripts/picture.py,$(BUILD)/finish.done))
+$(eval $(call output_key,views,$(HANDOFF)/bse.lef,$(COMMON) $(BACKEND) flow/scripts/views.tcl,$(BUILD)/finish.done))
+
+# GLOBAL ROUTE
+# The router writes its congestion file only where routing cells overflow,
+# so its per-layer table of the full route is kept from the log as well.
+$(BUILD)/groute.done: $(BUILD)/groute.key
+	$(OPENROAD) flow/scripts/groute.tcl 2>&1 | tee $(BUILD)/groute.log; test $${PIPESTATUS[0]} -eq 0
+	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' $(BUILD)/groute.log
+	awk '/Final congestion report/ {table = ""; keep = 1} keep {table = table $$0 "\n"} /^Total / {keep = 0} END {printf "%s", table}' \
+	  $(BUILD)/groute.log > $(BUILD)/groute_congestion.txt
+	cp $< $@
+
+# GDS
+# KLayout streams the final DEF with the platform's layer map and takes the
+# cells from the kit's GDS. The .lyt names its LEFs relative to the DEF's
+# folder, or the GDS loses its vias. The macros have no GDS and stay empty.
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+GDS_CELLS = $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ADDITIONAL_LEFS)
+
+$(BUILD)/gds.done: $(BUILD)/gds.key
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(ASAP7)/KLayout/asap7.lyt --output $(BUILD)/klayout.lyt \
+	  --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file= -rd out_file=$(BUILD)/final.gds \
+	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/gds.log; test $${PIPESTATUS[0]} -eq 0
+	BSE_MACROS="$(BSE_MACROS)" $(PYTHON_EXE) flow/scripts/picture.py $(BUILD)/final.def $(BUILD)/final.png
+	cp $< $@
+
+# HAND-OFF VIEWS
+# One session for each mode and corner.
+$(BUILD)/views.done: $(BUILD)/views.key
+	@mkdir -p $(HANDOFF)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/views_$${mode}_$$corner.log; \
+	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  done; \
+	done
+	cp $< $@
+
+.PHONY: scan_stitch cts groute droute finish gds views backend
+scan_stitch: $(BUILD)/scan_stitch.done
+cts: $(BUILD)/cts.done
+groute: $(BUILD)/groute.done
+droute: $(BUILD)/droute.done
+finish: $(BUILD)/finish.done
+gds: $(BUILD)/gds.done
+views: $(BUILD)/views.done
+backend: gds views

@@ -1,0 +1,69 @@
+source flow/scripts/corners.tcl
+set ::clock_tree_built 1
+load_corners groute
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# DETAILED ROUTE
+# The router works from the global route guides kept in the database. Its
+# threads are those of the openroad command line.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+detailed_route \
+  -output_drc build/flow/droute_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+# ANTENNAS
+# The technology LEF of the kit states no antenna rule and the kit has no
+# diode cell, so there is nothing to repair. The check still runs, and
+# anything that it finds stops the stage.
+set antennas [check_antennas -report_file build/flow/droute_antennas.rpt]
+puts "antenna violations: $antennas"
+if {$antennas} {
+  error "$antennas antenna violations after detailed route"
+}
+
+# M7 CORRIDORS
+# No signal or clock wire on M7 may enter a corridor.
+set m7 [$tech findLayer M7]
+set corridors {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m7} {
+    lappend corridors [list [$box xMin] [$box xMax]]
+  }
+}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set segment [odb::dbWirePathShape]
+set intruders 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $segment]} {
+      set shape [$segment cget -shape]
+      if {[$shape isVia] || [$shape getTechLayer] ne $m7} {
+        continue
+      }
+      foreach corridor $corridors {
+        lassign $corridor left right
+        if {[$shape xMin] < $right && [$shape xMax] > $left} {
+          incr intruders
+        }
+      }
+    }
+  }
+}
+puts "M7 wires inside a corridor: $intruders"
+if {$intruders} {
+  error "$intruders M7 wires enter a corridor"
+}
+
+save_stage droute
+report_design_area

@@ -1,0 +1,96 @@
+source flow/scripts/corners.tcl
+set ::clock_tree_built 1
+load_corners cts
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+# ROUTING LAYERS
+# Signals on M2 to M7, clocks on M4 to M7. M1 carries the rails and the cell
+# pins only.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+# M7 CORRIDORS
+# The three corridor blockages from the floorplan must still be in place.
+set m7 [$tech findLayer M7]
+set corridors {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m7} {
+    lappend corridors [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[llength $corridors] != 3} {
+  error "found [llength $corridors] M7 corridor blockages, expected 3"
+}
+
+# GLOBAL ROUTE
+# Pin access is left to the detailed router, which computes it anyway. Run
+# here as well, it took 80 minutes on two threads.
+global_route -congestion_iterations 50 -congestion_report_file build/flow/groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_tns -max
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+# Slew and capacitance with the routed wire lengths, then hold at FF with the
+# same margin as after the tree. Cells that moved are routed again
+# incrementally. Setup is not repaired here: the misses left after the tree
+# come from logic depth, and one pass of setup repair on global route
+# parasitics ran for over 20 minutes without a result.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/flow/groute_congestion_repair.rpt
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/flow/groute_congestion_timing.rpt
+check_placement -verbose
+
+# CORRIDOR CHECK
+# A route guide is a whole routing cell, so one at a corridor edge may
+# overlap it. Only guides that lie wholly inside a corridor count here, and
+# the wires themselves are checked after detailed routing.
+set intruders 0
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {[$guide getLayer] ne $m7} {
+      continue
+    }
+    set box [$guide getBox]
+    foreach corridor $corridors {
+      lassign $corridor left bottom right top
+      if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] < $top && [$box yMax] > $bottom} {
+        incr intruders
+      }
+    }
+  }
+}
+puts "M7 route guides inside a corridor: $intruders"
+if {$intruders} {
+  error "$intruders M7 route guides lie inside a corridor"
+}
+
+estimate_parasitics -global_routing
+save_stage groute
+
+# TIMING AFTER GLOBAL ROUTE
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+report_port_registers
+report_tns -max
+report_tns -min
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > build/flow/groute_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} >> build/flow/groute_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

@@ -44,7 +44,11 @@ and coverage (99.1% of lines, 97.8% of branches) in CI; constraints for
 which meets the trial timing gate; the project's own checks.
 
 Open: clock trees, routing, GDS and the full sign-off run in both modes;
-hold with real clocks; static IR drop. Nothing is signed off: the only
+hold with real clocks; static IR drop. The back-end stages in
+`flow/backend.mk` (scan stitching by location, clock tree, global and
+detailed route, finish, views) are work in progress: the clock tree and
+global route ran only on earlier placements that missed timing (run records
+2026-12-20-cts and 2026-12-20-groute), and `make ci` does not include them. Nothing is signed off: the only
 sign-off is a SIGNOFF PASS of `signoff run signoff/bse.toml`, which has not
 been run in full.
 
