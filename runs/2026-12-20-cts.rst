@@ -94,7 +94,9 @@ gate, each on the same tree-only database:
      - 60.5
      - 61.1
 
-The first rule piled 45 registers onto one leaf that was itself late. Nets
+The second run, from which the global and detailed route records start,
+still used the first rule. The first rule piled 45 registers onto one leaf
+that was itself late. Nets
 further up the branch slow down everything below them, whether they take
 the registers themselves or, in the last trial, 13 new buffers on one net.
 The third rule is the one kept in the script. It does not reach the 50 ps, which stays open: the

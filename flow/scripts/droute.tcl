@@ -8,12 +8,19 @@ set tech [[ord::get_db] getTech]
 
 # DETAILED ROUTE
 # The router works from the global route guides kept in the database. Its
-# threads are those of the openroad command line.
+# threads are those of the openroad command line. DROUTE_END_ITERATION stops
+# it early for a trial of the later stages: the first full pass took 73
+# minutes on four threads.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-detailed_route \
+set limits {}
+if {[info exists ::env(DROUTE_END_ITERATION)]} {
+  set limits [list -droute_end_iter $::env(DROUTE_END_ITERATION)]
+}
+detailed_route {*}$limits \
   -output_drc build/flow/droute_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1
+save_stage droute
 
 # ANTENNAS
 # The technology LEF of the kit states no antenna rule and the kit has no
@@ -64,6 +71,4 @@ puts "M7 wires inside a corridor: $intruders"
 if {$intruders} {
   error "$intruders M7 wires enter a corridor"
 }
-
-save_stage droute
 report_design_area

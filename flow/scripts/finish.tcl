@@ -7,9 +7,10 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # FILL
-# Plain fillers only. Decap cells carry M1 shapes that can break spacing to
-# the wires that are already routed.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, in each Vt, since the placer fills every gap with the
+# implant of its neighbours. Decap cells carry M1 shapes that can break
+# spacing to the wires that are already routed.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
@@ -25,7 +26,7 @@ if {[exec cat build/flow/final_scan_order.txt] ne [exec cat build/flow/scan_orde
 # Written before extraction, which drops the router's patches.
 write_db build/flow/final.odb
 write_def build/flow/final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} build/flow/final.v
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} build/flow/final.v
 
 # EXTRACTION
 # The kit has one set of extraction rules, so both corners read the same

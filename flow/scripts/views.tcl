@@ -52,6 +52,16 @@ if {$corner eq "slow"} {
 # The kit has one set of extraction rules, so both corners take the same
 # parasitics.
 if {$corner eq "slow" && $mode eq "func"} {
+  # The M7 corridor blockages would become obstructions of the abstract and
+  # close the corridors to the top-level buses. They are taken out of this
+  # session's copy of the layout, which is not saved.
+  set block [ord::get_db_block]
+  set m7 [[[ord::get_db] getTech] findLayer M7]
+  foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $m7} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
   write_abstract_lef $handoff/bse.lef
   file copy -force build/flow/final.v $handoff/bse.v
   file copy -force build/flow/final.spef $handoff/bse_slow.spef
