@@ -31,6 +31,43 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off: [llength $macro_pins]"
 
+# PORT REGISTER ROOT
+# The port budgets count from the mean clock arrival, and a register at a
+# port may lie at most 5% of the period (50 ps on clk) from it. On the
+# ungated tree the channelizer pin registers at the south-west corner came
+# out about 60 ps late, and moving them to other nets after the tree did not
+# reach 50 ps. The ungated port registers therefore get a root buffer of
+# their own at their centre, so that the tree builder gives them a subtree
+# and balances its latency against the clock gates' subtrees.
+set ports [port_registers]
+set clock_net [$block findNet clk]
+set port_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[dict exists $ports [string map {\\ {}} [[$iterm getInst] getName]]]} {
+    lappend port_pins $iterm
+  }
+}
+set x 0
+set y 0
+foreach iterm $port_pins {
+  lassign [[$iterm getInst] getLocation] item_x item_y
+  incr x $item_x
+  incr y $item_y
+}
+set port_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] port_clock_root]
+$port_root setLocation [expr {$x / [llength $port_pins]}] [expr {$y / [llength $port_pins]}]
+$port_root setPlacementStatus PLACED
+set port_clock [odb::dbNet_create $block port_clk]
+$port_clock setSigType CLOCK
+[$port_root findITerm A] connect $clock_net
+[$port_root findITerm Y] connect $port_clock
+foreach iterm $port_pins {
+  $iterm disconnect
+  $iterm connect $port_clock
+}
+puts "ungated port registers on port_clk: [llength $port_pins]"
+detailed_placement
+
 # TREE
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
@@ -101,97 +138,6 @@ read_sdc constraints/bse_func.sdc
 free_test_pins
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# PORT REGISTER CLOCKS
-# The port budgets count from the mean clock arrival, and a register at a
-# port may lie at most 5% of the period (50 ps on clk) from it. A port
-# register more than 25 ps off moves to the leaf net of its own gate whose
-# registers arrive nearest the mean, among the leaves driven within 40 um of
-# it. Each register moved onto a leaf counts as 2 ps later, and a move must
-# gain 10 ps. Two rounds, with the arrivals measured again in between.
-# Nets further up a branch are no candidates: a few registers there slow
-# down the whole branch below.
-proc clock_gate_of {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set cell [[$net getFirstOutput] getInst]
-    if {[string match ICG* [[$cell getMaster] getName]]} {
-      return [$cell getName]
-    }
-    set net [[$cell findITerm A] getNet]
-  }
-  return root
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc balance_port_registers {ports reach} {
-  set leaf_latencies {}
-  set register_pins {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set latency [expr {[dict get $corners slow] * 1e12}]
-    dict lappend leaf_latencies [$iterm getNet] $latency
-    lappend register_pins [list $iterm $latency $pin]
-  }
-  set all [lmap item $register_pins {lindex $item 1}]
-  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  set leaves {}
-  dict for {net latencies} $leaf_latencies {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      dict lappend leaves [clock_gate_of $net] [list $net [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] [$driver getInst]]
-    }
-  }
-
-  set off_mean {}
-  foreach item $register_pins {
-    lassign $item iterm latency pin
-    if {[dict exists $ports [get_name [$pin instance]]] && abs($latency - $mean) > 25} {
-      lappend off_mean [list {*}$item [expr {abs($latency - $mean)}]]
-    }
-  }
-  set added {}
-  set moved 0
-  foreach item [lsort -real -decreasing -index 3 $off_mean] {
-    lassign $item iterm latency pin
-    set candidates [dict get $leaves [clock_gate_of [$iterm getNet]]]
-
-    set inst [$iterm getInst]
-    lassign [centre $inst] x y
-    set best [$iterm getNet]
-    set best_off [expr {abs($latency - $mean) - 10}]
-    foreach candidate $candidates {
-      lassign $candidate net net_latency driver
-      lassign [centre $driver] driver_x driver_y
-      if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} {
-        continue
-      }
-      set count [expr {[dict exists $added $net] ? [dict get $added $net] : 0}]
-      set off [expr {abs($net_latency + 2.0 * $count - $mean)}]
-      if {$off < $best_off} {
-        set best $net
-        set best_off $off
-      }
-    }
-    if {$best ne [$iterm getNet]} {
-      puts [format "%-45s %6.1f ps off the mean, moves to %s (%5.1f)" [$inst getName] [expr {$latency - $mean}] [$best getName] $best_off]
-      $iterm disconnect
-      $iterm connect $best
-      dict incr added $best
-      incr moved
-    }
-  }
-  return $moved
-}
-
-set ports [port_registers]
-foreach round {1 2} {
-  puts "port registers moved: [balance_port_registers $ports [expr {40 * $dbu}]]"
-  estimate_parasitics -placement
-}
 
 # TREE REPORT
 report_cts
