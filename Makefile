@@ -92,3 +92,25 @@ ci: function gplace early check
 
 clean:
 	rm -rf $(BUILD)
+include flow/backend.mk
+
+# SIGN-OFF
+# The flow to GDS and the hand-off views, then the sign-off command and the
+# project's own checks. Every step runs even when one before it failed, and
+# the target fails at the end if any did. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_LOG = build/signoff.log
+.PHONY: signoff
+signoff: gds views
+	@mkdir -p build
+	@rm -f build/checks.log
+	@status=0; \
+	signoff run signoff/bse.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG); \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	for target in check checks; do \
+	  $(MAKE) --no-print-directory -k $$target 2>&1 | tee -a build/checks.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; \
+	grep -E '^SIGNOFF ' $(SIGNOFF_LOG); \
+	grep -hE '^(PASS|FAIL) ' build/checks.log; \
+	exit $$status

@@ -47,3 +47,5 @@ reason = "the flip-flops are swapped for scan flip-flops after synthesis and sti
 
 [files]
 synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
