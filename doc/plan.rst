@@ -510,11 +510,34 @@ would keep its counters through a reset.
 Scan
 ~~~~
 
-Every flip-flop is a scan flop except those of the reset synchronizers. The
-flow stitches them by location into 16 chains on ``clk`` (``scan_in[15:0]``
-to ``scan_out[15:0]``) and one on ``reg_clk`` (bit 16). In the RTL the scan
-outputs are tied low. The clock gates are transparent in shift through
-``scan_en``, and no chain ends on a synchronizer's first stage.
+Every flip-flop is a scan flop except the 20 listed below. The flow swaps
+the flip-flops for scan flops after synthesis and stitches them by location
+after global placement into 16 chains on ``clk`` (``scan_in[15:0]`` to
+``scan_out[15:0]``, 997 or 998 flip-flops each) and one on ``reg_clk`` (bit
+16, 94 flip-flops). The kit's scan flop has an inverted output, so a chain
+inverts where it has an odd number of stages, and the flow writes each
+chain's polarity beside its order. In the RTL the scan outputs are tied low.
+The clock gates are transparent in shift through ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flip-flops kept off the chains
+     - count
+     - reason
+   * - all four stages of each reset synchronizer (``u_rst_clk``,
+       ``u_rst_port_clk``, ``u_rst_reg_clk``, ``u_rst_logic_reg_clk``)
+     - 16
+     - The first two stages set asynchronously, which no scan flop of the kit
+       can. The two that follow drive the reset of a whole domain, and a
+       chain through them would let the shift pattern reset the domain in
+       capture. The tester controls them through ``rst_n`` and ``reg_rst_n``.
+   * - the first stage of each level synchronizer (``u_bridge.u_bus.u_sync``,
+       three bits, and ``u_bridge.u_core.u_sync``)
+     - 4
+     - A scan mux would give the first stage a second input from its own
+       domain, and the stage must see only the signal from the other clock.
+       A chain therefore never ends on one either.
 
 Floorplan
 ---------
