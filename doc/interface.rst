@@ -126,8 +126,11 @@ Ports
      - north
      - 16 chains on ``clk`` and one (bit 16) on ``reg_clk``
 
-``test_mode`` and ``scan_in`` are not read by the RTL, and ``scan_out`` is
-tied low there. The flow connects them when it stitches the scan chains.
+``scan_in`` is not read by the RTL, and ``scan_out`` is tied low there. The
+flow connects both when it stitches the scan chains. ``test_mode`` has no
+load in this block. The clock gates take ``scan_en`` as their test enable,
+and the reset synchronizers stay off the chains, so the pin is kept for the
+chip's test controller and held at its mode's value.
 
 Register map
 ------------
