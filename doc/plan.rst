@@ -607,7 +607,9 @@ The grid has M1 and M2 rails on every row, M5 and M6 straps at a 5.4 um
 pitch, and M7 straps (0.544 um wide, 10.8 um pitch) outside the corridors,
 which are the block's supply pins. The chip feeds them from M8 straps. We
 assume M8 supply straps at a 20 um pitch for each net, crossing every M7 strap,
-and the IR analysis feeds the grid only at those crossings.
+and the IR analysis feeds the grid only at those crossings: 144 points on VDD
+and 152 on VSS, which ``make power_sources`` writes from the grid into the
+sign-off configuration.
 
 The pitch is derived from the drop along an M7 strap fed at both ends of a
 segment of length ``p``: ``dV = j * r * p^2 / 8``. The M7 sheet resistance

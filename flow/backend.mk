@@ -15,7 +15,8 @@ $(eval $(call stage_key,scan_stitch,$(COMMON) $(BACKEND) flow/scripts/scan_stitc
 $(eval $(call stage_key,cts,$(COMMON) $(BACKEND) flow/scripts/cts.tcl,$(BUILD)/scan_stitch.done))
 $(eval $(call stage_key,groute,$(COMMON) $(BACKEND) flow/scripts/groute.tcl,$(BUILD)/cts.done))
 $(eval $(call stage_key,droute,$(COMMON) $(BACKEND) flow/scripts/droute.tcl,$(BUILD)/groute.done))
-$(eval $(call output_key,finish,$(BUILD)/final.odb,$(COMMON) $(BACKEND) flow/scripts/finish.tcl flow/scripts/scan_trace.tcl,$(BUILD)/droute.done))
+$(eval $(call stage_key,eco,$(COMMON) $(BACKEND) flow/scripts/extract.tcl flow/scripts/eco.tcl,$(BUILD)/droute.done))
+$(eval $(call output_key,finish,$(BUILD)/final.odb,$(COMMON) $(BACKEND) flow/scripts/finish.tcl flow/scripts/scan_trace.tcl,$(BUILD)/eco.done))
 $(eval $(call output_key,gds,$(BUILD)/final.gds,$(BACKEND) flow/scripts/picture.py,$(BUILD)/finish.done))
 $(eval $(call output_key,views,$(HANDOFF)/bse.lef,$(COMMON) $(BACKEND) flow/scripts/views.tcl,$(BUILD)/finish.done))
 
@@ -27,6 +28,18 @@ $(BUILD)/groute.done: $(BUILD)/groute.key
 	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' $(BUILD)/groute.log
 	awk '/Final congestion report/ {table = ""; keep = 1} keep {table = table $$0 "\n"} /^Total / {keep = 0} END {printf "%s", table}' \
 	  $(BUILD)/groute.log > $(BUILD)/groute_congestion.txt
+	cp $< $@
+
+# ECO
+# The routed database's antenna and M7 corridor counts must be zero. They
+# are tested here rather than in the routing stage, so that a failure keeps
+# the routed database. Extraction runs in a session of its own, whose
+# database is not kept.
+$(BUILD)/eco.done: $(BUILD)/eco.key
+	awk 'NF != 2 || $$2 != 0 {print "routing check failed: " $$0; bad = 1} END {exit bad || NR != 2}' $(BUILD)/droute_checks.txt
+	$(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(BUILD)/extract.log; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
+	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' $(BUILD)/eco.log
 	cp $< $@
 
 # GDS
@@ -63,12 +76,19 @@ $(BUILD)/views.done: $(BUILD)/views.key
 	done
 	cp $< $@
 
-.PHONY: scan_stitch cts groute droute finish gds views backend
+.PHONY: scan_stitch cts groute droute eco finish gds views backend
 scan_stitch: $(BUILD)/scan_stitch.done
 cts: $(BUILD)/cts.done
 groute: $(BUILD)/groute.done
 droute: $(BUILD)/droute.done
+eco: $(BUILD)/eco.done
 finish: $(BUILD)/finish.done
 gds: $(BUILD)/gds.done
 views: $(BUILD)/views.done
 backend: gds views
+
+# POWER FEED POINTS
+# Renews signoff/bse_power.toml after a change of the power grid.
+.PHONY: power_sources
+power_sources: $(BUILD)/pdn.done
+	$(OPENROAD) flow/scripts/power_sources.tcl

@@ -1,5 +1,6 @@
-include = "signoff/bse.limits.toml"
+include = ["signoff/bse.limits.toml", "signoff/bse_power.toml"]
 design = "design.json"
+patience = 3
 
 # MACROS
 [[macro]]

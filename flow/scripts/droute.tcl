@@ -24,13 +24,12 @@ save_stage droute
 
 # ANTENNAS
 # The technology LEF of the kit states no antenna rule and the kit has no
-# diode cell, so there is nothing to repair. The check still runs, and
-# anything that it finds stops the stage.
+# diode cell, so there is nothing to repair. The check still runs; its count
+# and that of the corridor check below go to droute_checks.txt, and make
+# fails on a count above zero after the database is kept, so that a rerun
+# starts from the routed database.
 set antennas [check_antennas -report_file build/flow/droute_antennas.rpt]
 puts "antenna violations: $antennas"
-if {$antennas} {
-  error "$antennas antenna violations after detailed route"
-}
 
 # M7 CORRIDORS
 # No signal or clock wire on M7 may enter a corridor.
@@ -68,7 +67,8 @@ foreach net [$block getNets] {
   }
 }
 puts "M7 wires inside a corridor: $intruders"
-if {$intruders} {
-  error "$intruders M7 wires enter a corridor"
-}
+set checks [open build/flow/droute_checks.txt w]
+puts $checks "antenna_violations $antennas"
+puts $checks "m7_corridor_wires $intruders"
+close $checks
 report_design_area

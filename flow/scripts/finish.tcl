@@ -1,7 +1,7 @@
 source flow/scripts/corners.tcl
 source flow/scripts/scan_trace.tcl
 set ::clock_tree_built 1
-load_corners droute
+load_corners eco
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
