@@ -621,3 +621,45 @@ is about 0.4 ohm a square (12.5 ohm/um at the minimum width of 32 nm), so a
 own grid. The remaining 2% of the specification's 3% is left to the chip's
 M8, M9 and bumps, since drops of the levels add. The power figure is an
 estimate until the sign-off power run on the sustained workload replaces it.
+
+Clock trees and routing
+-----------------------
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock gets one tree, built from ``BUFx4``, ``BUFx8`` and ``BUFx12`` in
+LVT with a ``BUFx12`` root, on wires estimated at M5's resistance, since
+clock nets route on M4 to M7. The clock gates' outputs become the roots of
+their own subtrees, which the builder balances against the ungated ones.
+
+- The macros' 27 clock pins are taken off before the tree. Each is then hung
+  on the leaf net of its own clock net's tree that lies nearest to it, so
+  that a macro is clocked with the flip-flops around it and not on a macro
+  tree of its own.
+- The 117 ungated port registers of ``clk`` hang on a root buffer of their
+  own (``port_clock_root``, net ``port_clk``) at their centre. The port
+  budgets count from the mean clock arrival at the registers, and a port
+  register may lie at most 5% of the period (50 ps) from it. Left on the
+  ungated tree, the channelizer pin registers at the south-west corner came
+  out about 60 ps late.
+
+After the tree the constraints are read again, so that the port budgets take
+the mean arrival. Setup is repaired at SS, then hold at FF with 15 ps of
+margin above the 8 ps of hold uncertainty, which leaves room for the change
+from estimated to extracted wires.
+
+Routing and ECO
+~~~~~~~~~~~~~~~
+
+Global routing runs with 0.6 of M2's capacity taken away, 0.45 of M3's and
+0.2 above, since the first detailed route left nearly all of its markers at
+the cell pins on M2 and M3. Slew, capacitance, setup and hold are repaired
+again on the global route parasitics. Detailed routing then has no overflow
+to resolve, and the antenna count (the kit states no antenna rule) and the
+count of M7 wires inside a corridor must both be zero.
+
+The ECO stage extracts the routed database and repairs what setup and hold
+still miss at SS and FF, with only new and resized cells free to move, and
+routes their nets again. Fill follows, then the final database, DEF and
+netlist, the GDS and one timing view for each mode and corner.
