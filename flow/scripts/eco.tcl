@@ -21,6 +21,16 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
   exit
 }
 
+# Any repair here is followed by a detailed route of the whole block, which
+# visits every tile in each pass: 7 hold buffers left 348 markers after a
+# first pass of 25 minutes. ECO_REPAIR=0 keeps the routed database unchanged
+# and leaves the misses to sign-off.
+if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
+  puts "eco: repair left out (ECO_REPAIR=0), the routed database is kept"
+  save_stage eco
+  exit
+}
+
 # REPAIR
 # On the extracted parasitics, setup at SS and then hold at FF with a small
 # margin. Only new and resized cells may move in legalization.
