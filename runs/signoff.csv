@@ -1,0 +1,15 @@
+name,figure,value
+bse,bench_spectrum_cycles,2048
+bse,cell_area_um2,15991
+bse,core_area_um2,51478.1
+bse,die_area_um2,53576.3
+bse,excepted_endpoints,372
+bse,exceptions,20
+bse,hold_slack_ns,-0.016251
+bse,max_delays_ns,1
+bse,period_ns,1
+bse,power_mw,131.584
+bse,setup_slack_ns,0.023072
+bse,synth_cells,105811
+bse,timed_endpoints,67148
+bse,wire_length_um,541823
