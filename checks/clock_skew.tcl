@@ -72,7 +72,9 @@ read_db $database
 
 # PARASITICS
 # Extracted when the database is routed, else estimated from placement with
-# clock wires at M5's resistance.
+# clock wires at M5's resistance. extract_parasitics alone leaves the timer
+# without wires, so the extraction is read back as SPEF: the flow's own,
+# written beside the database, when it is newer than the database.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
@@ -82,8 +84,14 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  set spef [file rootname $database].spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
+    file mkdir build/checks
+    set spef build/checks/clock_skew_[file rootname [file tail $database]].spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $spef
+  }
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -91,6 +99,10 @@ if {$routed} {
 
 set ::clock_tree_built 1
 read_sdc constraints/bse_func.sdc
+if {$routed} {
+  read_spef $spef
+  puts "parasitics from $spef"
+}
 set_propagated_clock [all_clocks]
 
 # PORT REGISTERS

@@ -160,3 +160,9 @@ reading of the plan gave six more cases (R1 to R6), handled the same way.
      - Read raw words 256-h to 255 first with the lanes rotated and keep raw
        copies of words 0 to h-1 for the end of the pass.
      - ``sources`` (seams and DC at h = 4), model self-test
+
+The static IR drop could not be shown either way before routing. The
+routed layout of the first full pass (run record first_pass) reads 7.52% on
+VDD and 6.97% on VSS against 3%, highest under the first and the middle M7
+corridor, where no M7 strap and so no feed point lies. It is on the pending
+list, and the grid under the corridors is the next change.
