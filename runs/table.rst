@@ -112,3 +112,35 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - not run
      - not run
      - not read
+   * - cts_gate
+     - clock tree, repair
+     - +2.41
+     - 0
+     - +7.47 (FF, estimated wires)
+     - not run
+     - not run
+     - 25,676
+   * - groute_gate
+     - global route, repair
+     - -7.65
+     - -10.4
+     - +15.01 (FF, global route)
+     - 0
+     - not run
+     - 25,697
+   * - clock_slew_trial
+     - clock tree, repair (trial of the stage)
+     - +2.41
+     - 0
+     - +11.61 (FF, estimated wires)
+     - not run
+     - not run
+     - 25,615
+   * - first_pass
+     - GDS and sign-off, both modes
+     - +23.1 (extracted, sign-off)
+     - 0
+     - -16.3 at SS, -5.1 at FF (one endpoint)
+     - 0
+     - 0 router markers; DRC passes
+     - 25,697
