@@ -77,8 +77,15 @@ these checks failing::
          fail drop/VDD: 7.52 % (at most 3), 52.6 mV at u_fft.u_stage4.u_line.g_macro[0].g_rf64.u_sram.u_macro (169.052, 16.08)
          fail drop/VSS: 6.9664 % (at most 3), 48.8 mV at u_fft.u_stage4.u_line.g_macro[0].g_rf64.u_sram.u_macro (169.052, 16.08)
 
-The shift mode fails the same hold and slew items. Everything else passed
-or had nothing to judge: lock, design, bench, coverage, mutants, gatesim,
+The shift mode fails the same hold and slew items. With the three misses
+on the pending list, ``signoff run signoff/bse.toml --only slack,clocks,ir``
+on the same build read them as open::
+
+   OPEN  slack        36 of 42 items passed, 1225 s
+   OPEN  clocks       14 of 16 items passed, 1822 s
+   OPEN  ir           0 of 2 items passed, 2728 s
+
+In the full run everything else passed or had nothing to judge: lock, design, bench, coverage, mutants, gatesim,
 size, equiv, rtl, structure, crossings, placement, macros, grid, power,
 drc, lvs, corners, parasitics, electrical, sdc, constrained, exceptions and
 goals; antenna, frozen, rebuilt, levels, faults and record are N/A (the
