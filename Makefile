@@ -75,6 +75,10 @@ pdn: $(BUILD)/pdn.done
 gplace: $(BUILD)/gplace.done
 place: $(BUILD)/place.done
 
+.PHONY: unit_picture
+unit_picture: $(BUILD)/final.def
+	$(PYTHON_EXE) flow/scripts/unit_picture.py $(BUILD)/final.def $(BUILD)/units.png
+
 # CHECKS
 check:
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0

@@ -6,8 +6,8 @@ CHECKS_PYTHON ?= python3
 CHECKS_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 CHECKS_OPENROAD ?= openroad -no_init -no_splash -exit -threads 2
 
-.PHONY: checks check-xprop check-scan check-slvt check-m7 check-skew
-checks: check-xprop check-scan check-slvt check-m7 check-skew
+.PHONY: checks check-xprop check-scan check-slvt check-m7 check-skew check-accumulate
+checks: check-xprop check-scan check-slvt check-m7 check-skew check-accumulate
 
 check-xprop:
 	@$(CHECKS_PYTHON) checks/xprop.py
@@ -23,3 +23,6 @@ check-m7:
 
 check-skew:
 	@FLOW_HOME=$(CHECKS_FLOW_HOME) $(CHECKS_OPENROAD) checks/clock_skew.tcl
+
+check-accumulate:
+	@FLOW_HOME=$(CHECKS_FLOW_HOME) $(CHECKS_OPENROAD) checks/accumulate_slack.tcl

@@ -69,3 +69,10 @@ output_pct = [0.0, 30.0]
 [[goal]]
 figure = "bench_spectrum_cycles"   # clocks per spectrum in the sustained workload
 max = 2048
+
+# OUTLINE
+# The die that the starting utilization of 46% gives to the frozen RTL
+# (53,576.3 um2, 2:1), rounded up to the next 25 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 53600
