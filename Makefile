@@ -40,6 +40,7 @@ ORFS_WORK = $(abspath $(BUILD)/orfs)
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/bse/base
 
 $(BUILD)/synth.done: $(BUILD)/synth.key
+	@date +"%s start $@" >> $(BUILD)/times.log
 	rm -rf $(ORFS_WORK)
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
 	  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
@@ -54,18 +55,23 @@ $(BUILD)/synth.done: $(BUILD)/synth.key
 	cp $(ORFS_WORK)/reports/asap7/bse/base/synth_stat.txt $(BUILD)/synth_stat.txt
 	$(OPENROAD) flow/scripts/synth_report.tcl 2>&1 | tee $(BUILD)/synth_report.log; test $${PIPESTATUS[0]} -eq 0
 	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' $(BUILD)/synth_report.log
+	@date +"%s end $@" >> $(BUILD)/times.log
 	cp $< $@
 
 # OWN STAGES
 $(BUILD)/%.done: $(BUILD)/%.key
+	@date +"%s start $@" >> $(BUILD)/times.log
 	$(OPENROAD) flow/scripts/$*.tcl 2>&1 | tee $(BUILD)/$*.log; test $${PIPESTATUS[0]} -eq 0
 	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' $(BUILD)/$*.log
+	@date +"%s end $@" >> $(BUILD)/times.log
 	cp $< $@
 
 $(BUILD)/place.done: $(BUILD)/place.key
+	@date +"%s start $@" >> $(BUILD)/times.log
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(BUILD)/place.log; test $${PIPESTATUS[0]} -eq 0
 	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' $(BUILD)/place.log
 	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD)/place.def $(BUILD)/place.png
+	@date +"%s end $@" >> $(BUILD)/times.log
 	cp $< $@
 
 synth: $(BUILD)/synth.done
@@ -99,22 +105,26 @@ clean:
 include flow/backend.mk
 
 # SIGN-OFF
-# The flow to GDS and the hand-off views, then the sign-off command and the
-# project's own checks. Every step runs even when one before it failed, and
-# the target fails at the end if any did. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# The flow to GDS and the hand-off views, then the sign-off command and, side
+# by side with it, the project's own checks on two threads each. Every step
+# runs even when one before it failed, and the target fails at the end if
+# any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_LOG = build/signoff.log
 .PHONY: signoff
-signoff: gds views
+signoff: gds views $(BUILD)/power_sources.done
 	@mkdir -p build
 	@rm -f build/checks.log
+	@date +"%s start signoff" >> $(BUILD)/times.log
 	@status=0; \
-	signoff run signoff/bse.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG); \
-	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	signoff run signoff/bse.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & \
+	signoff_job=$$!; \
 	for target in check checks; do \
-	  $(MAKE) --no-print-directory -k $$target 2>&1 | tee -a build/checks.log; \
-	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	  $(MAKE) --no-print-directory -k $$target >> build/checks.log 2>&1 || status=1; \
 	done; \
+	date +"%s end checks" >> $(BUILD)/times.log; \
+	wait $$signoff_job || status=1; \
+	date +"%s end signoff" >> $(BUILD)/times.log; \
+	tail -n 40 $(SIGNOFF_LOG); \
 	grep -E '^SIGNOFF ' $(SIGNOFF_LOG); \
 	grep -hE '^(PASS|FAIL) ' build/checks.log; \
 	exit $$status

@@ -1,10 +1,10 @@
-# M7 left free: an M7 track (the layer's track grid across the die width) is
-# free when no M7 shape of the block (signal or clock wire, via landing,
-# strap, pin or macro) comes within the layer's minimum spacing of a
-# minimum-width wire on that track anywhere over the die height. At least a
-# third of all M7 tracks must be free. Seen to fail on a copy of the pdn
-# database with every track outside the corridors taken and one strap laid
-# across the middle corridor (1670 of 5026 tracks free).
+# M7 left to the top-level buses: an M7 track (the layer's track grid across
+# the die width) is free when it lies inside a corridor blockage over the
+# whole die height and no M7 shape of the block (signal or clock wire, via
+# landing, strap, pin or macro) comes within the layer's minimum spacing of
+# a minimum-width wire on it anywhere. Gaps between supply straps outside
+# the corridors are not counted, since the block's own routing may take
+# them. At least a third of all M7 tracks must be free.
 
 # The flow's latest database unless one is named.
 if {![info exists ::env(CHECK_DB)]} {
@@ -159,15 +159,11 @@ proc covered {intervals} {
 
 # TRACK COUNT
 set free 0
+set open_outside 0
 set used_length 0
 set blocked_length 0
 for {set index 0} {$index < $count} {incr index} {
   set centre [expr {$origin + $index * $pitch}]
-  if {[info exists used($index)]} {
-    set used_length [expr {$used_length + [covered $used($index)]}]
-  } else {
-    incr free
-  }
   set inside {}
   foreach blockage $blockages {
     lassign $blockage x_min x_max y_min y_max
@@ -175,18 +171,26 @@ for {set index 0} {$index < $count} {incr index} {
       lappend inside [list $y_min $y_max]
     }
   }
-  set blocked_length [expr {$blocked_length + [covered $inside]}]
+  set held [covered $inside]
+  set blocked_length [expr {$blocked_length + $held}]
+  if {[info exists used($index)]} {
+    set used_length [expr {$used_length + [covered $used($index)]}]
+  } elseif {$held >= $height} {
+    incr free
+  } else {
+    incr open_outside
+  }
 }
 
 set capacity [expr {double($count) * $height}]
 set free_share [expr {double($free) / $count}]
 puts [format "database %s, %d M7 tracks at %.3f um over %.1f um, %d strap boxes and %d routed shapes on M7" \
   $database $count [expr {$pitch / 1000.0}] [expr {$height / 1000.0}] $straps $segments]
-puts [format "M7 track length under corridor blockages %.1f%%, taken by block wires and straps with their spacing %.1f%%" \
-  [expr {100 * $blocked_length / $capacity}] [expr {100 * $used_length / $capacity}]]
+puts [format "M7 track length under corridor blockages %.1f%%, taken by block wires and straps with their spacing %.1f%%, %d empty tracks outside the corridors not counted" \
+  [expr {100 * $blocked_length / $capacity}] [expr {100 * $used_length / $capacity}] $open_outside]
 if {3 * $free >= $count} {
-  puts [format "PASS m7_free: %d of %d M7 tracks free over the die height (%.2f%%), a third is %.1f" $free $count [expr {100 * $free_share}] [expr {$count / 3.0}]]
+  puts [format "PASS m7_free: %d of %d M7 tracks free in the corridors over the die height (%.2f%%), a third is %.1f" $free $count [expr {100 * $free_share}] [expr {$count / 3.0}]]
 } else {
-  puts [format "FAIL m7_free: %d of %d M7 tracks free over the die height (%.2f%%), a third is %.1f" $free $count [expr {100 * $free_share}] [expr {$count / 3.0}]]
+  puts [format "FAIL m7_free: %d of %d M7 tracks free in the corridors over the die height (%.2f%%), a third is %.1f" $free $count [expr {100 * $free_share}] [expr {$count / 3.0}]]
   exit 1
 }

@@ -543,12 +543,22 @@ Floorplan
 ---------
 
 The block is a rectangle twice as wide as high, with the data flowing west to
-east. Its size follows from the counted cells. The first synthesis, at
-DW 16, gave 91,661 cells without buffers and ties (12,815 um2), and once
-the synthesis buffers are removed and the flip-flops swapped for scan
-flip-flops the standard cells take 13,409 um2. With the 18 macros (9,457 um2) at 46%
-utilization the core is 315 x 158 um (2.00:1), inside a die of
-319.2 x 162.0 um. The plan's first estimate of 8,500 um2 of logic would have
+east. Its size follows from the counted cells. The planned size is about
+99,000 cells at DW 14, not the 50,000 of the first estimate: synthesis
+module by module gave 97,344 cells without buffers and ties (13,039 um2,
+``runs/data_width.rst``), and the first full pass ended with 98,763 logic
+cells. The three complex multipliers, the flip-flop delay lines of stages 6
+to 11 and the search's eight-lane smoothing window account for most of it,
+and synthesis module by module adds about 14% to keep flat mapping from
+stretching the short adders (``runs/synthesis_hierarchical.rst``). The size
+check of the sign-off allows 1.5 times the specification's 100,000, so
+150,000 cells.
+
+Once the synthesis buffers are removed and the flip-flops swapped for scan
+flip-flops, the standard cells take 14,222 um2. With the 18 macros
+(9,457 um2) at 46% utilization the core is 321.0 x 160.4 um (2.00:1),
+inside a die of 325.3 x 164.7 um (53,576 um2, within the specification's
+53,600 um2). The plan's first estimate of 8,500 um2 of logic would have
 given a 285 um core, on which the south belt and the north-east macro pair
 did not fit (DR10).
 
@@ -598,29 +608,138 @@ Routing and power grid
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Signals and clocks use M2 to M7. M7 runs vertically with a pitch of 64 nm,
-so the die has 5,026 M7 tracks. A third of them belongs to the top-level buses
-that cross the block from the front end to the demodulators: three corridors,
-each one ninth of the die width (35.5 um), at a sixth, a half and five sixths
-of the width, held by routing blockages for signal and supply wires.
+so the die has 5,083 M7 tracks. A third of them belongs to the top-level
+buses that cross the block from the front end to the demodulators. They are
+held as corridors, routing blockages for signal and supply wires over the
+full height, in the columns that no macro occupies:
 
-The grid has M1 and M2 rails on every row, M5 and M6 straps at a 5.4 um
-pitch, and M7 straps (0.544 um wide, 10.8 um pitch) outside the corridors,
-which are the block's supply pins. The chip feeds them from M8 straps. We
-assume M8 supply straps at a 20 um pitch for each net, crossing every M7 strap,
-and the IR analysis feeds the grid only at those crossings: 144 points on VDD
-and 152 on VSS, which ``make power_sources`` writes from the grid into the
-sign-off configuration.
+.. list-table::
+   :header-rows: 1
 
-The pitch is derived from the drop along an M7 strap fed at both ends of a
-segment of length ``p``: ``dV = j * r * p^2 / 8``. The M7 sheet resistance
-is about 0.4 ohm a square (12.5 ohm/um at the minimum width of 32 nm), so a
-0.544 um strap has ``r = 0.74 ohm/um``. At an estimated 0.2 A for the block
-(the macros' 45 mW and about 100 mW of logic at 0.7 V) spread over about
-20 M7 straps of 162 um per net, ``j = 63 uA/um``, and a 20 um pitch gives
-2.3 mV on M7, a third of the 1% of the supply that we keep for the block's
-own grid. The remaining 2% of the specification's 3% is left to the chip's
-M8, M9 and bumps, since drops of the levels add. The power figure is an
-estimate until the sign-off power run on the sustained workload replaces it.
+   * - corridor
+     - x (um)
+     - width (um)
+     - between
+   * - 1
+     - 0.0 to 14.2
+     - 14.2
+     - west die edge, window
+   * - 2
+     - 77.0 to 89.0
+     - 12.0
+     - stage 1 pair 2, stage 1 pair 3 (pin channel)
+   * - 3
+     - 97.3 to 111.3
+     - 14.0
+     - stage 1, stage 2
+   * - 4
+     - 152.9 to 164.9
+     - 12.0
+     - stage 3, stage 4 (pin channel)
+   * - 5
+     - 173.2 to 185.2
+     - 12.0
+     - stage 4, stage 5 (pin channel)
+   * - 6
+     - 214.8 to 226.8
+     - 12.0
+     - averager banks 0/2 and 1/3 (pin channel)
+   * - 7
+     - 243.5 to 258.9
+     - 15.4
+     - averager banks, spectrum memory
+   * - 8
+     - 275.7 to 287.7
+     - 12.0
+     - spectrum and candidate memories (pin channel)
+   * - 9
+     - 304.4 to 325.3
+     - 20.9
+     - candidate memory, east die edge
+
+Together they hold 124.5 um, 38.3% of the die width, and 1,943 of the
+5,083 M7 tracks. Nine corridors of 187 to 326 tracks replace the three of
+about 555 that the first floorplan held, so a top-level bus wider than 187
+bits must be split over two corridors, and the chip's bus plan takes the
+positions from the integration notes. The floorplan stage derives them from
+the placed macros: every gap of ``CORRIDOR_MIN_WIDTH`` (10 um) or more
+between macro columns becomes a corridor, and the stage stops if they hold
+less than ``CORRIDOR_SHARE`` (0.334) of the width. The macro columns follow
+the core width, which the frozen RTL fixes, so the positions are fixed with
+it. A core 7 um narrower would shrink corridor 7 below 10 um and drop it.
+The floorplan check holds the specification's third on its own and fails
+on a corridor over a macro.
+
+The corridors sit where the current is low. The macros draw 92.3 of the
+131.6 mW that the block takes on the sustained workload at TT (sign-off run
+of the first full pass), and the nine 1R1W register files of the south belt
+draw 6.7 mW each, about 60 mW in a strip 35 um high. The standard cells draw
+39.3 mW over about 42,000 um2, 1.3 uA/um2 on average. A corridor over a
+macro leaves that macro's current to the M6 straps, which carry it sideways
+to the first M7 strap outside the corridor.
+
+That is what limited the first full pass, whose grid had three corridors of
+35.5 um over the stage 1 and stage 3 to 5 delay lines and the spectrum
+memory. We solved the sign-off's resistor network of that run again (the
+same feed points and instance powers, ``runs/ir_grid.rst``). Its worst
+drop, 52.6 mV (7.5%) at the pins of the stage 4 register file under the
+middle corridor, splits as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - drop (mV)
+   * - macro M4 bars and V4 cuts
+     - 5
+   * - M5 straps and V5 cuts over the macro
+     - 4 to 5
+   * - M6 straps, 19 um sideways to the first M7 strap
+     - 28 to 40
+   * - M7 strap, up to 10 um to its feed point
+     - 4 to 15
+
+The grid therefore has these layers:
+
+- M1 and M2 rails on every row, M5 straps (0.12 um) and M6 straps
+  (0.288 um) at the platform's 5.4 um pitch.
+- M7 straps of 0.544 um at 2.7 um a pair between the corridors, so that an
+  8.36 um macro column has three straps of each net over it. They are the
+  block's supply pins.
+- Over each macro, M5 straps at 2.16 um a pair in place of the core's, so
+  that the M4 bars of a register file meet four straps of each net instead
+  of one or two, under the core's M6.
+
+We assume M8 supply straps at a 20 um pitch for each net, crossing every M7
+strap, and the IR analysis feeds the grid only at those crossings (600
+points on VDD and 584 on VSS), which ``make power_sources`` writes from the
+grid into the sign-off configuration.
+
+The drop of each layer follows from the current it carries. A register file
+draws 9.6 mA over 33 um of height. Shared by three M7 straps of 0.74 ohm/um
+(0.4 ohm a square), a 20 um segment between feed points carries 1.9 mA
+spread along it, and ``dV = I * R / 8`` gives 3.6 mV. Sideways, a macro is
+at most 1.35 um from an M7 strap, except stage 1's fourth register file,
+alone between corridors 2 and 3, whose edge is 2.7 um from its nearest VSS
+strap. Under a corridor the M6 straps carry only the cells' current: a
+strap serves a band of 5.4 um at 7 uA/um, and with
+1.32 ohm/um the 20.9 um corridor at the east edge, fed from one side,
+drops ``j * r * L^2 / 2 = 2.1`` mV, and a 12 um corridor fed from both
+sides 0.2 mV. With four M5 straps of each net over a register file, its
+M4, V4, M5 and V5 share falls to about a quarter of the first pass's
+10 mV. At the north and south core edges, where the macros stand, the
+last segment of an M7 strap is fed from one end only, 11 um from the first
+or last feed row, and there the M7 share rises to 5 to 7 mV. That gives
+about 10 to 14 mV (1.4 to 2%) at the worst macro against the
+specification's 3% (21 mV). The 3% is the block's own, fed at its M7. No
+share is set aside for the chip's M8 and above, which the chip's own
+analysis adds.
+
+The feed rows are an assumption that the chip must meet: M8 straps of each
+net every 20 um, VSS at 1 um and VDD at 11 um above the core's lower edge
+and every 20 um from there. Rows shifted by half a pitch lengthen the
+one-ended edge segments. ``runs/ir_grid.rst`` gives the placement estimate
+with the assumed rows and with rows shifted by 10 um.
 
 Clock trees and routing
 -----------------------
@@ -633,21 +752,41 @@ LVT with a ``BUFx12`` root, on wires estimated at M5's resistance, since
 clock nets route on M4 to M7. The clock gates' outputs become the roots of
 their own subtrees, which the builder balances against the ungated ones.
 
-- The macros' 27 clock pins are taken off before the tree. Each is then hung
-  on the leaf net of its own clock net's tree that lies nearest to it, so
-  that a macro is clocked with the flip-flops around it and not on a macro
-  tree of its own.
+- The macros' 27 clock pins are taken off before the tree. Each macro then
+  gets a clock buffer of its own beside its clock pins (a ``BUFx16f`` for
+  the two pins of a 1R1W macro, a ``BUFx8`` for one pin), fed from the net
+  above the leaf of its own clock net's tree that lies nearest to it. A
+  macro is so clocked with the flip-flops around it and not on a macro tree
+  of its own. A macro clock pin loads 25 fF, as much as twenty flip-flops,
+  and hung directly on a leaf it gave 60 to 70 ps of slew at TT to every
+  pin of that leaf (``runs/clock_slew_trial.rst``).
 - The 117 ungated port registers of ``clk`` hang on a root buffer of their
   own (``port_clock_root``, net ``port_clk``) at their centre. The port
   budgets count from the mean clock arrival at the registers, and a port
   register may lie at most 5% of the period (50 ps) from it. Left on the
   ungated tree, the channelizer pin registers at the south-west corner came
-  out about 60 ps late.
+  out about 60 ps late. Registers more than 30 um from their driver on that
+  subtree are grouped within 20 um, and each group gets a ``BUFx4``.
 
 After the tree the constraints are read again, so that the port budgets take
-the mean arrival. Setup is repaired at SS, then hold at FF with 15 ps of
-margin above the 8 ps of hold uncertainty, which leaves room for the change
-from estimated to extracted wires.
+the mean arrival. Setup is repaired at SS, then hold at SS, TT and FF
+together, with 15 ps of margin above the 8 ps of hold uncertainty after the
+tree and 20 ps after global route, which leaves room for the change from
+estimated to extracted wires. The first pass repaired hold at FF alone and
+missed by 16.3 ps at SS on a scan input.
+
+Skew at SS is 106 ps on the placement estimate (first pass 130 ps), on a
+mean insertion delay of about 436 ps. We read it per subtree of a clock gate
+(``runs/clock_skew_sources.rst``): the largest gated subtrees spread most
+within themselves (the input stage's 999 registers over 104 ps, the
+search's 4,204 over 70 ps, the averager's and the ungated registers' over
+about 62 ps), and the subtree means lie about 70 ps apart. The macros' own
+buffers sit inside their subtree's range. Balanced levels and smaller sink
+clusters did not lower it (107 and 113 ps). The target is therefore the
+tree builder's 110 ps at SS after the tree. The port registers must lie
+within 50 ps of the mean, and we aim at 40 ps at SS; the tree of the trial
+gave 43.5 ps. Hold repair after the tree takes about 5,900
+buffers at this skew (6,588 in the first pass).
 
 Routing and ECO
 ~~~~~~~~~~~~~~~

@@ -24,10 +24,12 @@ $(eval $(call output_key,views,$(HANDOFF)/bse.lef,$(COMMON) $(BACKEND) flow/scri
 # The router writes its congestion file only where routing cells overflow,
 # so its per-layer table of the full route is kept from the log as well.
 $(BUILD)/groute.done: $(BUILD)/groute.key
+	@date +"%s start $@" >> $(BUILD)/times.log
 	$(OPENROAD) flow/scripts/groute.tcl 2>&1 | tee $(BUILD)/groute.log; test $${PIPESTATUS[0]} -eq 0
 	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' $(BUILD)/groute.log
 	awk '/Final congestion report/ {table = ""; keep = 1} keep {table = table $$0 "\n"} /^Total / {keep = 0} END {printf "%s", table}' \
 	  $(BUILD)/groute.log > $(BUILD)/groute_congestion.txt
+	@date +"%s end $@" >> $(BUILD)/times.log
 	cp $< $@
 
 # ECO
@@ -36,10 +38,12 @@ $(BUILD)/groute.done: $(BUILD)/groute.key
 # the routed database. Extraction runs in a session of its own, whose
 # database is not kept.
 $(BUILD)/eco.done: $(BUILD)/eco.key
+	@date +"%s start $@" >> $(BUILD)/times.log
 	awk 'NF != 2 || $$2 != 0 {print "routing check failed: " $$0; bad = 1} END {exit bad || NR != 2}' $(BUILD)/droute_checks.txt
 	$(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(BUILD)/extract.log; test $${PIPESTATUS[0]} -eq 0
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
 	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' $(BUILD)/eco.log
+	@date +"%s end $@" >> $(BUILD)/times.log
 	cp $< $@
 
 # GDS
@@ -53,6 +57,7 @@ GDS_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
   $(ADDITIONAL_LEFS)
 
 $(BUILD)/gds.done: $(BUILD)/gds.key
+	@date +"%s start $@" >> $(BUILD)/times.log
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(ASAP7)/KLayout/asap7.lyt --output $(BUILD)/klayout.lyt \
 	  --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
@@ -62,11 +67,13 @@ $(BUILD)/gds.done: $(BUILD)/gds.key
 	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/gds.log; test $${PIPESTATUS[0]} -eq 0
 	BSE_MACROS="$(BSE_MACROS)" $(PYTHON_EXE) flow/scripts/picture.py $(BUILD)/final.def $(BUILD)/final.png
+	@date +"%s end $@" >> $(BUILD)/times.log
 	cp $< $@
 
 # HAND-OFF VIEWS
 # One session for each mode and corner.
 $(BUILD)/views.done: $(BUILD)/views.key
+	@date +"%s start $@" >> $(BUILD)/times.log
 	@mkdir -p $(HANDOFF)
 	for mode in func shift; do \
 	  for corner in slow fast; do \
@@ -74,6 +81,7 @@ $(BUILD)/views.done: $(BUILD)/views.key
 	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	  done; \
 	done
+	@date +"%s end $@" >> $(BUILD)/times.log
 	cp $< $@
 
 .PHONY: scan_stitch cts groute droute eco finish gds views backend
@@ -88,7 +96,14 @@ views: $(BUILD)/views.done
 backend: gds views
 
 # POWER FEED POINTS
-# Renews signoff/bse_power.toml after a change of the power grid.
+# Renews signoff/bse_power.toml after a change of the power grid. The
+# sign-off needs the committed file to be that of the grid the flow built.
 .PHONY: power_sources
 power_sources: $(BUILD)/pdn.done
 	$(OPENROAD) flow/scripts/power_sources.tcl
+
+$(BUILD)/power_sources.done: $(BUILD)/pdn.done flow/scripts/power_sources.tcl signoff/bse_power.toml
+	POWER_SOURCES_OUT=$(BUILD)/bse_power.toml $(OPENROAD) flow/scripts/power_sources.tcl
+	@cmp -s $(BUILD)/bse_power.toml signoff/bse_power.toml || \
+	  { echo "signoff/bse_power.toml differs from the feed points of the grid: run make power_sources"; exit 1; }
+	touch $@

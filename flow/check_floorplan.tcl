@@ -217,8 +217,10 @@ foreach bterm [$block getBTerms] {
 verdict pins:sides [expr {[llength $misplaced] == 0}] "$signal_ports ports on their interface's edge [join [lrange $misplaced 0 9] {, }]"
 
 # M7 CORRIDORS
-# Three full-height M7 blockages, each a ninth of the die width, with no
-# supply or signal wire inside.
+# Full-height M7 blockages of at least CORRIDOR_MIN_WIDTH each, holding a
+# third of the die width together, over columns that no macro occupies,
+# with no supply or signal wire inside. The third is the specification's and
+# does not follow the flow's own CORRIDOR_SHARE.
 set corridors {}
 foreach obstruction [$block getObstructions] {
   set rect [$obstruction getBBox]
@@ -226,15 +228,38 @@ foreach obstruction [$block getObstructions] {
     lappend corridors [box $rect]
   }
 }
-set width_ok 1
-foreach corridor $corridors {
+set minimum [dict get $settings CORRIDOR_MIN_WIDTH]
+set share [expr {1.0 / 3}]
+set held 0
+set reach [$die xMin]
+foreach corridor [lsort -integer -index 0 $corridors] {
   lassign $corridor left bottom right top
-  set fraction [expr {($right - $left) / double([$die dx])}]
-  if {abs($fraction - 1.0 / 9) > 0.005 || $bottom > [$die yMin] || $top < [$die yMax]} {
-    set width_ok 0
+  if {$right > $reach} {
+    set held [expr {$held + $right - max($left, $reach)}]
+    set reach $right
   }
 }
-verdict corridors:count [expr {[llength $corridors] == 3 && $width_ok}] "[llength $corridors] M7 blockages, target 3 of a ninth of the die width, full height"
+set narrow {}
+foreach corridor $corridors {
+  lassign $corridor left bottom right top
+  if {$right - $left < $minimum * $dbu || $bottom > [$die yMin] || $top < [$die yMax]} {
+    lappend narrow [format "%.1f to %.1f um" [expr {$left / $dbu}] [expr {$right / $dbu}]]
+  }
+}
+set held_share [expr {double($held) / [$die dx]}]
+verdict corridors:share [expr {[llength $corridors] > 0 && $held_share >= $share}] [format "%d M7 blockages hold %.1f%% of the die width, target %.1f%%" [llength $corridors] [expr {100 * $held_share}] [expr {100 * $share}]]
+verdict corridors:size [expr {[llength $narrow] == 0}] "each full height and at least $minimum um wide [join $narrow {, }]"
+set covered {}
+foreach inst $macros {
+  foreach corridor $corridors {
+    lassign $corridor left bottom right top
+    lassign [box [$inst getBBox]] x_min y_min x_max y_max
+    if {$x_min < $right && $left < $x_max} {
+      lappend covered [$inst getName]
+    }
+  }
+}
+verdict corridors:macros [expr {[llength $covered] == 0}] "[llength $covered] macros under a corridor [join $covered {, }]"
 set crossing 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {

@@ -9,7 +9,8 @@ export CORE_MARGIN         = 2.16
 export MACRO_HALO          = 2.16
 export PIN_CHANNEL         = 12
 export LOGIC_GAP           = 4.5
-export CORRIDOR_FRACTION   = 0.1111
+export CORRIDOR_MIN_WIDTH  = 10
+export CORRIDOR_SHARE      = 0.334
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 

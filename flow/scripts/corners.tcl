@@ -1,7 +1,7 @@
-# Libraries at SS and FF, a stage's database, the functional constraints and
-# the platform's wire parasitics. The FF view of each standard-cell library
-# lies beside its SS view. The macros have a typical view only, so it serves
-# both corners.
+# Libraries at SS, TT and FF, a stage's database, the functional constraints
+# and the platform's wire parasitics. The TT and FF views of each
+# standard-cell library lie beside its SS view. The macros have a typical
+# view only, so it serves every corner.
 source flow/scripts/load.tcl
 
 # Left free as in the placement stages, so that shift paths get hold repair,
@@ -21,9 +21,10 @@ proc load_corners {stage} {
   suppress_message STA 1212
   suppress_message STA 1140
   suppress_message STA 1111
-  define_corners slow fast
+  define_corners slow typical fast
   foreach lib $::env(BSE_SLOW_LIBS) {
     read_liberty -corner slow $lib
+    read_liberty -corner typical [string map {_SS_ _TT_} $lib]
     read_liberty -corner fast [string map {_SS_ _FF_} $lib]
   }
   read_db build/flow/$stage.odb

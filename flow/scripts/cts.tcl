@@ -75,9 +75,15 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
-# Each macro pin joins the leaf net below its own clock net, through tree
-# buffers only, whose driver is nearest to the pin. A gate that clocks the
-# macros alone got no tree, and its net takes the pins back as they were.
+# MACRO CLOCK BUFFERS
+# A macro clock pin loads 25 fF, as much as twenty flip-flops, and a leaf
+# buffer that took one or two of them on top of its own flip-flops gave
+# 60 to 70 ps of slew at TT on all its pins. Each macro therefore gets a
+# buffer of its own at its clock pins, fed from the net above the leaf whose
+# driver is nearest, so that it stands in for a leaf buffer and the macro
+# keeps its place in the latency. Only tree buffers are followed, so the
+# feed stays behind the macro's own clock gate. A gate that clocks the
+# macros alone got no tree, and its own net feeds the buffer.
 proc leaf_nets {net} {
   set leaves {}
   set flops 0
@@ -100,15 +106,28 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+set macro_clock_pins {}
 foreach pair $macro_pins {
   lassign $pair iterm root
-  set pin_box [[$iterm getInst] getBBox]
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  dict lappend macro_clock_pins [$iterm getInst] $iterm
+  dict set macro_roots [$iterm getInst] $root
+}
+
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set count 0
+dict for {macro iterms} $macro_clock_pins {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
   }
-  set best $root
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+
+  set root [dict get $macro_roots $macro]
+  set feed $root
   set best_distance inf
   foreach leaf [leaf_nets $root] {
     set driver [$leaf getFirstOutput]
@@ -118,12 +137,108 @@ foreach pair $macro_pins {
     set box [[$driver getInst] getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
     if {$distance < $best_distance} {
-      set best $leaf
+      set feed $root
+      if {$leaf ne $root} {
+        set feed [[[$driver getInst] findITerm A] getNet]
+      }
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "%-50s %-6s on %-40s %6.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+
+  # A 1R1W macro has two clock pins side by side, on a buffer twice as large.
+  set master BUFx8_ASAP7_75t_L
+  if {[llength $iterms] > 1} {
+    set master BUFx16f_ASAP7_75t_L
+  }
+  set master [[ord::get_db] findMaster $master]
+  set box [$macro getBBox]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set x [expr {[$box xMin] - $halo - [$master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $halo}]
+  }
+  set buffer [odb::dbInst_create $block $master macro_clock_buffer_$count]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block macro_clock_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  puts [format "%-50s %-9s on %-18s from %s" [$macro getName] [join [lmap iterm $iterms {[$iterm getMTerm] getName}] ,] [$net getName] [$feed getName]]
+  incr count
+}
+
+# PORT CLOCK CLUSTERS
+# The port_clk subtree is an H-tree over registers that sit along the core
+# edges, and some of its last buffers stand 40 to 80 um from their
+# registers, which gave up to 75 ps of slew at TT from the wire alone.
+# Registers more than 30 um from their driver are grouped, farthest first,
+# within 20 um of each other, and each group gets a buffer at its centre.
+# This adds a buffer to registers that the tree had left early.
+set reach [expr {30 * $dbu}]
+set diameter [expr {20 * $dbu}]
+set count 0
+foreach net [leaf_nets [$block findNet port_clk]] {
+  set box [[[$net getFirstOutput] getInst] getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $reach} {
+      lappend far [list $distance $x $y $iterm]
+    }
+  }
+  set far [lsort -integer -decreasing -index 0 $far]
+
+  while {[llength $far]} {
+    lassign [lindex $far 0] distance seed_x seed_y
+    set members {}
+    set rest {}
+    foreach item $far {
+      lassign $item distance x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $diameter} {
+        lappend members $item
+      } else {
+        lappend rest $item
+      }
+    }
+    set far $rest
+    set x 0
+    set y 0
+    foreach item $members {
+      incr x [lindex $item 1]
+      incr y [lindex $item 2]
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] port_clock_buffer_$count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set cluster [odb::dbNet_create $block port_clock_$count]
+    $cluster setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $cluster
+    foreach item $members {
+      set iterm [lindex $item 3]
+      $iterm disconnect
+      $iterm connect $cluster
+    }
+    puts [format "%-28s %2d registers on %-16s %5.1f um from the driver" [$net getName] [llength $members] [$cluster getName] \
+      [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]]
+    incr count
+  }
 }
 
 # LEGALIZE
@@ -150,9 +265,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING REPAIR
-# Setup at SS, then hold at FF with a margin above the 8 ps of hold
-# uncertainty, which leaves room for the change from estimated to extracted
-# wires.
+# Setup at SS, then hold at SS, TT and FF together with a margin above the
+# 8 ps of hold uncertainty, which leaves room for the change from estimated
+# to extracted wires.
 repair_timing -setup -repair_tns 100 -max_passes 10
 
 # The delay cells are barred from synthesis with the other *xp* cells. Hold

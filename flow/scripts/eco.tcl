@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 load_corners droute
 set_propagated_clock [all_clocks]
 read_spef -corner slow build/flow/droute.spef
+read_spef -corner typical build/flow/droute.spef
 read_spef -corner fast build/flow/droute.spef
 
 set block [ord::get_db_block]

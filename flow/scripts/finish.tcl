@@ -35,6 +35,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef build/flow/final.spef
 read_spef -corner slow build/flow/final.spef
+read_spef -corner typical build/flow/final.spef
 read_spef -corner fast build/flow/final.spef
 
 # SIGN-OFF VIEW OF TIMING

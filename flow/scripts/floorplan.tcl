@@ -169,15 +169,40 @@ tapcell -distance 25 \
   -halo_width_y $halo
 
 # M7 CORRIDORS
-# Three vertical corridors, each a ninth of the die width, are held for the
-# top-level buses that cross the block. The blockage covers signal and supply
-# wires alike.
+# A third of the M7 tracks is held for the top-level buses that cross the
+# block. The corridors take the full-height columns that no macro occupies,
+# so that every macro lies under fed M7 straps and only standard cells draw
+# current from the M6 straps under a corridor. A column narrower than
+# CORRIDOR_MIN_WIDTH is left to the straps. The blockage covers signal and
+# supply wires alike.
 set m7 [$tech findLayer M7]
-set corridor_width [expr {$die_width * $::env(CORRIDOR_FRACTION)}]
-foreach centre {0.1667 0.5 0.8333} {
-  set left [expr {round(($centre * $die_width - $corridor_width / 2) * $dbu)}]
-  set right [expr {round(($centre * $die_width + $corridor_width / 2) * $dbu)}]
+set die_right [[$block getDieArea] xMax]
+set edges [list [list $die_right $die_right]]
+foreach inst $placed {
+  set box [$inst getBBox]
+  lappend edges [list [$box xMin] [$box xMax]]
+}
+set edges [lsort -integer -index 0 $edges]
+set corridors {}
+set reach 0
+foreach edge $edges {
+  lassign $edge left right
+  if {$left - $reach >= $::env(CORRIDOR_MIN_WIDTH) * $dbu} {
+    lappend corridors [list $reach $left]
+  }
+  set reach [expr {max($reach, $right)}]
+}
+set held 0
+foreach corridor $corridors {
+  lassign $corridor left right
   odb::dbObstruction_create $block $m7 $left 0 $right [expr {round($die_height * $dbu)}]
+  set held [expr {$held + $right - $left}]
+  puts [format "M7 corridor %.3f to %.3f um, %.2f um" [expr {$left / double($dbu)}] [expr {$right / double($dbu)}] [expr {($right - $left) / double($dbu)}]]
+}
+set share [expr {double($held) / $die_right}]
+puts [format "M7 corridors: %d, %.1f um, %.1f%% of the die width" [llength $corridors] [expr {$held / double($dbu)}] [expr {100 * $share}]]
+if {$share < $::env(CORRIDOR_SHARE)} {
+  error [format "the M7 corridors hold %.1f%% of the die width, below %.1f%%" [expr {100 * $share}] [expr {100 * $::env(CORRIDOR_SHARE)}]]
 }
 
 # PINS
