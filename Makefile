@@ -7,6 +7,7 @@ BUILD := build/flow
 include flow/config.mk
 include flow/stages.mk
 include checks/checks.mk
+include checks/proofs.mk
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL = $(sort $(wildcard rtl/*.sv))
@@ -103,6 +104,7 @@ ci: function gplace early check
 clean:
 	rm -rf $(BUILD)
 include flow/backend.mk
+include eco/eco.mk
 
 # SIGN-OFF
 # The flow to GDS and the hand-off views, then the sign-off command and, side

@@ -162,7 +162,107 @@ reading of the plan gave six more cases (R1 to R6), handled the same way.
      - ``sources`` (seams and DC at h = 4), model self-test
 
 The static IR drop could not be shown either way before routing. The
-routed layout of the first full pass (run record first_pass) reads 7.52% on
+routed layout of the first full pass (run record first_pass) read 7.52% on
 VDD and 6.97% on VSS against 3%, highest under the first and the middle M7
-corridor, where no M7 strap and so no feed point lies. It is on the pending
-list, and the grid under the corridors is the next change.
+corridor, where no M7 strap and so no feed point lay.
+
+Corridors and power grid
+------------------------
+
+The grid and the corridors were changed for that drop (``runs/ir_grid.rst``),
+and the changed plan was read once more, by a pass that had only the
+requirements and the plan, before the first flow run with it. Its cases and
+what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - With the corridor blockages deleted and the grid rebuilt, the M7
+       check still passed (2,710 of 5,083 tracks free), because it counted
+       the gaps between the 2.7 um straps.
+     - high
+     - The check counts only free tracks that lie inside a corridor over
+       the whole height, against a third of all tracks.
+     - ``checks/m7_free.tcl``: FAIL on that database (0 free) and on the
+       first pass (1,693 of 1,694.3), PASS on the new grid (1,941),
+       ``runs/corridor_checks.rst``
+   * - G2
+     - At the core edges, where the macros stand, the last segment of an
+       M7 strap is fed from one end, and the figure rests on where the
+       chip's M8 rows lie, which only the feed script stated.
+     - high
+     - The plan derives the edge segments and states the M8 rows as a
+       requirement of the chip; the IR estimate is run with the rows moved
+       by half a pitch.
+     - ``runs/ir_grid.rst`` (estimate with the assumed and the moved rows),
+       sign-off ``ir``
+   * - G3
+     - Stage 1's fourth register file, alone between corridors 2 and 3, had
+       only two VSS straps over it, since straps that touch a corridor are
+       dropped whole.
+     - medium
+     - The strap offset was chosen so that every macro has at least three
+       straps of each net over it.
+     - Strap count per macro on the new grid (3 to 7 of each net),
+       ``runs/ir_grid.rst``
+   * - G4
+     - The dense macro M5 put the last strap of a 16.72 um macro across its
+       pin edge (493 warnings of a missing M4 to M5 via).
+     - medium
+     - Offset of 1.0 um, so that every macro strap lies 0.48 um or more
+       inside the macro.
+     - pdn stage log without a missing-via warning; sign-off ``routing``
+       and ``drc``
+   * - G5
+     - The sign-off's feed points still came from the first pass, 104 of
+       them inside the new corridors.
+     - medium
+     - ``make signoff`` regenerates the feed points from the grid it built
+       and stops when they differ from the committed file.
+     - ``power_sources.done`` in ``make signoff``
+   * - G6
+     - The floorplan stage and its check both read the corridor share from
+       the flow settings, so a setting of 0.2 would have passed, and a
+       blockage made twice counted twice.
+     - medium
+     - The check holds the specification's third on its own and counts the
+       union of the blockages.
+     - ``flow/check_floorplan.tcl``: FAIL on the first pass's floorplan
+       (33.330%, eight macros under corridors), ``runs/corridor_checks.rst``
+   * - G7
+     - The corridor positions follow the macro columns, nine corridors of
+       187 to 326 tracks replace three of about 555, and nothing told the
+       chip.
+     - medium
+     - The plan lists the corridors with the reason they are fixed, and the
+       integration notes give them to the chip with the M8 assumption.
+     - Integration notes, floorplan check ``corridors:macros``
+   * - G8
+     - Global route stops only when no corridor blockage is left.
+     - low
+     - Left as is: the detailed-route count of M7 wires in a corridor is the
+       binding test.
+     - ``droute_checks.txt`` (``m7_corridor_wires``)
+   * - G9
+     - The dense M7 straps also take M7 over the cells between the macro
+       columns.
+     - low
+     - Left as is: the first pass used 0.74% of M7 for signals.
+     - Global route usage of the next pass
+   * - G10
+     - The cells' current per M6 strap was given in nA/um.
+     - low
+     - Corrected to 7 uA/um.
+     - Plan text
+   * - G11
+     - The plan no longer said which part of the 3% the block takes.
+     - low
+     - The plan states that the 3% is the block's own, fed at its M7.
+     - Plan text

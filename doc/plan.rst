@@ -539,6 +539,158 @@ The clock gates are transparent in shift through ``scan_en``.
        domain, and the stage must see only the signal from the other clock.
        A chain therefore never ends on one either.
 
+Verification against mutants
+----------------------------
+
+The sign-off draws single-bit mutants of the RTL and counts those that a run
+of the testbench catches. The draw on the frozen RTL left four survivors.
+Two of them show at the ports, and the bench now catches both. The other two
+change nothing at the ports. We prove that on the module concerned with
+SymbiYosys (``make proofs``, from ``checks/proofs.mk``), since the sign-off's
+own proof did not decide them within its time limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - verdict
+     - evidence
+   * - 8
+     - clock of the search clock gate inverted
+     - caught
+     - turn length in the ``scan`` run
+   * - 21
+     - ``u_power.stage2_valid`` set by reset and abort
+     - caught
+     - ``ABORT`` with the stream stopped, in the ``drops`` run
+   * - 98
+     - the stages 1 to 6 term of ``u_input.pipeline_busy`` stuck at 0
+     - equivalent
+     - ``checks/input_busy.sby``
+   * - 103
+     - gate enable of ``u_fft.u_rotate8`` stuck at 1
+     - equivalent
+     - ``checks/rotate8_gate.sby``
+
+Rules that the bench now holds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three rules follow from the specification but were not checked before. The
+first needs a figure in section Latencies and the search budget.
+
+- A candidate's turn in a scan has an exact length. Let ``t0`` be the edge
+  at which its request is taken, and let ``ch_valid`` be high in every clock
+  with ``SETTLE`` at 1 or more. The next candidate's ``ch_tune_valid`` is
+  then first high at the edge ``t0 + SETTLE + 2048 (N + 1) + 333``, where
+  ``N`` is ``LINE.FRAMES + 1``. The last envelope sample comes at
+  ``t0 + SETTLE + 2048 N - 1`` and the last flush sample 2,048 clocks
+  later. The last spectrum word is written 60 clocks after that (9 + 43 + 8),
+  and the next request is high 274 clocks after that write, which covers
+  the line search with its entry read and rewrite, the end of the search,
+  the next entry read and the request. A ``SETTLE`` of 0 acts as 1. The
+  ``scan`` run measures 10,637 clocks at ``SETTLE`` 64 and ``N`` = 4 for
+  each of its five turns.
+- No spectrum leaves the FFT while the engine is idle, so ``FRAME_COUNT``
+  holds. Every run that ends a case reads it before and after the table
+  reads.
+- ``ABORT`` stops a sweep for good even when the input has stopped
+  halfway. The ``drops`` run stops the stream of a continuous sweep after
+  sample 2046 of the frame that follows its first last frame, so the FFT
+  has given out all but the last sample of that frame, and then writes
+  ``ABORT``. ``STATUS.BUSY`` and ``SEARCH_BUSY`` must read 0 from the first
+  read on, and the spectrum must read back as the plain sweep before wrote
+  it.
+
+Mutant 8 moves every flip-flop of the search to the falling edge. The search
+still runs its own clocks in the same order, but the control unit sees each
+of its outputs one clock early, so each turn is two clocks short (10,635),
+one for the end of the search and one for the entry read.
+
+Mutant 21 makes bin power give out one sample with ``p_valid`` high in the
+clock after an abort, taken from its second pipeline stage. With the stream
+stopped as above that sample carries index 2047 of a kept last frame, with
+stale data, so the averager writes spectrum word 255 and starts a search
+after the abort.
+
+Mutant 98
+~~~~~~~~~
+
+``pipeline_busy`` in ``bse_input`` is the OR of the valid bits of stages 1
+to 7 and of ``x_valid``. The mutant leaves only stage 7 and ``x_valid``. The
+signal has two loads, the clock gate enable, which also contains
+``state != IDLE``, and ``input_idle``, which is ANDed with ``state == IDLE``.
+Both differ from the design only in a clock in which the sequencer is idle
+and a sample sits in stages 1 to 6 with none in stage 7 or at ``x``.
+
+That clock cannot occur. The sequencer enters ``IDLE`` only from reset or
+abort, which clear every valid bit, or at the end of a flush, which feeds a
+sample in every clock for 2,048 clocks. At that point all eight stages hold a
+sample, and the samples then leave as one block that ends at ``x``, with no
+new one entering while the sequencer is idle. A sample in stages 1 to 6
+therefore always has another ahead of it in stage 7 or at ``x``. In every state
+that the design can reach, the design and the mutant compute the same next
+state, so from the same start they never part.
+
+``checks/input_busy.sby`` proves this invariant on ``bse_input`` (DW 14) with
+the ABC PDR engine, from a start of zeros, with every input free, the clock
+free, the clock gate modelled by the latch of ``checks/ICGx1_ASAP7_75t_R.v``
+and the window macro's read data cut free. Its task ``while_running`` checks
+the same claim while the sequencer runs and must fail, which it does at the
+third step. The proof cannot show that its premise is reached, because that
+takes a whole frame and a flush, 4,096 clocks or more. The ``scan`` run
+reaches it in 43 clocks.
+
+Mutant 103
+~~~~~~~~~~
+
+The W8 rotator of stage 8 opens its clock gate while any of its valid bits
+or ``out_valid`` is set. With the enable stuck at 1 it loads in every clock.
+Its valid pipeline does not change, because a closed gate only ever holds
+valid bits that would load as 0. A sample that leaves with ``out_valid``
+high was loaded at four edges at which both gates were open, and
+``out_saturated`` is gated by ``valid[3]``. The outputs ``out_clean``,
+``out_index``, ``out_re`` and ``out_im`` therefore differ only in clocks with
+``out_valid`` low, in which the design holds its last word and the mutant
+shows the next one.
+
+``checks/rotate8_gate.sby`` proves this on a miter of
+``bse_fft_rotate_w8`` (DW 14, ``LOW_BIT`` 2, as ``u_rotate8``) against a copy
+whose gate enable is tied to 1. Both gates use the cell's latch model, the
+clock toggles in every step, inputs change at rising edges, and the start is
+all zeros. Task ``valid_clocks`` proves with ABC PDR that ``out_valid`` and
+``out_saturated`` agree in every step and the other outputs whenever
+``out_valid`` is high. Task ``every_clock`` asks for agreement in every clock
+and must fail. Yices finds ``out_im`` different at step 10. Task
+``closed_gate`` ties the enable to 0 instead and must fail too, which it does
+at step 12.
+
+Nothing downstream reads rotator data in a clock without its valid bit:
+
+- Outside reset and abort, stage 9 and the W32 coefficient register load
+  link 16 data into lasting state only with ``link_valid[16]``. The output
+  registers of stage 9 also load in the clock after a valid sample, but
+  then with ``out_valid`` low. The same holds for the W32 multiplier,
+  stage 10, the -j rotator and stage 11, so ``y_*`` differ only in clocks
+  with ``y_valid`` low.
+- Reset and abort open every clock gate, so at those edges the coefficient
+  register and the delay lines of stages 9 to 11 can take a word from a
+  clock without valid. Each valid sample loads the coefficient again before
+  the multiplier uses it. A delay-line word is given out only as stale data,
+  with the clean bit low, in the first frame that leaves the FFT after the
+  reset or abort. The tag queue marks that frame discard, and every
+  saturation flag is gated by the clean bit.
+- The tag queue and the frame counter read ``y_index`` together with the
+  valid bit (``frame_out``, ``spectrum_out``).
+- Bin power carries its valid bits beside its data. The averager loads
+  ``even_power`` and takes a pair only with ``p_valid``, writes its banks,
+  the spectrum word lanes and ``bin_clipped`` only under its own valid bits,
+  and the search reads ``spec_addr`` and ``spec_wdata`` only with
+  ``spec_we``.
+
+The mutant is therefore a power-saving enable whose extra loads nothing
+uses.
+
 Floorplan
 ---------
 

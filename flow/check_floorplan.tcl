@@ -247,7 +247,7 @@ foreach corridor $corridors {
   }
 }
 set held_share [expr {double($held) / [$die dx]}]
-verdict corridors:share [expr {[llength $corridors] > 0 && $held_share >= $share}] [format "%d M7 blockages hold %.1f%% of the die width, target %.1f%%" [llength $corridors] [expr {100 * $held_share}] [expr {100 * $share}]]
+verdict corridors:share [expr {[llength $corridors] > 0 && $held_share >= $share}] [format "%d M7 blockages hold %.3f%% of the die width, target %.3f%%" [llength $corridors] [expr {100 * $held_share}] [expr {100 * $share}]]
 verdict corridors:size [expr {[llength $narrow] == 0}] "each full height and at least $minimum um wide [join $narrow {, }]"
 set covered {}
 foreach inst $macros {

@@ -79,10 +79,34 @@ Placement has no clock tree or hold buffers, so it counts 119.5 mW of the
      - ``ir_estimate``, first pass placement
      - 7.31%
      - 6.77%
-   * - nine corridors, new grid
+   * - nine corridors, first grid (M7 offset 0.4 um, macro M5 offset 0.5 um)
      - ``ir_estimate``, placement of the new floorplan
      - 0.96%
      - 0.82%
+   * - nine corridors, final grid (M7 offset 0.2 um, macro M5 offset 1.0 um)
+     - ``ir_estimate``, placement of the new floorplan
+     - 0.97%
+     - 0.85%
+   * - final grid, feed rows 10 um higher (VDD and VSS rows swapped)
+     - ``ir_estimate``, same placement
+     - 1.33%
+     - 0.96%
+   * - final grid, feed rows 19.5 um higher (seven rows a strap, not eight)
+     - ``ir_estimate``, same placement
+     - 2.58%
+     - 1.30%
 
 The placement was otherwise unchanged (worst setup slack +32.62 ps at SS,
-as in the first pass).
+as in the first pass). The first grid left stage 1's fourth register file
+with two VSS straps and put the last macro M5 strap of the 16.72 um macros
+across their pin edge (493 missing-via warnings). The final offsets give
+every macro three to seven straps of each net and no such warning.
+
+The drop depends on where the chip's M8 rows lie. With the rows 19.5 um
+higher, each strap has seven feed points instead of eight and the segments
+at the north and south edges, where the macros stand, are fed from one end
+over up to 20 um. The VDD figure then nearly triples. The rows assumed here
+are therefore a requirement on the chip, stated in the integration notes.
+The feed rows of the shifted runs came from ``FEED_SHIFT`` in
+``flow/scripts/power_sources.tcl``, and the estimate read them through
+``IR_SOURCES``.

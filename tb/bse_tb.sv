@@ -46,6 +46,12 @@ module bse_tb;
   // a few clocks after a reset pin falls.
   localparam int RESET_GRACE  = 4;
 
+  // A scan candidate's turn lasts from the transfer edge of its request to
+  // the first edge at which the next request is high. With ch_valid high in
+  // every clock and SETTLE at 1 or more, that is SETTLE + 2048 (N + 1)
+  // clocks and this many more, N being the frames of the envelope sweep.
+  localparam int TURN_LATENCY = 333;
+
   // CLOCKS AND RESETS
   real  clk_period;
   real  reg_period;
@@ -398,6 +404,7 @@ module bse_tb;
   logic [31:0] case_sweep;
   logic [31:0] case_settle;
   logic [31:0] case_timeout;
+  logic [31:0] case_line;
   bit          case_scan;
   bit          case_saturates;            // the FFT clamps, so FFT_SATURATED is set
 
@@ -432,6 +439,7 @@ module bse_tb;
     case_sweep = 0;
     case_settle = 0;
     case_timeout = 0;
+    case_line = 32'h0007_0008;
     case_scan = 0;
     case_saturates = 0;
 
@@ -447,6 +455,8 @@ module bse_tb;
           case_settle = data;
         if (address == TUNE_TIMEOUT)
           case_timeout = data;
+        if (address == LINE)
+          case_line = data;
       end
 
     if (read_lines({case_dir, "command.txt"}, lines) <= 0)
@@ -571,6 +581,7 @@ module bse_tb;
   bit     fe_wrap [2];
   bit     fe_junk_before [2];
   int     fe_end_line [2];       // last line of the checked sweeps
+  int     fe_stop [2];           // lines sent before valid stays low
   bit     fe_chain;              // fe1 follows fe0 as in a scan
 
   function automatic logic [23:0] fe_line(input int source, input int index);
@@ -594,7 +605,7 @@ module bse_tb;
     else if (fe_mode[source] == 2) begin
       if (next_edge < fe_start[source])
         valid = fe_junk_before[source] && slot;
-      else if (slot) begin
+      else if (slot && fe_index[source] < fe_stop[source]) begin
         valid = 1;
         if (fe_index[source] < fe_lines(source) || (fe_wrap[source] && fe_lines(source) > 0)) begin
           sample = fe_line(source, fe_index[source]);
@@ -669,6 +680,12 @@ module bse_tb;
   logic [3:0]  tune_decim_held;
   int     tune_accepted;
   bit     tune_late;             // acceptance came after the time-out
+  longint turn_start;            // transfer edge that started an envelope sweep, -1 none
+  bit     turn_check;            // hold every turn to its exact length
+
+  function automatic longint turn_length();
+    return longint'(case_settle[15:0]) + 2048 * (longint'(case_line[23:16]) + 2) + TURN_LATENCY;
+  endfunction
 
   task automatic drive_tune(input longint next_edge);
     bit ready;
@@ -678,6 +695,7 @@ module bse_tb;
       fail("ch_tune_valid high while rst_n is asserted");
     if (!rst_n || rst_low_clk > 0) begin
       tune_open = 0;
+      turn_start = -1;
       ch_tune_ready = 0;
       return;
     end
@@ -693,6 +711,10 @@ module bse_tb;
         fail($sformatf("unexpected tune request for %h", ch_tune_freq));
       if (ch_tune_freq !== tune_freq[tune_next])
         fail($sformatf("tune request %0d for %h, expected %h", tune_next, ch_tune_freq, tune_freq[tune_next]));
+      if (turn_check && turn_start >= 0 && next_edge - turn_start != turn_length())
+        fail($sformatf("tune request %0d first high %0d clocks after the transfer before it, expected %0d",
+                       tune_next, next_edge - turn_start, turn_length()));
+      turn_start = -1;
       tune_open = 1;
       tune_line = tune_next;
       tune_next++;
@@ -713,9 +735,12 @@ module bse_tb;
       tune_accepted++;
       if (case_timeout != 0 && next_edge - tune_rise >= longint'(case_timeout[23:0]))
         tune_late = 1;
-      else if (channelizer_file(tune_freq_held) < 0)
-        fail($sformatf("request for %h accepted in time, but the case has no channelizer stream for it",
-                       tune_freq_held));
+      else begin
+        if (channelizer_file(tune_freq_held) < 0)
+          fail($sformatf("request for %h accepted in time, but the case has no channelizer stream for it",
+                         tune_freq_held));
+        turn_start = next_edge;
+      end
       retune(channelizer_file(tune_freq_held), next_edge, case_settle[15:0]);
     end
   endtask
@@ -904,6 +929,7 @@ module bse_tb;
       fe_wrap[s] = wrap;
       fe_junk_before[s] = 0;
       fe_start[s] = 64'h7FFF_FFFF_FFFF_FFFF;
+      fe_stop[s] = 32'h7FFF_FFFF;
     end
     fe_end_line[0] = case_frames * 2048 * (case_scan ? 1 : case_sweeps) - 1;
     fe_end_line[1] = fe_end_line[0];
@@ -1035,8 +1061,11 @@ module bse_tb;
   endfunction
 
   // Continuous sweeps end with ABORT right after a search, since the engine
-  // is never idle otherwise. Registers are read before the abort.
+  // is never idle otherwise. Registers are read before the abort. No
+  // spectrum leaves the FFT while the engine is idle, so FRAME_COUNT must not
+  // move during the table reads.
   task automatic finish_case(input string name);
+    logic [31:0] frames;
     if (case_sweep[3]) begin
       check_registers(1);
       command(CMD_ABORT);
@@ -1045,8 +1074,10 @@ module bse_tb;
       wait_idle("after the case");
       check_registers(0);
     end
+    reg_read(FRAME_COUNT, frames);
     check_saturation(name);
     check_tables(name);
+    expect_read(FRAME_COUNT, frames, {name, ": FRAME_COUNT of an idle engine"});
   endtask
 
   // STATUS was cleared before the case, so FFT_SATURATED shows whether the
@@ -1084,6 +1115,7 @@ module bse_tb;
       fe_wrap[s] = 0;
       fe_junk_before[s] = 0;
       fe_end_line[s] = 0;
+      fe_stop[s] = 32'h7FFF_FFFF;
     end
     fe_chain = 0;
     ch_every = 1;
@@ -1104,6 +1136,8 @@ module bse_tb;
     tune_decim_held = 0;
     tune_accepted = 0;
     tune_late = 0;
+    turn_start = -1;
+    turn_check = 0;
     counters_moved = 0;
     register_errors = "";
     case_frames = 1;
@@ -1111,6 +1145,7 @@ module bse_tb;
     case_sweep = 0;
     case_settle = 0;
     case_timeout = 0;
+    case_line = 32'h0007_0008;
     case_scan = 0;
     case_saturates = 0;
     ack_limit = 400;
@@ -1321,7 +1356,8 @@ module bse_tb;
 
   // Continuous one-frame sweeps of a stationary tone drop frames, and each
   // search must still give the single-sweep result. SWEEP_DONE is cleared
-  // blindly around its next event to race the clear against the event.
+  // blindly around its next event to race the clear against the event. Last,
+  // ABORT meets a frame stopped halfway out of the FFT.
   task automatic run_drops();
     logic [31:0] drops;
     logic [31:0] status;
@@ -1399,13 +1435,37 @@ module bse_tb;
     start_case();
     wait_case_done(case_limit());
     finish_case("tone after the abort");
+
+    // The stream of a continuous sweep stops after sample 2046 of the frame
+    // that follows its first last frame, so the FFT has given out all but the
+    // last sample of that kept last frame. ABORT while every pipeline stands
+    // still must stop the engine for good: no search starts, and each bin
+    // stays as the plain sweep above wrote it.
+    case_sweep = case_sweep | 32'h8;
+    reg_write(SWEEP, case_sweep);
+    arm_streams(0, 0, 1);
+    fe_stop[0] = case_frames * 2048 + 2047;
+    start_case();
+    while (fe_index[0] < fe_stop[0])
+      @(negedge clk);
+    wait_clocks(200);
+    command(CMD_ABORT);
+    for (int i = 0; i < 6; i++) begin
+      reg_read(STATUS, status);
+      if (status[1:0] != 0)
+        fail($sformatf("STATUS %h in read %0d after ABORT with the stream stopped", status, i));
+      wait_clocks(400);
+    end
+    check_tables("tone after ABORT with the stream stopped");
   endtask
 
   // Scan with the channelizer model: ready at once and late, the old tuning
-  // and a transient inside SETTLE, ch_valid high throughout.
+  // and a transient inside SETTLE, ch_valid high throughout. Every turn of a
+  // candidate must take its exact number of clocks.
   task automatic run_scan();
     ch_every = 1;
     load_case("scan");
+    turn_check = case_settle[15:0] != 0;
     apply_setup(1);
     arm_streams(10, 30, 0);
     start_case();
