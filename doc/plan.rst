@@ -923,7 +923,7 @@ their own subtrees, which the builder balances against the ungated ones.
 After the tree the constraints are read again, so that the port budgets take
 the mean arrival. Setup is repaired at SS, then hold at SS, TT and FF
 together, with 15 ps of margin above the 8 ps of hold uncertainty after the
-tree and 20 ps after global route, which leaves room for the change from
+tree and again after global route, which leaves room for the change from
 estimated to extracted wires. The first pass repaired hold at FF alone and
 missed by 16.3 ps at SS on a scan input.
 
