@@ -93,13 +93,97 @@ check:
 bench:
 	signoff run signoff/bse.toml --only lock,design,bench --out build/signoff-bench -j $(THREADS)
 
-function: bench
-	signoff run signoff/bse.toml --only mutants,coverage --out build/signoff-function -j $(THREADS)
+coverage:
+	signoff run signoff/bse.toml --only coverage --out build/signoff-coverage -j $(THREADS)
+
+mutants:
+	signoff run signoff/bse.toml --only mutants --out build/signoff-mutants -j $(THREADS)
+
+function: bench coverage mutants
 
 early: gplace
 	signoff run signoff/bse.toml --early $(BUILD)/gplace.odb --out build/signoff-early -j $(THREADS)
 
-ci: function gplace early check
+# CONTINUOUS INTEGRATION
+# The function checks run beside the flow to global placement, and the
+# floorplan check and then the early sign-off follow the flow. Each part
+# writes build/ci/PART.log and leaves its exit code and seconds in
+# PART.status, so that every part runs even when another failed. The summary
+# fails ci if any part failed or did not run.
+CI = build/ci
+CI_PARTS = bench coverage mutants proofs flow check early
+
+# Synthesis is a single Yosys process, so the flow starts on one thread. The
+# bench and then the coverage take a quarter of the rest, the mutants the
+# remainder, and each flow stage takes whatever the checks still running
+# leave when it starts. Below four threads every part takes one.
+CI_BENCH_THREADS := $(shell echo $$(( ($(THREADS) - 1) / 4 > 1 ? ($(THREADS) - 1) / 4 : 1 )))
+CI_MUTANT_THREADS := $(shell echo $$(( $(THREADS) - 1 - $(CI_BENCH_THREADS) > 1 ? $(THREADS) - 1 - $(CI_BENCH_THREADS) : 1 )))
+
+# Threads, logs and status
+ci_free = busy=0; \
+  test -f $(CI)/coverage.status || busy=$$(( busy + $(CI_BENCH_THREADS) )); \
+  test -f $(CI)/mutants.status || busy=$$(( busy + $(CI_MUTANT_THREADS) )); \
+  free=$$(( $(THREADS) - busy > 1 ? $(THREADS) - busy : 1 ))
+ci_flow_passed = grep -q '^0 ' $(CI)/flow.status
+ci_run = run() { local part=$$1 start=$$(date +%s); shift; \
+  "$$@" > $(CI)/$$part.log 2>&1; \
+  echo "$$? $$(( $$(date +%s) - start ))" > $(CI)/$$part.status; }; run
+
+.PHONY: coverage mutants ci-parts ci-bench ci-coverage ci-mutants ci-proofs ci-flow ci-stages ci-early ci-check
+ci:
+	@rm -rf $(CI) && mkdir -p $(CI)
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -j 3 ci-parts || status=1; \
+	for part in $(CI_PARTS); do \
+	  if ! test -f $(CI)/$$part.status; then \
+	    printf 'CI %-9s NOT RUN\n' $$part; status=1; continue; \
+	  fi; \
+	  read code seconds < $(CI)/$$part.status; \
+	  test $$code -eq 0 && verdict=PASS || { verdict=FAIL; status=1; }; \
+	  printf 'CI %-9s %s %5d s  %s\n' $$part $$verdict $$seconds $(CI)/$$part.log; \
+	done; \
+	cd $(CI) && grep -hsE '^(PASS|FAIL|ERROR|OPEN|N/A) ' $(filter-out flow.log,$(CI_PARTS:=.log)); \
+	for part in $(CI_PARTS); do \
+	  test -f $$part.status && ! grep -q '^0 ' $$part.status && { echo "CI end of $$part.log"; tail -n 20 $$part.log; }; \
+	done; \
+	echo "CI $$(( $$(date +%s) - start )) s on $(THREADS) threads"; \
+	exit $$status
+
+ci-parts: ci-bench ci-coverage ci-mutants ci-proofs ci-flow ci-check ci-early
+
+ci-bench:
+	@$(ci_run) bench $(MAKE) bench THREADS=$(CI_BENCH_THREADS)
+
+ci-coverage: ci-bench
+	@$(ci_run) coverage $(MAKE) coverage THREADS=$(CI_BENCH_THREADS)
+
+ci-mutants:
+	@$(ci_run) mutants $(MAKE) mutants THREADS=$(CI_MUTANT_THREADS)
+
+ci-proofs: ci-coverage
+	@$(ci_run) proofs $(MAKE) proofs
+
+# The flow and the early run take -j1, and make warns that it leaves the
+# jobserver of the parts. ORFS names 1_2_yosys.v and 1_2_yosys.sdc as two
+# targets of one recipe, which parallel jobs can run twice at once.
+ci-flow:
+	@$(ci_run) flow $(MAKE) -j1 ci-stages
+
+ci-stages:
+	@for stage in synth scan floorplan pdn gplace; do \
+	  $(ci_free); \
+	  echo "$$stage with $$free of $(THREADS) threads from $$(date +%T)"; \
+	  $(MAKE) $$stage THREADS=$$free || exit 1; \
+	done
+
+# The floorplan check takes seconds, so the early run follows it on every
+# free thread rather than lose one for its whole length.
+ci-check: ci-flow
+	@if $(ci_flow_passed); then $(ci_free); $(ci_run) check $(MAKE) check THREADS=$$free; fi
+
+ci-early: ci-check
+	@if $(ci_flow_passed); then $(ci_free); $(ci_run) early $(MAKE) -j1 early THREADS=$$free; fi
 
 clean:
 	rm -rf $(BUILD)

@@ -78,7 +78,7 @@ a failing test, and its commit names it.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the bench, mutants and coverage through `signoff`, the flow through global placement, `signoff --early` on the placed database and the floorplan check |
+| `make ci` | the test command: the bench, coverage and mutants through `signoff` beside the flow through global placement, then the floorplan check and `signoff --early` on the placed database, each part with its own log in `build/ci/` and a summary at the end |
 | `make place` | synthesis, scan swap, floorplan, power grid, global and detailed placement into `build/flow/` |
 | `make droute` | scan stitching, clock trees, global and detailed route after `make place` |
 | `make signoff` | the whole flow to GDS and the timing views, then `signoff run signoff/bse.toml` and the project's checks; `ECO_REPAIR=0` keeps the routed database in the ECO stage, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
