@@ -266,3 +266,166 @@ what became of them:
      - low
      - The plan states that the 3% is the block's own, fed at its M7.
      - Plan text
+
+Revisions
+---------
+
+The two revisions were specified before any patch was written, and a pass
+that had only the requirements and the changed plan read them for faults.
+Its findings follow, with what was changed in the specification (the
+Revisions section of the plan, the interface specification and the model)
+and the test that covers each one. ``rounding``
+and ``saturation`` are runs of the revision benches (``tb/bse_tb_revisions.svh``,
+added by ``eco/eco1.patch`` and ``eco/eco2.patch``). Model tests are in
+``model/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 45 25
+
+   * - id
+     - finding
+     - resolution
+     - covering test
+   * - E1
+     - A short ``reg_rst_n`` pulse makes the frozen bridge perform a cut write
+       twice and hand its acknowledge, with zero data, to the next access.
+     - The RTL stays frozen. The interface specification (Resets) requires
+       ``reg_rst_n`` low for at least four ``reg_clk`` periods (16 ns),
+       derives the 11 ns bound from the bridge's edges and quotes the
+       review's simulation (failures up to 8 ns, none from 10 ns). The row
+       for an access cut by ``reg_rst_n`` now says it is performed once or
+       not at all.
+     - ``rounding``: 24 ``SWEEP`` writes cut by a pulse of exactly four
+       periods at 1 ns steps, each followed by a read of ``ID`` in the first
+       ``reg_clk`` cycle and a check of ``BUSY_ACCESS`` for a second
+       execution. ``saturation``: 12 clears cut alike, each followed by a
+       read of ``SATURATION``. Both fail with ``+reg_reset_width_ns=8``. The
+       base bench has no such run, but the bridge is the same in all three
+       revisions.
+   * - E2
+     - An unreset register stage between the clip detect and ``COUNT`` lets
+       a saturation survive ``rst_n``.
+     - No stage: ``bin_clipped`` feeds the counter directly, every new
+       flip-flop is cleared by ``rst``, and ``bin_clipped`` is cleared with
+       the valid pipeline. Stated in the plan.
+     - ``saturation``: ``rst_n`` of 0.6 clock periods while the pairs of an
+       all-saturating last frame pass, at two clock phases. ``SATURATION``
+       reads zero in the first access, and the next sweep with one saturated
+       bin reads exactly 0x101.
+   * - E3
+     - ``COUNT`` is overwritten in place, so a late read in continuous sweeps
+       or scans can see a partial count.
+     - Adopted: the frame is counted in ``clip_work`` and copied to
+       ``COUNT`` at ``spec_done``, so ``COUNT`` holds complete frames only
+       and stands at least 4,096 clocks after ``SWEEP_DONE``. Eight
+       flip-flops more. The model's ``SaturationRegister`` follows.
+     - ``test_saturation_count_per_sweep`` (reads during a frame see the
+       frame before). ``saturation``: reads during the last frame of
+       ``sat_300`` return the frame before until ``COUNT`` takes the whole
+       frame.
+   * - E4
+     - The claim that nothing saturates at the reset values ignores
+       ``LINE.FRAMES``, and envelope DC bins set the flag in scans.
+     - Every last frame counts, envelope sweeps included, as the
+       architecture defines the saturated bin. The plan states the bound
+       with ``N`` of either kind of sweep and the power limit, drops the
+       claim and gives the envelope case. The interface says what ``COUNT``
+       holds after a scan.
+     - ``test_envelope_sweep_counts``. No bench run has a scan whose
+       envelope saturates, so the RTL is not checked on that case.
+   * - E5
+     - Bins clipped by bin power are never counted, so at the reset ``N``
+       and shift ``COUNT`` always reads zero.
+     - Kept, as the architecture defines it. Plan and interface say that a
+       bin clipped by bin power is not saturated, that ``COUNT`` reads zero
+       at ``N <= 2^AVERAGE_SHIFT`` even with bins at 0xFFFF, and that FFT
+       clamps show only in ``FFT_SATURATED``.
+     - ``test_power_clip_not_counted``. ``rounding`` in ``bse_eco2``: the
+       cases of shifts 7 and 8, whose loud frame clips about half the bin
+       powers, read ``SATURATION`` zero.
+   * - E6
+     - Software cannot tell the three revisions apart.
+     - Not adopted in the block. A revision field would add a register
+       change to ECO 1, which the requirement limits to the rounding, and
+       would change what the base bench reads at 0x0013. The interface
+       states that no register tells the revisions apart and that the chip
+       must identify its engine's revision, for example in its stepping
+       register.
+     - None in the block. An item for chip integration.
+   * - E7
+     - ECO 1 has no cell estimate.
+     - The plan (Size) gives yosys estimates of the changed logic: the
+       accumulate goes from 188 to 322 cells (about 134 added as a change,
+       322 if mapped again), ECO 2 adds about 95 cells and 17 flip-flops.
+       The ECO scripts are to count added and moved cells and fail above
+       500.
+     - The estimate in the run record. The ECO scripts' own count is not
+       written yet.
+   * - E8
+     - The text says synthesis removed ``bin_clipped``, but its two
+       flip-flops are in the routed base.
+     - Text corrected. ``build/flow/final.v`` has
+       ``u_average.bin_clipped[0]$_DFF_P_`` and ``[1]``, SDFHx1 on
+       ``clknet_leaf_37`` of the averager's gate, and ECO 2 uses them. Their
+       D logic gets a clear with the valid pipeline, because the clock gate
+       closes behind ``ABORT`` and they then held the last pair, which the
+       bench showed as ``COUNT`` 255 after an aborted frame.
+     - ``saturation``: ``ABORT`` in a last frame, then a sweep with one
+       saturated bin reads exactly 0x101. Equivalence of ``bse_eco2`` waits
+       for its database.
+   * - E9
+     - The slack figure comes from a placement run, not the routed one.
+     - The plan cites the accumulate slack check and the sign-off timing of
+       the first full pass (func mode at SS, 5% OCV): ``u_average.write_low[10]``
+       at +433.8 ps, the shift and clip to ``spec_wdata`` at +210.5 ps.
+     - ``make check-accumulate`` on the routed base. On ``bse_eco1`` it
+       waits for the ECO 1 database.
+   * - E10
+     - "One to three" saturated bins fails a correct design for an off-bin
+       tone.
+     - The plan gives no count. Bench cases take their counts from the
+       model, and the model test compares with the count from the bin
+       powers.
+     - ``test_saturation_tone``. ``saturation`` (counts from the cases).
+   * - E11
+     - What ``ABORT`` in a last frame leaves cannot be predicted.
+     - With the copy of E3, ``ABORT`` drops the count in progress and leaves
+       ``COUNT`` and the flag as they were, which the interface states.
+     - ``test_abort_keeps_saturation``. ``saturation``: ``ABORT`` in an
+       all-saturating last frame leaves ``SATURATION`` unchanged.
+   * - E12
+     - The collision rows name a ``clk`` clock, which a black-box bench
+       cannot place an access in.
+     - The rows now name the one clock per frame in which ``COUNT`` takes a
+       frame. The plan says they are checked by the model's clock-level
+       test, and that the bench checks what the host sees.
+     - ``test_clear_meets_saturation``. ``saturation``: ten clears at 6-clock
+       steps across that clock, some leaving the flag set and some clearing
+       it, ``COUNT`` right in each.
+   * - E13
+     - No table of the lowest saturating sums.
+     - Table of every shift with the values of both roundings and the
+       smallest ``N`` in the plan.
+     - ``test_rounding_into_clip``. ``rounding``: the cases of shifts 1 to
+       6 hold bins at the lowest saturating sum and one below it, which the
+       generator checks. Shift 7 only in the model.
+   * - E14
+     - The +2 step at 254 and the +1 step at 255 are not named.
+     - Named in the plan's verification list.
+     - ``saturation``: ``sat_all`` (every pair adds two, 255 after 254) and
+       ``sat_300`` (pairs of one and of two after 255, checked by the
+       generator). ``test_saturation_count_per_sweep``.
+   * - E15
+     - The plan does not say which chains take the new flip-flops.
+     - The plan requires the ECO scripts to use the shortest nearby
+       ``clk`` chains, keep them within one flip-flop of each other and write
+       the order that the revision's scan shift simulation reads.
+     - Scan shift simulation of ``bse_eco2``, which waits for the ECO
+       scripts.
+   * - E16
+     - ``SATURATION.SATURATED`` and ``STATUS.FFT_SATURATED`` are near the
+       same name, and the RTL name ``saturated`` is taken.
+     - The field is ``AVERAGE_SATURATED``, its RTL signals ``clip_work``,
+       ``clip_count`` and ``average_saturated``.
+     - ``saturation`` reads the field. The names are in ``eco/eco2.patch``.

@@ -245,9 +245,11 @@ Register map
      - free-running ``clk`` count at the last ``SNAPSHOT``
    * - 0x0013
      - ``SATURATION``
-     - R
+     - R, W1C
      - 0
-     - reserved, reads zero
+     - 7:0 ``COUNT``, 8 ``AVERAGE_SATURATED`` (sticky, W1C) in
+       ``bse_eco2``; reserved, reads zero and ignores writes in ``bse`` and
+       ``bse_eco1``
    * - 0x1000 - 0x11FF
      - window table
      - RW
@@ -439,6 +441,20 @@ domains by a ``bse_reset_sync``. All four instances are in the top module
      - ``reg_clk``
      - bus half of the bridge (``reg_logic_rst``)
 
+``reg_rst_n`` must stay low for at least four ``reg_clk`` periods (16 ns).
+The bus half acts on the pin only at the third ``reg_clk`` edge after it
+falls, when it drops its request, and the ``clk`` half must still be in reset
+when that fall has crossed to ``clk``. A pulse of three ``reg_clk`` periods
+less one ``clk`` period (11 ns) is the least that does so, and four periods
+leave 5 ns of margin. After a shorter pulse the ``clk`` half can take the old
+request again once its own reset ends. It then performs a cut write a second
+time and hands the acknowledge of the cut access, with zero data, to the
+first access after the reset. A simulation of the bridge at one clock phase
+(design review of the revisions) saw both with pulses of up to 8 ns and no
+failure from 10 ns. ``rst_n`` needs no such minimum, since its synchronizers
+hold the reset for at least two clocks in each domain after any pulse that
+clears their first stage.
+
 A ``clk`` reset alone (``rst_n``):
 
 - aborts any sweep or scan, returns every register and counter to its reset
@@ -459,7 +475,7 @@ A ``reg_clk`` reset alone (``reg_rst_n``):
 
 - clears the bus half, drops ``reg_ack`` and ``reg_irq`` and forgets a
   pending request, so an access cut by it may or may not have been
-  performed;
+  performed, once at most;
 - makes the ``clk`` half abandon its handshake. An access already handed to
   the control unit is completed there, and the ``clk`` half hands on no
   further access before it;
@@ -470,6 +486,96 @@ A ``reg_clk`` reset alone (``reg_rst_n``):
 
 ``reg_ack`` is never raised at an edge at which the bus half sees either
 reset.
+
+Revisions
+---------
+
+The block is delivered in three revisions, which differ only as listed below.
+``ID`` reads 0x42534531 in all of them and no register of the block tells
+them apart, so the chip must identify the revision of its engine, for example
+in its own stepping register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``bse``
+     - ``bse_eco1``
+     - ``bse_eco2``
+   * - result of a last frame
+     - sum shifted right by ``AVERAGE_SHIFT``, truncated
+     - rounded half up, ``2^(AVERAGE_SHIFT - 1)`` added before the shift
+     - as ``bse_eco1``
+   * - saturated bins
+     - clipped to 0xFFFF
+     - clipped to 0xFFFF
+     - clipped to 0xFFFF, counted and flagged
+   * - ``SATURATION`` (0x0013)
+     - reads zero, ignores writes
+     - reads zero, ignores writes
+     - ``COUNT`` and ``AVERAGE_SATURATED``
+
+The exact result, the definition of a saturated bin and the lowest sum that
+saturates at each shift are given in the Launeddas-BSE specification, section
+Revisions.
+
+Saturation status
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - access
+     - reset
+     - function
+   * - 7:0
+     - ``COUNT``
+     - R
+     - 0
+     - saturated bins of the latest complete last frame, stops at 255
+   * - 8
+     - ``AVERAGE_SATURATED``
+     - R, W1C
+     - 0
+     - set by every complete last frame with a saturated bin, sticky
+   * - 31:9
+     -
+     - R
+     - 0
+     - read zero
+
+Only the result of a last frame can saturate, so only last frames count. They
+include the last frame of every spectrum and envelope sweep, whether plain,
+continuous or part of a scan. Flush frames, dropped frames and the earlier
+frames of a sweep give no result and count nothing. A bin that bin power
+clipped at 0xFFFF is not saturated unless its sum is, so with
+``N <= 2^AVERAGE_SHIFT`` (the reset values among them) ``COUNT`` reads zero
+even where the spectrum reads 0xFFFF. Clamps inside the FFT show only in
+``STATUS.FFT_SATURATED``.
+
+- The saturated bins of a last frame are counted while its pairs pass. When
+  the frame's spectrum is complete, two clocks after its last pair, ``COUNT``
+  takes that count and ``AVERAGE_SATURATED`` is set if it is not zero.
+  ``COUNT`` therefore changes once a last frame and never shows part of one.
+  It stops at 255, so 255 means 255 or more.
+- ``COUNT`` is final before the sweep's ``SWEEP_DONE`` and holds until the
+  next last frame is complete, in a continuous sweep at least 4,096 clocks
+  after ``SWEEP_DONE``. After a scan it holds the figure of the scan's latest
+  last frame, which is that of an envelope sweep when any candidate was
+  measured. The DC bins of an envelope can saturate at a low
+  ``POWER_OFFSET``, since an envelope sweep averages ``LINE.FRAMES + 1``
+  frames.
+- ``AVERAGE_SATURATED`` stays set until the host writes one to bit 8. That
+  write is taken at any time, busy or not, and touches only the flag. Writes
+  never change ``COUNT``.
+- ``rst_n`` clears both fields and the count of a frame in progress.
+  ``ABORT`` drops the count of a frame in progress and keeps both fields,
+  since the cut frame is never complete.
+
+The host reads ``SATURATION`` after ``SWEEP_DONE`` or ``SCAN_DONE``. A read
+during a last frame returns the figures of the frame before.
 
 Where requests meet
 -------------------
@@ -489,15 +595,36 @@ Where requests meet
    * - ``ABORT`` during a sweep or scan
      - everything stops at once, no event; a pending tune request stays
    * - status bit cleared in the clock of a new event of that bit
-     - the event wins and the bit stays set (also ``BUSY_ACCESS`` and
-       ``FFT_SATURATED``)
+     - the event wins and the bit stays set (also ``BUSY_ACCESS``,
+       ``FFT_SATURATED`` and, in ``bse_eco2``,
+       ``SATURATION.AVERAGE_SATURATED``)
+   * - ``AVERAGE_SATURATED`` cleared in the clock in which ``COUNT`` takes a
+       frame (``bse_eco2``)
+     - the flag stays set if that frame has a saturated bin, and is cleared
+       otherwise
+   * - read of ``SATURATION`` executed in the clock in which ``COUNT`` takes
+       a frame (``bse_eco2``)
+     - the read returns both fields as they stood before that clock, and the
+       next read sees the new ones
+   * - ``ABORT`` during a last frame (``bse_eco2``)
+     - ``SATURATION`` keeps its value, and the next last frame is counted
+       from zero
+   * - ``rst_n`` during a sweep that saturates (``bse_eco2``)
+     - ``COUNT``, ``AVERAGE_SATURATED`` and the count in progress are
+       cleared and the sweep is aborted. ``SATURATION`` reads zero after the
+       reset until a last frame with a saturated bin is complete.
+   * - ``reg_rst_n`` during a sweep that saturates (``bse_eco2``)
+     - ``SATURATION`` is not affected and counts the sweep as usual. A write
+       of one to ``AVERAGE_SATURATED`` cut by the reset may or may not have
+       cleared the flag, so the host reads the register again.
    * - interrupt cleared as a new event arrives
      - the ``reg_ack`` of the clear shows the level after both; ``reg_irq``
        falls before or at ``reg_ack`` only if no enabled event remains
    * - access cut by ``rst_n``
      - performed again after the reset and acknowledged once
    * - access cut by ``reg_rst_n``
-     - not acknowledged, may or may not have been performed
+     - not acknowledged, performed once or not at all (with the minimum
+       pulse of four ``reg_clk`` periods)
    * - access in the first clock after either reset
      - performed normally, a few clocks later after ``reg_rst_n``
    * - tune request against ``rst_n``

@@ -691,6 +691,257 @@ Nothing downstream reads rotator data in a clock without its valid bit:
 The mutant is therefore a power-saving enable whose extra loads nothing
 uses.
 
+Revisions
+---------
+
+The design is delivered in three revisions. ``bse`` is the frozen base,
+``bse_eco1`` adds ECO 1 and ``bse_eco2`` adds ECO 2 on top of ECO 1. The base
+RTL and scripts stay as they are, so the base can ship alone if ECO 1 is
+declined. Each ECO is an RTL patch in ``eco/``, which ``make eco1_tree`` and
+``make eco2_tree`` apply to a copy of the committed tree, and a script on the
+routed database of the revision before it. Ports, latencies, throughput, the
+search budget and the ``ID`` value are the same in all three revisions. What
+the host sees of each one is listed in the interface specification, section
+Revisions.
+
+ECO 1, rounded average
+~~~~~~~~~~~~~~~~~~~~~~
+
+The base divides the sums of a last frame by ``2^AVERAGE_SHIFT`` with a plain
+shift, which truncates, as in the reference detector (averaging memory
+section, where the division by the number of averages is a bit shift). ECO 1
+departs from the reference and rounds half up. With ``sum = mem + p`` the
+frame's sum as in the base (``mem = 0`` for a frame that is also ``first``), a
+frame tagged ``last`` gives
+
+- ``half = 2^(AVERAGE_SHIFT - 1)`` for ``AVERAGE_SHIFT`` 1 to 8, and 0 for
+  ``AVERAGE_SHIFT`` 0,
+- ``out = min(min(mem + p + half, 0xFFFFFF) >> AVERAGE_SHIFT, 0xFFFF)``.
+
+Frames that are not last add no half step, so the sums written back are those
+of the base, and every result of a last frame is the base result or one more.
+At shift 0 nothing changes. The largest sum with its half step is
+``256 * 0xFFFF + 0x80 = 0xFFFF80``, so the 24-bit clamp stays inactive in
+every revision, and coverage and mutants treat it as in the base.
+
+The half step is the third operand of the one-cycle saturating add after the
+registered read. It is decoded from the averager's copy of the shift and
+gated by the pair's ``last`` tag, so no stage is added and ``P`` and ``Q``
+keep their values. Note that the carry out of the low 16 bits can now be 2
+(0xFFFF + 0xFFFF + 0x80), so the upper byte takes one of +0, +1 and +2.
+
+The add must keep the 150 ps that we reserved for this operand. On the
+routed base of the first full pass the accumulate slack check (``make
+check-accumulate``, run record Accumulate slack on the routed database)
+reads +433.8 ps at ``u_average.write_low[10]``, and so does the sign-off
+timing of that pass (func mode at SS, 5% OCV), in which the shift and clip
+after the add reach ``u_average.spec_wdata`` with +210.5 ps. The same check
+runs on the routed database of ECO 1.
+
+ECO 2, saturation status
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A saturated bin is a bin of a last frame whose rounded and shifted sum,
+``(sum + half) >> AVERAGE_SHIFT`` with ``half`` as in ECO 1, exceeds 0xFFFF,
+so that its result is clipped to 0xFFFF. A result of exactly 0xFFFF is not
+saturated. A sum of ``N`` frames is at most ``N * 0xFFFF``, so a bin can
+saturate only when ``N > 2^AVERAGE_SHIFT``, with and without the half step.
+The lowest sums that saturate are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``AVERAGE_SHIFT``
+     - lowest saturating sum, ``bse_eco1`` and ``bse_eco2``
+     - the same without rounding, ``bse``
+     - smallest ``N``
+   * - 0
+     - 0x10000
+     - 0x10000
+     - 2
+   * - 1
+     - 0x1FFFF
+     - 0x20000
+     - 3
+   * - 2
+     - 0x3FFFE
+     - 0x40000
+     - 5
+   * - 3
+     - 0x7FFFC
+     - 0x80000
+     - 9
+   * - 4
+     - 0xFFFF8
+     - 0x100000
+     - 17
+   * - 5
+     - 0x1FFFF0
+     - 0x200000
+     - 33
+   * - 6
+     - 0x3FFFE0
+     - 0x400000
+     - 65
+   * - 7
+     - 0x7FFFC0
+     - 0x800000
+     - 129
+   * - 8
+     - none (0xFFFF80 is above the largest sum, 0xFFFF00)
+     - none
+     -
+
+Sums from ``2^(16+s) - 2^(s-1)`` to ``2^(16+s) - 1`` give 0xFFFF in all three
+revisions, but only the half step takes them above 0xFFFF, and ``bse_eco2``
+counts them as saturated.
+
+Only the averager's clip counts. A bin that bin power already clipped at
+0xFFFF (``POWER_OFFSET`` too low for the input) is not saturated in this
+sense, and clamps inside the FFT show in ``STATUS.FFT_SATURATED`` alone. At
+``N <= 2^AVERAGE_SHIFT``, which includes the reset values (N = 4, shift 2),
+``COUNT`` therefore reads zero even where the spectrum reads 0xFFFF. The
+architecture defines the saturated bin this way, and counting power clips
+would need a sticky bit per bin carried through the averager's memory.
+
+Every last frame counts, that of an envelope sweep too. An envelope sweep
+averages ``LINE.FRAMES + 1`` frames (8 at the reset value), so it can
+saturate where the spectrum sweeps of a scan cannot. A strong carrier at a
+low ``POWER_OFFSET`` saturates the envelope's DC bins, which the line search
+leaves out below ``KMIN``, and so sets the flag during a scan. In the model
+(its test of an envelope sweep) a QPSK carrier at fs/8 with 16,000 rms gives
+``COUNT`` 3, bins 0, 1 and 2047, at ``POWER_OFFSET`` 0, shift 2 and N = 8.
+
+The ``SATURATION`` register at 0x0013, reserved and reading zero in the base,
+holds ``COUNT``, the number of saturated bins in the latest complete last
+frame, and the sticky flag ``AVERAGE_SATURATED``. A sweep that is not aborted
+has exactly one last frame, so ``COUNT`` is a count per sweep. A frame has
+2,048 bins and the count has 8 bits, so it stops at 255 and never wraps. The
+flag is named apart from ``STATUS.FFT_SATURATED``, and its RTL signals
+(``clip_work``, ``clip_count``, ``average_saturated``) apart from that bit's
+``saturated``. Fields, clearing, collisions and resets are in the interface
+specification, section Revisions.
+
+The clip detect of the averager is in the base RTL: ``bin_clipped`` of
+``u_average``, the even and odd bin of a pair, registered one clock after the
+shift from the rounded result. Its two flip-flops are in the routed base
+(``u_average.bin_clipped[0]`` and ``[1]``, scan flip-flops on the averager's
+gated clock and in a scan chain), although nothing reads them, so ECO 2 uses
+them as they are. ECO 2 adds
+
+- in the averager, a clear of ``bin_clipped`` with the valid pipeline (on
+  ``rst`` and ``ABORT``). The averager's clock gate closes behind an
+  ``ABORT``, and the flip-flops would otherwise hold the clip bits of the
+  pair in the write slot, which the counter would then add in every clock,
+- in the control unit, ``clip_work``, an 8-bit count of the frame in
+  progress that adds 0, 1 or 2 a clock and stops at 255. In the clock of
+  ``spec_done``, two clocks after the last pair, ``COUNT`` takes it,
+  ``AVERAGE_SATURATED`` is set if it is not zero, and it restarts. ``rst``
+  and ``ABORT`` clear it,
+- the write-one-to-clear decode of bit 8 at 0x0013 and the values of the
+  ``SATURATION`` leg of the read multiplexer, which the base keeps.
+
+``COUNT`` thus changes once a last frame and never shows part of one, and it
+stands from the end of one last frame to the end of the next, at least 4,096
+clocks after ``SWEEP_DONE`` in a continuous sweep. That costs eight
+flip-flops more than counting into ``COUNT`` itself, which a host reading
+late in a continuous sweep or scan could not tell from a partial count. ECO 2
+adds 17 flip-flops, all on ``clk`` beside the other status bits, and no
+crossing. No register stage lies between ``bin_clipped`` and the counter, and
+every new flip-flop is cleared by ``rst``, so a pair in flight at a reset is
+never counted after it. No interrupt event is added.
+
+The ECO scripts connect new flip-flops to existing clock leaves near the
+logic that they serve and put them into the shortest ``clk`` scan chains near
+them, so that the chains still differ by one flip-flop at most. The scan
+shift simulation of each revision reads the chain order that the revision's
+ECO script writes.
+
+Size
+~~~~
+
+Each round adds or moves at most 500 cells. Yosys 0.69 with ABC, mapped to
+the LVT SS libraries at a 1,000 ps delay target, gives these counts for the
+changed logic alone. They are estimates, not the flow's synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - ``bse``
+     - ``bse_eco1``
+     - ``bse_eco2``
+   * - both 24-bit saturating adds of the accumulate
+     - 188 cells
+     - 322 cells
+     - 322 cells
+   * - ``bse_average``, flip-flops included
+     - 2,069 cells
+     - 2,115 cells
+     - 2,127 cells
+   * - ``bse_control`` with its sequencer
+     - 3,397 cells, 738 flip-flops
+     - 3,397 cells, 738 flip-flops
+     - 3,480 cells, 755 flip-flops
+
+ECO 1 changes only the accumulate. Mapped again whole, it places 322 new
+cells for 188 removed ones, and as a change to the existing adders it adds
+about 134. Either way it stays below 500 with room for the neighbours that
+legalization moves. ECO 2 adds about 95 cells. The ECO scripts count the
+cells that they add and move and fail above 500.
+
+Verification of the revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model takes the revision as a setting (``Config.revision``,
+``base``, ``eco1`` or ``eco2``), and ``model/gen_cases.py --revision`` writes
+the cases of a revision. It is ``base`` by default, so the base cases and
+bench stay the same bit for bit. The model's self-tests cover
+
+- every shift from 0 to 8 with sums exactly at the half step and one below,
+- the lowest saturating sum of every shift in every revision, and the bound
+  ``N > 2^AVERAGE_SHIFT``,
+- last frames with 0, 1, 255, 256, 300 and 2,048 saturated bins, counted
+  pair by pair in the averager's order, with reads during the frame that see
+  the frame before,
+- ``ABORT`` in a last frame, which leaves ``SATURATION`` as it was,
+- a tone at N = 4 and shift 0, against a count taken from the bin powers,
+  a tone clipped by bin power, which is not counted, and an envelope sweep
+  whose DC bin saturates,
+- a clear of ``AVERAGE_SATURATED`` in the clock in which ``COUNT`` takes a
+  frame, and a read in that clock.
+
+The bench of each revision runs on its own patched copy with the base runs
+and the revision's own, and takes its expected spectra, candidates and
+``SATURATION`` values from the model with its own setting. Each revision case
+holds its one or two distinct frames, which the bench repeats as the case's
+frame plan says.
+
+- ``rounding`` (both revisions): one sweep for every shift from 0 to 8 whose
+  sums include values exactly at the half step and one below it, and, for
+  shifts 1 to 6, the lowest sum that rounds into the clip, one below it and a
+  carry of two into the upper byte. At shift 6 the sums written back pass
+  2^21. Shift 7 would need 129 frames for the clip and shows only the half
+  step. Then ``rst_n`` in a last
+  frame with a read in the first ``reg_clk`` cycle after it, and
+  ``reg_rst_n`` at its minimum width at 1 ns steps across a ``SWEEP`` write,
+  each followed by a read in the first ``reg_clk`` cycle.
+- ``saturation`` (``bse_eco2``): sweeps with one, 255, no, 300 and 2,048
+  saturated bins (255 after steps of two from 254, and steps of one and two
+  after 255), writes of the flag, reads during a last frame, clears placed at
+  6-clock steps across the clock in which ``COUNT`` takes a frame, ``ABORT``
+  in a last frame, ``rst_n`` shorter than a clock period in a last frame at
+  two clock phases, ``reg_rst_n`` during a sweep, and ``reg_rst_n`` at its
+  minimum width cutting a clear, each reset followed by a read in the first
+  ``reg_clk`` cycle.
+
+A black-box bench cannot place a register access in a given ``clk`` clock.
+The rows of the interface specification that name one (a clear or a read in
+the clock in which ``COUNT`` takes a frame) are therefore checked by the
+model's clock-level test, and the bench checks what the host can see: reads
+during a frame return the frame before, and clears across the end of a frame
+leave the flag set or clear it, with ``COUNT`` right in both cases.
+
 Floorplan
 ---------
 

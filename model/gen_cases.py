@@ -3,7 +3,9 @@
 
 Run `python3 model/gen_cases.py` to write them, or with --check to compare a
 fresh generation with the files in tests/cases/. Everything comes from fixed
-seeds, so the output is the same on every run.
+seeds, so the output is the same on every run. With --revision eco1 or eco2
+the model takes that revision's averager and the revision's own cases are
+added. Those are written to the patched copy of a revision, never here.
 """
 
 import argparse
@@ -51,6 +53,9 @@ DATA_WIDTH = 14
 COMMAND_SWEEP = 0x1
 COMMAND_SCAN = 0x2
 ID_VALUE = 0x42534531
+
+# Revision of the model that the cases take, set by --revision
+REVISION = "base"
 
 # Smallest N that drops nothing: the worst-case search at STEP_LIMIT 128 and
 # SMOOTH 4 takes 71,204 clocks, P + Q = 51, and (N - 2) * 2048 - 51 must reach
@@ -104,15 +109,20 @@ def register_setup(config, source=0, envelope=False):
     return writes
 
 
+def configure(**settings):
+    return scan.Config(revision=REVISION, **settings)
+
+
 def write_case(root, name, about, config, outcome, command, source=0,
                envelope=False, fe0=None, fe1=None, channel=None, extra=None,
-               sweeps=1, saturates=False):
+               sweeps=1, saturates=False, clips=False):
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
 
     clamped = outcome.statistics.fft_saturated > 0
     assert clamped == saturates, f"{name}: FFT clamps {outcome.statistics.fft_saturated} values"
-    assert outcome.statistics.bins_saturated == 0, f"{name}: averager clips"
+    clipped = outcome.statistics.bins_saturated > 0
+    assert clipped == clips, f"{name}: averager clips {outcome.statistics.bins_saturated} bins"
 
     write_writes(os.path.join(folder, "setup.txt"), register_setup(config, source, envelope))
     write_writes(os.path.join(folder, "command.txt"), [(CONTROL, command)])
@@ -141,7 +151,7 @@ def write_case(root, name, about, config, outcome, command, source=0,
         (ID, ID_VALUE),
         (CANDIDATES, outcome.count | (outcome.overflow << 16)),
         (DROP_COUNT, 0),
-        (SATURATION, 0),
+        (SATURATION, outcome.statistics.saturation_word(REVISION)),
     ])
 
     keys = [
@@ -215,8 +225,8 @@ def wrapped_row_256():
 
 def case_tone(root):
     rng = np.random.default_rng(101)
-    config = scan.Config(dw=DATA_WIDTH, frames=1, fft_scale=0x3EF, power_offset=6,
-                         average_shift=0, smooth=0, step_limit=32, threshold=400)
+    config = configure(dw=DATA_WIDTH, frames=1, fft_scale=0x3EF, power_offset=6,
+                       average_shift=0, smooth=0, step_limit=32, threshold=400)
     count = FRAME
     # Bins 300, 1010 and 1542 are 4, 2 and 6 modulo 8, so their energy passes
     # the frame samples that multiplier A turns by the pi/4 constant.
@@ -246,8 +256,8 @@ def case_clip(root):
     # No stage is scaled, so the tone clamps in the butterflies and sets
     # STATUS.FFT_SATURATED. The model clamps alike, so the spectrum is exact.
     rng = np.random.default_rng(109)
-    config = scan.Config(dw=DATA_WIDTH, frames=1, fft_scale=0x000, power_offset=12,
-                         average_shift=0, smooth=0, step_limit=16, threshold=1000)
+    config = configure(dw=DATA_WIDTH, frames=1, fft_scale=0x000, power_offset=12,
+                       average_shift=0, smooth=0, step_limit=16, threshold=1000)
     count = FRAME
     total = (signals.tone(count, 300 / 2048, 20, 0.3)
              + signals.tone(count, -700.4 / 2048, 1.5, 1.3)
@@ -260,9 +270,9 @@ def case_clip(root):
 
 def case_average(root):
     rng = np.random.default_rng(102)
-    config = scan.Config(dw=DATA_WIDTH, frames=4, fft_scale=0x7FF, power_offset=1,
-                         average_shift=2, smooth=0, step_limit=64,
-                         threshold=600, base1=7578)
+    config = configure(dw=DATA_WIDTH, frames=4, fft_scale=0x7FF, power_offset=1,
+                       average_shift=2, smooth=0, step_limit=64,
+                       threshold=600, base1=7578)
     count = config.frames * FRAME
     fe1 = front_end_samples(rng, count, [(0.11, 0.02, 300.0), (-0.23, 0.006, 150.0)], 30.0)
     outcome = scan.run_sweep(config, datapath.SOURCE_FE1, False, *fe1)
@@ -272,9 +282,9 @@ def case_average(root):
 
 def case_seams(root):
     rng = np.random.default_rng(103)
-    config = scan.Config(dw=DATA_WIDTH, frames=2, fft_scale=0x7FF, power_offset=0,
-                         average_shift=1, smooth=4, step_limit=128,
-                         threshold=300, base0=5120)
+    config = configure(dw=DATA_WIDTH, frames=2, fft_scale=0x7FF, power_offset=0,
+                       average_shift=1, smooth=4, step_limit=128,
+                       threshold=300, base0=5120)
     count = config.frames * FRAME
     carriers = [(0.0, 0.0275, 250.0)]
     for seam in range(1, 8):
@@ -294,9 +304,9 @@ def case_dense(root):
     # Stage 11 is not scaled, so that the tones stand well above THRESHOLD
     # at POWER_OFFSET 0.
     rng = np.random.default_rng(104)
-    config = scan.Config(dw=DATA_WIDTH, frames=2, fft_scale=0x3FF, power_offset=0,
-                         average_shift=1, smooth=0, step_limit=16,
-                         threshold=500, base0=5120)
+    config = configure(dw=DATA_WIDTH, frames=2, fft_scale=0x3FF, power_offset=0,
+                       average_shift=1, smooth=0, step_limit=16,
+                       threshold=500, base0=5120)
     count = config.frames * FRAME
     total = signals.noise(rng, count, 3.0)
     tones = 320
@@ -323,11 +333,11 @@ SCAN_CARRIERS = [
 
 
 def scan_config():
-    return scan.Config(dw=DATA_WIDTH, frames=3, fft_scale=0x7FF, power_offset=1,
-                       average_shift=1, smooth=3, step_limit=200,
-                       threshold=1000, kmin=8, line_frames=4,
-                       tune_timeout=2000, settle=64, base0=5120, base1=7578,
-                       split=6349)
+    return configure(dw=DATA_WIDTH, frames=3, fft_scale=0x7FF, power_offset=1,
+                     average_shift=1, smooth=3, step_limit=200,
+                     threshold=1000, kmin=8, line_frames=4,
+                     tune_timeout=2000, settle=64, base0=5120, base1=7578,
+                     split=6349)
 
 
 def run_scan_case(root, name, about, seed, tune_plan):
@@ -395,11 +405,11 @@ def case_split(root):
     # zero. The one request is never accepted, so every candidate times out.
     # Stage 11 is not scaled, as in the dense case.
     rng = np.random.default_rng(110)
-    config = scan.Config(dw=DATA_WIDTH, frames=6, fft_scale=0x3FF, power_offset=0,
-                         average_shift=2, smooth=0, step_limit=4,
-                         threshold=3000, kmin=8, line_frames=1,
-                         tune_timeout=16, settle=64, base0=0, base1=0,
-                         split=2048)
+    config = configure(dw=DATA_WIDTH, frames=6, fft_scale=0x3FF, power_offset=0,
+                       average_shift=2, smooth=0, step_limit=4,
+                       threshold=3000, kmin=8, line_frames=1,
+                       tune_timeout=16, settle=64, base0=0, base1=0,
+                       split=2048)
     count = config.frames * FRAME
     total = signals.noise(rng, count, 3.0)
     comb = [4 + 3 * index for index in range(333)]
@@ -428,8 +438,8 @@ def case_split(root):
 
 def case_envelope(root):
     rng = np.random.default_rng(107)
-    config = scan.Config(dw=DATA_WIDTH, frames=4, fft_scale=0x7FF, power_offset=0,
-                         average_shift=2, kmin=8)
+    config = configure(dw=DATA_WIDTH, frames=4, fft_scale=0x7FF, power_offset=0,
+                       average_shift=2, kmin=8)
     count = config.frames * FRAME
     total = signals.qpsk_carrier(rng, count, 0.17, 0.002, 9000.0) + signals.noise(rng, count, 300.0)
     ch = signals.quantize(total, 16)
@@ -443,9 +453,9 @@ def case_envelope(root):
 def case_workload(root):
     rng = np.random.default_rng(108)
     sweeps = 2
-    config = scan.Config(dw=DATA_WIDTH, frames=WORKLOAD_FRAMES, continuous=True,
-                         fft_scale=0x7FF, power_offset=0, average_shift=5, smooth=2,
-                         step_limit=128, threshold=1000, base0=5120)
+    config = configure(dw=DATA_WIDTH, frames=WORKLOAD_FRAMES, continuous=True,
+                       fft_scale=0x7FF, power_offset=0, average_shift=5, smooth=2,
+                       step_limit=128, threshold=1000, base0=5120)
     # One more frame than the sweeps need: it is the first frame of the next
     # sweep and pushes the last frame of the final sweep out of the FFT.
     count = (sweeps * config.frames + 1) * FRAME
@@ -462,9 +472,151 @@ CASES = [case_tone, case_clip, case_average, case_seams, case_dense, case_scan,
          case_timeout, case_split, case_envelope, case_workload]
 
 
+# REVISION CASES
+# Plain sweeps of front end 0 built from one or two distinct frames. fe0.hex
+# holds the distinct frames and case.txt's frame_plan lists the one that
+# each frame of the sweep repeats, so that a sweep of 129 frames needs a
+# file of two.
+
+def frame_powers(frames, config):
+    """Bin powers of each distinct frame, in bin order."""
+    i, q = (np.reshape(part, (-1, FRAME)) for part in frames)
+    x_re, x_im = datapath.input_stage(i, q, datapath.SOURCE_FE0, False, config.dw)
+    re, im = fft.fft_frame(x_re, x_im, config.fft_scale, config.dw)
+    return datapath.power(fft.to_bin_order(re), fft.to_bin_order(im), config.power_offset)
+
+
+def write_planned_case(root, name, about, config, frames, plan, clips):
+    pick = np.concatenate([np.arange(FRAME) + FRAME * index for index in plan])
+    outcome = scan.run_sweep(config, datapath.SOURCE_FE0, False, frames[0][pick], frames[1][pick])
+    write_case(root, name, about, config, outcome, COMMAND_SWEEP, source=0, fe0=frames,
+               clips=clips, extra=[("frame_plan", " ".join(str(index) for index in plan))])
+    return outcome
+
+
+def case_rounding(root, shift):
+    # A quiet frame, then 2^shift copies of a loud one in which about half
+    # the bins clip at 0xFFFF. Such a bin sums to 2^(16+s) - 2^s + p, p its
+    # quiet power, so p = 2^(s-1) gives the lowest sum that rounds into the
+    # clip, and in the last frame the low 16 bits carry two into the upper
+    # byte. At shift 6 the sums written back also pass 2^21. Shift 7 would
+    # need 129 frames for the clip, so it takes one loud frame after the
+    # quiet one and shows only the half step. At shift 8 no bin can saturate
+    # within 256 frames, and the loud frame alone is first and last.
+    #
+    # Powers are taken at POWER_OFFSET 4 because a sum of two squares misses
+    # many small values (no re^2 + im^2 lies in 252 to 255, so p = 63 never
+    # occurs at POWER_OFFSET 2).
+    rng = np.random.default_rng(120 + shift)
+    into_clip = 1 <= shift <= 6
+    frames = (1 << shift) + 1 if into_clip else 1 if shift == 8 else 2
+    config = configure(dw=DATA_WIDTH, frames=frames, fft_scale=0x07F, power_offset=4,
+                       average_shift=shift, smooth=4, step_limit=1, threshold=0xFFFF)
+    quiet = signals.quantize(signals.noise(rng, FRAME, 32.0), 12)
+    loud = signals.quantize(signals.noise(rng, FRAME, 1100.0), 12)
+    distinct = (np.concatenate([quiet[0], loud[0]]), np.concatenate([quiet[1], loud[1]]))
+    plan = [1] if shift == 8 else [0] + [1] * (frames - 1)
+
+    p = frame_powers(distinct, config)
+    sums = p[plan].sum(axis=0)
+    half = 1 << shift >> 1
+    if shift > 0:
+        residue = sums % (1 << shift)
+        below_clip = sums < (1 << (16 + shift)) - half
+        assert np.any(below_clip & (residue == half)), f"shift {shift}: no sum at the half step"
+        assert np.any(below_clip & (residue == half - 1)), f"shift {shift}: no sum one below the half step"
+        out, _ = datapath.last_frame(sums, shift, REVISION)
+        base, _ = datapath.last_frame(sums, shift, "base")
+        assert REVISION == "base" or np.any(out != base), f"shift {shift}: rounding changes nothing"
+    if into_clip:
+        lowest = (1 << (16 + shift)) - half
+        assert np.any(sums == lowest) and np.any(sums == lowest - 1), f"shift {shift}: clip boundary missed"
+        assert np.any(sums >= 1 << (16 + shift)), f"shift {shift}: no sum clips without rounding"
+    if into_clip and shift >= 2:
+        last = p[plan[-1]]
+        memory = sums - last
+        assert np.any((memory & 0xFFFF) + last + half >= 0x20000), f"shift {shift}: no carry of two"
+
+    about = f"shift {shift}, N = {frames}: sums at the half step and one below it"
+    if into_clip:
+        about += ", and at the lowest sum that rounds into the clip and one below it"
+    write_planned_case(root, f"round{shift}", about, config, distinct, plan, clips=shift <= 6)
+
+
+def saturating_count(frame, config):
+    return int(np.count_nonzero(frame_powers(frame, config)[0] >= 0x8000))
+
+
+def case_saturation(root, name, target):
+    # Two copies of one noise frame at shift 0, so a bin saturates when its
+    # power reaches 0x8000. The noise level is searched for exactly target
+    # such bins.
+    rng = np.random.default_rng(130)
+    config = configure(dw=DATA_WIDTH, frames=2, fft_scale=0x0FF, power_offset=0,
+                       average_shift=0, smooth=4, step_limit=1, threshold=0xFFFF)
+    unit = signals.noise(rng, FRAME, 1.0)
+    low, high = 1.0, 1000.0
+    for _ in range(40):
+        level = 0.5 * (low + high)
+        if saturating_count(signals.quantize(unit * level, 12), config) >= max(target, 1):
+            high = level
+        else:
+            low = level
+    frame = signals.quantize(unit * (high if target else 0.5 * low), 12)
+    count = saturating_count(frame, config)
+    assert count == target, f"{name}: {count} saturated bins, {target} wanted"
+
+    outcome = write_planned_case(root, name, f"two frames at shift 0 with {target} saturated bins",
+                                 config, frame, [0, 0], clips=target > 0)
+    assert outcome.statistics.bins_saturated == target
+    return frame
+
+
+def case_saturation_beyond(root):
+    # Beyond 255 the count stops, and pairs of one and of two saturated
+    # bins still follow.
+    frame = case_saturation(root, "sat_300", 300)
+    config = configure(dw=DATA_WIDTH, fft_scale=0x0FF, power_offset=0)
+    clipped = 2 * frame_powers(frame, config)[0] > 0xFFFF
+    work = 0
+    after = set()
+    for low, high in datapath.clip_pairs(clipped):
+        if work == datapath.COUNT_MAX:
+            after.add(low + high)
+        work = min(work + low + high, datapath.COUNT_MAX)
+    assert {1, 2} <= after, after
+
+
+def case_saturation_all(root):
+    # An impulse has the same power in every bin, so with no stage scaled
+    # all 2048 bins clip, every pair adds two and the count goes 252, 254
+    # and stops at 255.
+    config = configure(dw=DATA_WIDTH, frames=2, fft_scale=0x000, power_offset=0,
+                       average_shift=0, smooth=4, step_limit=1, threshold=0xFFFF)
+    i = np.zeros(FRAME, dtype=np.int64)
+    q = np.zeros(FRAME, dtype=np.int64)
+    i[FRAME // 2] = 2047
+    outcome = write_planned_case(root, "sat_all", "two frames at shift 0 of an impulse, every bin saturated",
+                                 config, (i, q), [0, 0], clips=True)
+    assert outcome.statistics.bins_saturated == FRAME
+
+
+REVISION_CASES = {
+    "base": [],
+    "eco1": [lambda root, shift=shift: case_rounding(root, shift) for shift in range(9)],
+}
+REVISION_CASES["eco2"] = REVISION_CASES["eco1"] + [
+    lambda root: case_saturation(root, "sat_none", 0),
+    lambda root: case_saturation(root, "sat_one", 1),
+    lambda root: case_saturation(root, "sat_255", 255),
+    case_saturation_beyond,
+    case_saturation_all,
+]
+
+
 def generate(root):
     os.makedirs(root, exist_ok=True)
-    for case in CASES:
+    for case in CASES + REVISION_CASES[REVISION]:
         case(root)
 
 
@@ -492,14 +644,17 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and compare")
     parser.add_argument("--cases", default=os.path.join(HERE, "..", "tests", "cases"))
+    parser.add_argument("--revision", choices=datapath.REVISIONS, default="base")
     args = parser.parse_args()
     cases = os.path.normpath(args.cases)
+    global REVISION
+    REVISION = args.revision
 
     if not args.check:
         if os.path.isdir(cases):
             shutil.rmtree(cases)
         generate(cases)
-        print(f"wrote {len(CASES)} cases to {cases}")
+        print(f"wrote {len(CASES) + len(REVISION_CASES[REVISION])} cases of {REVISION} to {cases}")
         return 0
 
     with tempfile.TemporaryDirectory() as fresh:
@@ -513,7 +668,7 @@ def main():
     if differences:
         print(f"FAIL: {len(differences)} differences against {cases}")
         return 1
-    print(f"PASS: {len(CASES)} cases match {cases}")
+    print(f"PASS: {len(CASES) + len(REVISION_CASES[REVISION])} cases of {REVISION} match {cases}")
     return 0
 
 

@@ -32,7 +32,7 @@ class Config:
     base0: int = 0              # BASE0
     base1: int = 0              # BASE1
     split: int = 0              # SPLIT
-    half_up: bool = False       # last-frame rounding of ECO 1
+    revision: str = "base"      # "base", "eco1" (rounding) or "eco2" (rounding and SATURATION)
     window: list = None         # 1024 coefficients, None for the default
 
 
@@ -41,6 +41,12 @@ class Statistics:
     fft_saturated: int = 0      # values clamped inside the FFT
     bins_saturated: int = 0     # last-frame results clipped to 0xFFFF
     frames: int = 0             # frames averaged
+    last_saturated: int = 0     # saturated bins of the latest last frame
+    saturated: bool = False     # any saturated bin so far
+
+    def saturation_word(self, revision):
+        """SATURATION as the host reads it after the latest sweep."""
+        return datapath.saturation_word(revision, self.last_saturated, self.saturated)
 
 
 @dataclass
@@ -81,8 +87,10 @@ def average_frames(i, q, source, envelope, frames, config, statistics):
         last = frame == frames - 1
         sums, out, saturated = datapath.average(sums, p[frame], first, last,
                                                 config.average_shift,
-                                                config.half_up)
+                                                config.revision)
         statistics.bins_saturated += saturated
+    statistics.last_saturated = saturated
+    statistics.saturated = statistics.saturated or saturated > 0
     statistics.frames += frames
     return out
 
