@@ -189,10 +189,12 @@ clean:
 	rm -rf $(BUILD)
 include flow/backend.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # SIGN-OFF
 # The flow to GDS and the hand-off views, then the sign-off command and, side
-# by side with it, the project's own checks on two threads each. Every step
+# by side with it, the project's own checks on two threads each and the
+# hand-off views of flow/handoff.mk. Every step
 # runs even when one before it failed, and the target fails at the end if
 # any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_LOG = build/signoff.log
@@ -204,7 +206,7 @@ signoff: gds views $(BUILD)/power_sources.done
 	@status=0; \
 	signoff run signoff/bse.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & \
 	signoff_job=$$!; \
-	for target in check checks; do \
+	for target in check checks handoff; do \
 	  $(MAKE) --no-print-directory -k $$target >> build/checks.log 2>&1 || status=1; \
 	done; \
 	date +"%s end checks" >> $(BUILD)/times.log; \

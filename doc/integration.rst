@@ -1,0 +1,780 @@
+Launeddas-BSE integration notes
+===============================
+
+The engine is one flat ASAP7 block, ``bse``, of 325.296 x 164.700 um with
+its core at 2.160 to 323.136 um in x and 2.160 to 162.540 um in y. It holds
+18 SRAM macros along its north and south core edges, routes signals and
+clocks on M2 to M7, and brings its supplies up as M7 straps. Nine
+full-height M7 corridors are left free for the chip's buses. The chip
+connects the block at pins on the west, south and north edges, feeds it from
+M8, and times it with the Liberty models of the hand-off.
+
+Every figure below names the run that produced it. Most come from the first
+full pass (flow of commit 4540ced, RTL of commit dd4d381) and from the
+hand-off views written from its routed database. The corridors and the
+supply straps come from the floorplan and power grid stages of the closure
+run, whose floorplan replaced the first pass's three corridors by nine. The
+closure run will update every first-pass figure, and these notes with it.
+
+Pins
+----
+
+Pins stand on the die edge and reach 0.192 um into it, M4 pins of
+0.192 x 0.024 um on the west edge and M5 pins of 0.024 x 0.192 um on the
+south and north edges.
+There are none on the east edge. Positions are pin centres along the edge,
+in um from the die's lower left corner, and a bus runs from bit 0 at the
+first position to its top bit at the last. The pins are identical in the
+first pass's final DEF and in the closure run's floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge, layer
+     - ports
+     - dir
+     - pins
+     - position (um)
+   * - west, M4
+     - ``fe0_valid``
+     - in
+     - 1
+     - y 41.964
+   * -
+     - ``fe0_i[11:0]``
+     - in
+     - 12
+     - y 43.548 to 60.972
+   * -
+     - ``fe0_q[11:0]``
+     - in
+     - 12
+     - y 62.556 to 79.980
+   * -
+     - ``clk``
+     - in
+     - 1
+     - y 81.564
+   * -
+     - ``rst_n``
+     - in
+     - 1
+     - y 83.148
+   * -
+     - ``fe1_valid``
+     - in
+     - 1
+     - y 84.732
+   * -
+     - ``fe1_i[11:0]``
+     - in
+     - 12
+     - y 86.316 to 103.740
+   * -
+     - ``fe1_q[11:0]``
+     - in
+     - 12
+     - y 105.324 to 122.748
+   * - south, M5
+     - ``ch_valid``
+     - in
+     - 1
+     - x 3.420
+   * -
+     - ``ch_i[15:0]``
+     - in
+     - 16
+     - x 3.900 to 11.292
+   * -
+     - ``ch_q[15:0]``
+     - in
+     - 16
+     - x 11.820 to 19.212
+   * -
+     - ``ch_tune_ready``
+     - in
+     - 1
+     - x 19.692
+   * -
+     - ``ch_tune_valid``
+     - out
+     - 1
+     - x 20.172
+   * -
+     - ``ch_tune_decim[3:0]``
+     - out
+     - 4
+     - x 20.700 to 22.188
+   * -
+     - ``ch_tune_freq[23:0]``
+     - out
+     - 24
+     - x 22.668 to 33.996
+   * - north, M5
+     - ``reg_clk``
+     - in
+     - 1
+     - x 111.612
+   * -
+     - ``reg_rst_n``
+     - in
+     - 1
+     - x 112.332
+   * -
+     - ``reg_req``, ``reg_we``
+     - in
+     - 2
+     - x 113.004, 113.676
+   * -
+     - ``reg_addr[15:0]``
+     - in
+     - 16
+     - x 114.348 to 124.620
+   * -
+     - ``reg_wdata[31:0]``
+     - in
+     - 32
+     - x 125.292 to 146.508
+   * -
+     - ``reg_ack``, ``reg_irq``
+     - out
+     - 2
+     - x 147.228, 147.900
+   * -
+     - ``reg_rdata[31:0]``
+     - out
+     - 32
+     - x 148.572 to 169.788
+   * -
+     - ``scan_en``, ``test_mode``
+     - in
+     - 2
+     - x 170.460, 171.132
+   * -
+     - ``scan_in[16:0]``
+     - in
+     - 17
+     - x 171.852 to 182.796
+   * -
+     - ``scan_out[16:0]``
+     - out
+     - 17
+     - x 183.468 to 194.412
+
+The west pins stand 1.584 um apart. On the south edge the spacing is 0.480
+or 0.528 um and on the north edge 0.672 or 0.720 um, since the floorplan
+spreads each group evenly and snaps it to the M5 tracks. The floorplan stage
+places the groups over fixed fractions of the edge (west 25% to 75% of the
+die height, south the first tenth of the core width, north 34% to 60% of it),
+so the positions stay as long as the die does.
+
+M7 corridors
+------------
+
+M7 runs vertically on a 64 nm pitch, 5,083 tracks over the die width
+(first track at x = 0.016 um). The block leaves more than a third of them
+to the chip's buses, in nine corridors over the macro-free columns. A corridor spans
+the full die height, and the block has no wire, via landing, strap or pin on
+M7 inside it. The abstract LEF of the hand-off has no obstruction there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corridor
+     - x (um)
+     - width (um)
+     - free M7 tracks
+   * - 1
+     - 0.000 to 14.160
+     - 14.16
+     - 221
+   * - 2
+     - 76.960 to 88.960
+     - 12.00
+     - 187
+   * - 3
+     - 97.320 to 111.292
+     - 13.97
+     - 218
+   * - 4
+     - 152.872 to 164.872
+     - 12.00
+     - 187
+   * - 5
+     - 173.232 to 185.232
+     - 12.00
+     - 187
+   * - 6
+     - 214.812 to 226.812
+     - 12.00
+     - 187
+   * - 7
+     - 243.532 to 258.941
+     - 15.41
+     - 240
+   * - 8
+     - 275.661 to 287.661
+     - 12.00
+     - 187
+   * - 9
+     - 304.381 to 325.296
+     - 20.91
+     - 327
+
+The positions are those of the closure run's floorplan stage, 124.5 um or
+38.3% of the die width. A track is free when a minimum-width wire (32 nm) on
+it lies wholly inside the corridor and keeps the minimum spacing to every M7
+shape of the block. We counted them on the abstract of the closure run's
+power grid database, before routing, and every track inside a corridor was
+free there, 1,941 in all. Routing cannot take them, since the corridors are
+routing blockages and the flow stops on any M7 wire inside one. A bus wider
+than a corridor must be split over two. The corridor edges follow the macro
+columns, which the frozen RTL fixes with the core width, so they move only
+with the floorplan. The first full pass had three corridors of 36.14 um
+(565, 564 and 564 free tracks, 1,693 in all), and its abstract in the
+hand-off test below shows those.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on M7 straps of 0.544 um across the full die
+height, a ``VDD`` and a ``VSS`` strap every 2.7 um between the corridors
+and none inside them. The closure run's grid has 75 ``VDD`` and 73 ``VSS``
+straps, the first ``VDD`` strap centred at x = 14.510 um and each ``VSS``
+strap 1.35 um east of a ``VDD`` strap (power grid stage). The first full
+pass had one strap of each net every 10.8 um, and the abstract of the
+hand-off test below shows that grid.
+
+The block's IR figure assumes that the chip feeds every strap from M8 and
+nowhere else. This is a requirement the chip must meet:
+
+- M8 straps of each net every 20 um, crossing every M7 strap of the block.
+- ``VSS`` rows 1 um above the core's lower edge (y = 3.16 um) and ``VDD``
+  rows 11 um above it (y = 13.16 um), then every 20 um from there.
+- A via stack at every crossing, 600 points on ``VDD`` and 584 on ``VSS``.
+
+The specification allows 3% of static drop on each rail, fed at the block's
+M7. The chip's own drop in M8 and above comes on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid and feed
+     - run
+     - ``VDD``
+     - ``VSS``
+   * - first pass grid, three corridors, 144 and 152 feed points
+     - sign-off of the first full pass
+     - 7.52%
+     - 6.97%
+   * - closure grid, the rows above
+     - placement estimate of the new floorplan
+     - 0.97%
+     - 0.85%
+   * - closure grid, rows 10 um higher
+     - same placement
+     - 1.33%
+     - 0.96%
+   * - closure grid, rows 19.5 um higher
+     - same placement
+     - 2.58%
+     - 1.30%
+
+The estimates are those of the run record "Static IR drop: corridors and
+power grid". Rows shifted from the assumed places leave the straps' end
+segments at the north and south core edges, where the macros stand, fed from
+one end, and the drop then rises fast. The closure run's sign-off gives the
+figure for the routed block.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+     - registers
+   * - ``clk``
+     - west
+     - 1.000 ns
+     - 10.000 ns
+     - everything but the bus half of the register bridge
+   * - ``reg_clk``
+     - north
+     - 4.000 ns, asynchronous to ``clk``
+     - 10.000 ns
+     - bus half of the bridge and the ``reg_irq`` register
+
+In ``func`` both ``scan_en`` and ``test_mode`` are held at 0, in ``shift``
+both at 1. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
+loads 10 fF. The constraints carry 30 ps of setup and 8 ps of hold
+uncertainty and 5% of on-chip variation early and late (10% on the macros).
+
+Each clock has one tree inside the block. Its insertion delay, from the
+clock pin to the registers that the port budgets count from, is the
+following in ``func`` (first full pass, hand-off sessions with one corner
+each, extracted wires and the driving cell):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` registers
+     - ``clk`` mean
+     - ``reg_clk`` registers
+     - ``reg_clk`` mean
+   * - SS
+     - 355.7 to 481.8 ps
+     - 400.9 ps
+     - 76.2 to 80.6 ps
+     - 78.1 ps
+   * - TT
+     - 270.2 to 356.8 ps
+     - 301.7 ps
+     - 55.4 to 59.4 ps
+     - 57.0 ps
+   * - FF
+     - 221.1 to 286.3 ps
+     - 245.9 ps
+     - 43.8 to 47.7 ps
+     - 45.3 ps
+
+The Liberty models carry this delay in their arcs, so the chip's timing
+needs no latency figure for the block. The chip's clock tree must take the
+mean as the insertion delay of the block's clock pins, so that the chip
+registers that talk to the block are clocked together with the block's own.
+The macros' clock pins hang on the same trees as the block's registers.
+
+The port budgets are the specification's. Each counts from the mean clock
+arrival at the block's registers, not from the clock pin. An input must
+arrive within its budget after the clock edge has reached those registers,
+and an output budget is the part of the period left to the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func`` input (ps)
+     - ``func`` output (ps)
+   * - ``fe0_*``, ``fe1_*``
+     - ``clk``
+     - 0 to 350
+     -
+   * - ``ch_valid``, ``ch_i``, ``ch_q``, ``ch_tune_ready``
+     - ``clk``
+     - 0 to 500
+     -
+   * - ``ch_tune_valid``, ``ch_tune_freq``, ``ch_tune_decim``
+     - ``clk``
+     -
+     - 0 to 450
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - 0 to 1,600
+     -
+   * - ``reg_ack``, ``reg_rdata``, ``reg_irq``
+     - ``reg_clk``
+     -
+     - 0 to 1,600
+   * - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - 0 to 300
+     - 0 to 300
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``reg_clk``
+     - 0 to 1,200
+     - 0 to 1,200
+
+In ``shift`` every port has 0 to 3,000 ps, 30% of the shift period.
+``ch_tune_ready`` is the one input that is not registered at its pin,
+because it feeds the next state of ``ch_tune_valid`` directly. ``rst_n`` and
+``reg_rst_n`` have no budget. Each is bounded by a maximum delay of 1,000 ps
+to the first stages of its reset synchronizers, with no hold check.
+
+The hand-off SDC gives the same budgets against the clock pins, with the
+clock arrival at the reference register added in. Its ``-max`` delays take
+the late arrival at SS and its ``-min`` delays the early arrival at FF, the
+corners where setup and hold are signed off. For ``func`` on the first pass
+the reference arrivals were 429.6 ps (late, SS) and 228.9 ps (early, FF) on
+``clk``, and 84.4 ps and 41.9 ps on ``reg_clk``. ``fe0_i`` thus reads
+``-max 779.6`` and ``-min 228.9``, and ``reg_rdata`` reads ``-max 1515.6``
+and ``-min -41.9``.
+
+Timed flat at a corner where a bound was not resolved, the hand-off SDC
+moves that bound by the latency difference in the table above. At SS, for
+example, the hold bounds of ``bse_func.sdc`` lie 143.2 ps earlier than the
+block's own, and the worst hold slack reads -159.4 ps where the block's own
+constraints give -16.3 ps (first full pass). The per-corner files in
+``reports/`` of the hand-off folder (``bse_func_ss.sdc`` and the others)
+hold the exact bounds of each corner.
+
+Scan and test
+-------------
+
+The flow stitches every flip-flop but the 20 of the reset and level
+synchronizers into 17 chains, 16 on ``clk`` and one on ``reg_clk``. Chain
+``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The kit's scan flip-flop
+has an inverted output, so a chain with an odd number of stages inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - ``clk``
+     - 997
+     - inverted
+   * - 3, 6, 9, 12, 15
+     - ``clk``
+     - 998
+     - true
+   * - 16
+     - ``reg_clk``
+     - 94
+     - true
+
+The lengths and polarities are those of the first full pass's final
+database. Stitching runs again in every pass, so the closure run writes its
+own list, with its order file beside it in the build folder.
+
+To shift, the tester holds ``scan_en`` and ``test_mode`` at 1 and clocks
+``clk`` and ``reg_clk`` at 100 MHz, the period of the ``shift``
+constraints. The clock gates take ``scan_en`` as their test enable, so they
+are transparent in shift. ``test_mode`` has no load in this block
+and is kept for the chip's test controller. The reset synchronizers stay
+off the chains, and the tester controls them through ``rst_n`` and
+``reg_rst_n``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - edge
+     - domain
+     - assertion
+     - release
+     - minimum pulse
+   * - ``rst_n``
+     - west
+     - ``clk``
+     - asynchronous, active low
+     - on ``clk`` and ``reg_clk`` edges, inside the block
+     - none
+   * - ``reg_rst_n``
+     - north
+     - ``reg_clk``
+     - asynchronous, active low
+     - on ``reg_clk`` and ``clk`` edges, inside the block
+     - four ``reg_clk`` periods (16 ns)
+
+Each pin is synchronized into both domains by the block, so the chip needs
+no synchronizer of its own. The Launeddas-BSE interface (section Resets)
+gives what each reset does alone and why ``reg_rst_n`` needs its minimum
+pulse. After a shorter pulse the ``clk`` half of the bridge can perform a
+cut write a second time.
+
+Macros
+------
+
+The macros stand upright along the core's north and south edges, with their
+M4 pins facing the logic that uses them. Their power is that of the
+sustained workload at TT in the sign-off of the first full pass. The Liberty
+column gives each instance's figure there, and the total adds the access
+power that the specification counts on top of it, 3 mW for a 1R1W register
+file and 2 mW for a single-port macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - lower left (um), orientation
+     - Liberty (mW)
+     - total (mW)
+   * - ``u_input.u_window.u_macro``
+     - fakeram_256x64
+     - 14.160, 120.528, R0
+     - 1.92
+     - 3.92
+   * - ``u_fft.u_stage1.u_line.g_macro[0].g_rf128.u_sram.u_macro``
+     - fakeregfile_128x64
+     - 35.380, 2.160, MY
+     - 3.70
+     - 6.70
+   * - ``u_fft.u_twiddle_a.u_table.u_macro``
+     - fakeram7_256x32
+     - 47.380, 120.528, R0
+     - 1.93
+     - 3.93
+   * - ``u_fft.u_stage1.u_line.g_macro[1].g_rf128.u_sram.u_macro``
+     - fakeregfile_128x64
+     - 55.740, 2.160, R0
+     - 3.70
+     - 6.70
+   * - ``u_fft.u_stage1.u_line.g_macro[2].g_rf128.u_sram.u_macro``
+     - fakeregfile_128x64
+     - 68.600, 2.160, MY
+     - 3.70
+     - 6.70
+   * - ``u_fft.u_stage1.u_line.g_macro[3].g_rf128.u_sram.u_macro``
+     - fakeregfile_128x64
+     - 88.960, 2.160, R0
+     - 3.70
+     - 6.70
+   * - ``u_fft.u_stage2.u_line.g_macro[0].g_rf128.u_sram.u_macro``
+     - fakeregfile_128x64
+     - 111.292, 2.160, MY
+     - 3.70
+     - 6.70
+   * - ``u_fft.u_twiddle_b.u_table.u_macro``
+     - fakeram7_256x32
+     - 123.292, 120.528, R0
+     - 1.93
+     - 3.93
+   * - ``u_fft.u_stage2.u_line.g_macro[1].g_rf128.u_sram.u_macro``
+     - fakeregfile_128x64
+     - 131.652, 2.160, R0
+     - 3.70
+     - 6.70
+   * - ``u_fft.u_stage3.u_line.g_macro[0].g_rf128.u_sram.u_macro``
+     - fakeregfile_128x64
+     - 144.512, 2.160, MY
+     - 3.72
+     - 6.72
+   * - ``u_fft.u_stage4.u_line.g_macro[0].g_rf64.u_sram.u_macro``
+     - fakeregfile_64x64
+     - 164.872, 2.160, R0
+     - 3.72
+     - 6.72
+   * - ``u_fft.u_stage5.u_line.g_macro[0].g_rf64.u_sram.u_macro``
+     - fakeregfile_64x64
+     - 185.232, 2.160, R0
+     - 3.72
+     - 6.72
+   * - ``u_average.g_bank[0].u_bank.u_macro``
+     - fakeram_256x64
+     - 198.092, 2.160, MY
+     - 1.92
+     - 3.92
+   * - ``u_average.g_bank[2].u_bank.u_macro``
+     - fakeram_256x64
+     - 198.092, 120.528, MY
+     - 1.92
+     - 3.92
+   * - ``u_average.g_bank[1].u_bank.u_macro``
+     - fakeram_256x64
+     - 226.812, 2.160, R0
+     - 1.92
+     - 3.92
+   * - ``u_average.g_bank[3].u_bank.u_macro``
+     - fakeram_256x64
+     - 226.812, 120.528, R0
+     - 1.92
+     - 3.92
+   * - ``u_search.u_spectrum.u_macro``
+     - fakeram_256x128
+     - 258.941, 78.528, MY
+     - 0.26
+     - 2.26
+   * - ``u_search.u_candidates.u_macro``
+     - fakeram_256x128
+     - 287.661, 78.528, R0
+     - 0.26
+     - 2.26
+   * - all 18
+     -
+     -
+     - 47.33
+     - 92.33
+
+The block drew 131.6 mW on that workload at TT (first full pass). The
+macros took 92.3 mW of it, 47.3 mW from Liberty and 45.0 mW added by the
+specification, and the standard cells 39.3 mW. The macros' layouts are not
+in the block's GDS. The kit's fake macros have LEF and Liberty views only,
+and their cells stay empty in ``bse.gds``.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the base revision into ``build/handoff/bse/`` from
+``build/flow/final.odb`` and the SPEF, netlist and GDS beside it.
+``make handoff_eco1`` and ``make handoff_eco2`` write the ECO revisions
+into ``build/handoff/bse_eco1/`` and ``build/handoff/bse_eco2/`` from
+``build/eco1`` and ``build/eco2``. A key file holds the hash of the
+revision's layout files, the constraints and the hand-off scripts, so the
+views are written again only when one of them changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - how it is written
+   * - ``bse.gds``
+     - layout
+     - copy of the revision's final GDS
+   * - ``bse.lef``
+     - abstract with pins, supply straps and obstructions by layer
+     - OpenROAD ``write_abstract_lef``, with the M7 corridor blockages taken
+       out of the session's copy of the layout. The M7 shapes of the written
+       abstract are read back and none may lie in a corridor.
+   * - ``bse_func_ss.lib`` to ``bse_shift_ff.lib``
+     - timing models at SS, TT and FF for each mode
+     - OpenROAD ``write_timing_model``, one session for each mode and corner
+       with that corner's Liberty, the SPEF, propagated clocks and the
+       mode's constraints without ``set_driving_cell``
+   * - ``bse_func.sdc``, ``bse_shift.sdc``
+     - constraints of each mode
+     - ``write_sdc`` in the SS and FF sessions, with the driving cells back
+       on, and the reference pins resolved as described above
+   * - ``bse.v``
+     - netlist without taps and fillers
+     - copy of the revision's final netlist
+   * - ``bse_ss.spef``, ``bse_tt.spef``, ``bse_ff.spef``
+     - parasitics
+     - copies of one extraction. The kit has one set of extraction rules,
+       so the three corners take the same parasitics.
+   * - ``reports/``
+     - logs, per-corner constraints, port slacks, clock latency, corridor
+       track counts, times
+     -
+
+Three traps of the timer shape the timing models. With several corners
+loaded in one session, ``write_timing_model`` gives the fast model the slow
+clock-to-output, which hides hold misses at the chip, so each model has a
+session of its own. It also counts the input driving cell into every arc,
+the clock's too, so the models are written without it. And in ``shift``
+OpenSTA passes no clock through a clock gate whose test enable is held at
+1, so the gated registers lose their clock. A shift model written so had
+no arc at 12 of the 17 scan inputs and at 16 of the scan outputs. For the
+model alone, ``scan_en`` is therefore held at 1 at the scan flip-flops and
+left free at the clock gates, and every scan pin keeps its arcs. The shift
+SDC keeps the mode as written, so its reference is the mean over the 1,054
+ungated ``clk`` registers (410.2 ps at SS on the first pass, against
+400.9 ps over all of them in ``func``), and OpenSTA leaves the gated
+registers untimed when it reads it. The sign-off times them.
+
+Every hand-off SDC is checked in a fresh OpenSTA session, without the
+layout and without the sign-off installation, against the kit's Liberty,
+the hand-off netlist and SPEF. The check fails on a ``source``, a variable,
+a reference pin or a port delay that is not a plain number, on any warning
+or error while reading, and on any port whose slack differs by more than
+0.01 ps from that of the original constraints with reference pins (setup
+slack at SS, hold slack at FF). It also reads that corner's model and
+compares its pins with the netlist's ports. TT is not checked, since no
+bound is resolved there.
+
+Hand-off test
+~~~~~~~~~~~~~
+
+We ran ``make handoff THREADS=2`` in a scratch clone of the repository whose
+``build/flow`` held copies of the first full pass's final database, SPEF,
+netlist and GDS, while the closure run's place and route shared the machine.
+It wrote every file in 29 minutes, and every check passed. A second
+``make handoff`` only hashed the inputs (4 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view or check
+     - time (s)
+     - result
+   * - ``bse.gds``, ``bse.v``, three SPEF copies
+     - 1
+     -
+   * - ``bse.lef``
+     - 72
+     - three corridors open, 1,693 free M7 tracks
+   * - ``bse_func_ss.lib``, ``_tt``, ``_ff``
+     - 253, 299, 217
+     - every port of the netlist a pin, bus bits included
+   * - ``bse_shift_ss.lib``, ``_tt``, ``_ff``
+     - 182, 220, 217
+     - every scan pin with its arcs
+   * - ``bse_func.sdc`` in OpenSTA at SS and FF
+     - 85, 72
+     - 466 port delays, all numbers, setup +23.07 ps at SS and hold -5.09 ps at
+       FF
+   * - ``bse_shift.sdc`` in OpenSTA at SS and FF
+     - 55, 49
+     - 466 port delays, all numbers, setup +788.54 ps at SS and hold +2.84 ps
+       at FF
+
+In each of the four OpenSTA sessions all 235 data ports took the slack of
+the original constraints within 0.0005 ps, and no warning was printed. The
+checks were also run once on bad inputs, and each failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - the closure run's grid database with an extra ``VDD`` strap in
+       corridor 5
+     - abstract check fails, M7 at 178.960 to 179.504 um inside corridor 5
+   * - ``constraints/bse_func.sdc`` as the hand-off SDC
+     - 67 lines that do not stand alone (``source``, variables)
+   * - ``write_sdc`` output with its reference pins
+     - 466 lines that do not stand alone
+   * - reference pins struck out without adding the arrival
+     - 233 of 235 ports differ, by up to 429.6 ps
+   * - a ``set_false_path`` from a missing cell appended
+     - two warnings while reading, FAIL
+   * - FF constraints without one ``-min`` line
+     - the SS and FF merge stops
+
+Revisions
+---------
+
+The block is delivered in three revisions, ``bse``, ``bse_eco1`` and
+``bse_eco2``, which differ only in function. Ports, clocks and constraints
+are the same in all three, and so are the hand-off scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``bse``
+     - ``bse_eco1``
+     - ``bse_eco2``
+   * - result of a last frame
+     - sum shifted right by ``AVERAGE_SHIFT``, truncated
+     - rounded half up
+     - as ``bse_eco1``
+   * - saturated bins
+     - clipped to 0xFFFF
+     - clipped to 0xFFFF
+     - clipped to 0xFFFF, counted and flagged
+   * - ``SATURATION`` (0x0013)
+     - reads zero, ignores writes
+     - reads zero, ignores writes
+     - ``COUNT`` and ``AVERAGE_SATURATED``
+   * - layout read by the hand-off
+     - ``build/flow``
+     - ``build/eco1``
+     - ``build/eco2``
+   * - hand-off folder
+     - ``build/handoff/bse``
+     - ``build/handoff/bse_eco1``
+     - ``build/handoff/bse_eco2``
+
+``ID`` reads 0x42534531 in all three, so the chip must identify the
+revision of its engine itself, for example in its own stepping register.
+The ECO revisions change logic in the averager and the control unit and the
+wiring between them. Their layouts have not been written yet, and nothing
+in these notes has been read from them. Each gets its own timing models,
+abstract and parasitics from its own layout, and its timing and power
+figures will differ from the base's where the patched logic lies. The
+abstract of each is checked for open corridors as the base's is. The
+Launeddas-BSE interface (section Revisions) gives the exact behaviour of
+each.
