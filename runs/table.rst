@@ -144,3 +144,27 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0
      - 0 router markers; DRC passes
      - 25,697
+   * - ir_grid, nine corridors and the new grid
+     - detailed placement (scratch copy), IR estimate
+     - +32.6 (worst slack)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 24,384
+   * - clock_skew_sources, three tree trials
+     - clock tree, repair (trials of the stage)
+     - +2.41 to -7.45 before repair
+     - 0
+     - +11.61 (SS, TT and FF, estimated wires)
+     - not run
+     - not run
+     - 25,616
+   * - ci_parallel
+     - global placement (CI), four cores
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
