@@ -25,3 +25,26 @@ The early run notes that the two asynchronous resets are bounded by
 specification treats them. Synthesis (about 9 minutes) and timing-driven
 global placement (about 7 minutes) take most of the time, so the run is
 above the 20 minutes aimed at.
+
+Parallel test command
+---------------------
+
+After the parts of ``make ci`` were made to run side by side, ``.ci/run``
+ran again on a fresh clone of commit bde78a0 with an empty HOME and the
+system PATH only, held to four cores by ``taskset`` (so ``nproc`` gave 4),
+while a closure run of the flow used ten other threads of the machine. It
+passed in 14 minutes 43 seconds::
+
+   CI bench     PASS    82 s  build/ci/bench.log
+   CI coverage  PASS   110 s  build/ci/coverage.log
+   CI mutants   PASS   639 s  build/ci/mutants.log
+   CI proofs    PASS    29 s  build/ci/proofs.log
+   CI flow      PASS   742 s  build/ci/flow.log
+   CI check     PASS     5 s  build/ci/check.log
+   CI early     PASS   136 s  build/ci/early.log
+   CI 883 s on 4 threads
+
+The lock check reads N/A in the clone, since a clean checkout has no
+reference lock beside it to compare with. Synthesis took under 6 minutes
+of the flow's 12, and the mutants, on two threads, were the longest part
+beside it.
