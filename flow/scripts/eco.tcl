@@ -14,7 +14,7 @@ report_tns -min
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > build/flow/eco_paths_before.txt
-report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded >> build/flow/eco_paths_before.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> build/flow/eco_paths_before.txt
 
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
   puts "eco: no setup or hold miss after detailed route, nothing changed"
@@ -39,6 +39,9 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# The session holds no routing layers of its own, and without them the
+# incremental route may take M8 and M9 or a corridor's M7.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_passes 5
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
