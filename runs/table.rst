@@ -168,3 +168,19 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - not run
      - not run
      - not read
+   * - closure_pass, ECO stage repair (eco_stage_repair)
+     - ECO stage, detailed route of one hold buffer stopped (DRT-1231)
+     - +23.44 (extracted, before repair)
+     - 0
+     - -19.41 before, +5.36 after repair (SS, TT and FF in one session)
+     - 0
+     - 399 router markers after passes 0 and 1
+     - not read
+   * - closure_pass, nine corridors, macro clock buffers, hold at three corners
+     - sign-off (SIGNOFF FAIL on hold alone)
+     - +23.4 (sign-off)
+     - 0
+     - -23.8 at SS, 1 endpoint (sign-off)
+     - 0
+     - 0 router markers; DRC passes
+     - 25,381
