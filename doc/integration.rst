@@ -9,12 +9,15 @@ full-height M7 corridors are left free for the chip's buses. The chip
 connects the block at pins on the west, south and north edges, feeds it from
 M8, and times it with the Liberty models of the hand-off.
 
-Every figure below names the run that produced it. Most come from the first
-full pass (flow of commit 4540ced, RTL of commit dd4d381) and from the
-hand-off views written from its routed database. The corridors and the
-supply straps come from the floorplan and power grid stages of the closure
-run, whose floorplan replaced the first pass's three corridors by nine. The
-closure run will update every first-pass figure, and these notes with it.
+Every figure below names the run that produced it. Unless a figure says
+otherwise, it comes from the closure run, a ``make signoff`` on an empty
+build folder with the flow of commit 7275f61 and the RTL of commit dd4d381
+(run record "Closure run to GDS and sign-off"), or from the hand-off views
+that this run wrote from its routed database. The closure run does not pass
+sign-off. One hold path misses, from ``scan_in[1]`` to the first flip-flop
+of chain 1 (-23.8 ps at SS), and stands as open in the pending list of the
+sign-off (section Scan and test). Power and IR figures are estimates,
+because the macros have typical-only Liberty views.
 
 Pins
 ----
@@ -24,8 +27,8 @@ Pins stand on the die edge and reach 0.192 um into it, M4 pins of
 south and north edges.
 There are none on the east edge. Positions are pin centres along the edge,
 in um from the die's lower left corner, and a bus runs from bit 0 at the
-first position to its top bit at the last. The pins are identical in the
-first pass's final DEF and in the closure run's floorplan.
+first position to its top bit at the last. The positions are those of the
+closure run's final DEF, and its abstract has the same pins.
 
 .. list-table::
    :header-rows: 1
@@ -221,29 +224,27 @@ M7 inside it. The abstract LEF of the hand-off has no obstruction there.
      - 20.91
      - 327
 
-The positions are those of the closure run's floorplan stage, 124.5 um or
-38.3% of the die width. A track is free when a minimum-width wire (32 nm) on
-it lies wholly inside the corridor and keeps the minimum spacing to every M7
-shape of the block. We counted them on the abstract of the closure run's
-power grid database, before routing, and every track inside a corridor was
-free there, 1,941 in all. Routing cannot take them, since the corridors are
-routing blockages and the flow stops on any M7 wire inside one. A bus wider
-than a corridor must be split over two. The corridor edges follow the macro
-columns, which the frozen RTL fixes with the core width, so they move only
-with the floorplan. The first full pass had three corridors of 36.14 um
-(565, 564 and 564 free tracks, 1,693 in all), and its abstract in the
-hand-off test below shows those.
+The corridors take 124.5 um or 38.3% of the die width in the closure run.
+A track is free when a minimum-width wire (32 nm) on it lies wholly inside
+the corridor and keeps the minimum spacing to every M7 shape of the block.
+We counted them on the closure run's hand-off abstract, written from the
+routed database, and every track inside a corridor was free there, 1,941
+in all (38.2% of the M7 tracks). Routing cannot take them, since the
+corridors are routing blockages and the flow stops on any M7 wire inside
+one. A bus wider than a corridor must be split over two. The corridor edges
+follow the macro columns, which the frozen RTL fixes with the core width, so
+they move only with the floorplan.
 
 Supply
 ------
 
 ``VDD`` and ``VSS`` are pins on M7 straps of 0.544 um across the full die
 height, a ``VDD`` and a ``VSS`` strap every 2.7 um between the corridors
-and none inside them. The closure run's grid has 75 ``VDD`` and 73 ``VSS``
-straps, the first ``VDD`` strap centred at x = 14.510 um and each ``VSS``
-strap 1.35 um east of a ``VDD`` strap (power grid stage). The first full
-pass had one strap of each net every 10.8 um, and the abstract of the
-hand-off test below shows that grid.
+and none inside them. The closure run's abstract has 75 ``VDD`` and 73
+``VSS`` straps. The first ``VDD`` strap is centred at x = 14.510 um, and
+every ``VSS`` strap lies 1.35 um east of a ``VDD`` strap, except the two at
+x = 185.960 and 288.560 um, which open the groups east of corridors 5 and 8
+and lie 1.35 um west of one.
 
 The block's IR figure assumes that the chip feeds every strap from M8 and
 nowhere else. This is a requirement the chip must meet:
@@ -263,12 +264,12 @@ M7. The chip's own drop in M8 and above comes on top.
      - run
      - ``VDD``
      - ``VSS``
-   * - first pass grid, three corridors, 144 and 152 feed points
-     - sign-off of the first full pass
-     - 7.52%
-     - 6.97%
    * - closure grid, the rows above
-     - placement estimate of the new floorplan
+     - sign-off of the closure run, routed
+     - 0.98%
+     - 1.07%
+   * - closure grid, the rows above
+     - placement estimate of the closure floorplan
      - 0.97%
      - 0.85%
    * - closure grid, rows 10 um higher
@@ -280,11 +281,14 @@ M7. The chip's own drop in M8 and above comes on top.
      - 2.58%
      - 1.30%
 
-The estimates are those of the run record "Static IR drop: corridors and
-power grid". Rows shifted from the assumed places leave the straps' end
-segments at the north and south core edges, where the macros stand, fed from
-one end, and the drop then rises fast. The closure run's sign-off gives the
-figure for the routed block.
+The sign-off row is the closure run's static analysis at TT on the
+sustained workload, with the worst points at the stage 4 delay-line macro
+(``VDD``, 6.9 mV) and a macro clock buffer (``VSS``, 7.5 mV). The placement
+estimates are those of the run record "Static IR drop: corridors and power
+grid". Rows shifted from the assumed places leave the straps' end segments
+at the north and south core edges, where the macros stand, fed from one
+end, and the drop then rises fast. The shifted rows were not analysed on the
+routed block.
 
 Clocks and port budgets
 -----------------------
@@ -315,7 +319,7 @@ uncertainty and 5% of on-chip variation early and late (10% on the macros).
 
 Each clock has one tree inside the block. Its insertion delay, from the
 clock pin to the registers that the port budgets count from, is the
-following in ``func`` (first full pass, hand-off sessions with one corner
+following in ``func`` (closure run, hand-off sessions with one corner
 each, extracted wires and the driving cell):
 
 .. list-table::
@@ -327,20 +331,20 @@ each, extracted wires and the driving cell):
      - ``reg_clk`` registers
      - ``reg_clk`` mean
    * - SS
-     - 355.7 to 481.8 ps
-     - 400.9 ps
-     - 76.2 to 80.6 ps
-     - 78.1 ps
+     - 364.6 to 466.7 ps
+     - 406.9 ps
+     - 77.3 to 81.6 ps
+     - 79.2 ps
    * - TT
-     - 270.2 to 356.8 ps
-     - 301.7 ps
-     - 55.4 to 59.4 ps
-     - 57.0 ps
+     - 277.4 to 349.3 ps
+     - 306.6 ps
+     - 56.0 to 60.0 ps
+     - 57.7 ps
    * - FF
-     - 221.1 to 286.3 ps
-     - 245.9 ps
-     - 43.8 to 47.7 ps
-     - 45.3 ps
+     - 225.0 to 283.9 ps
+     - 250.1 ps
+     - 44.3 to 48.2 ps
+     - 45.8 ps
 
 The Liberty models carry this delay in their arcs, so the chip's timing
 needs no latency figure for the block. The chip's clock tree must take the
@@ -390,6 +394,9 @@ and an output budget is the part of the period left to the chip.
      - 0 to 1,200
 
 In ``shift`` every port has 0 to 3,000 ps, 30% of the shift period.
+In the closure run the block misses hold at ``scan_in[1]`` when that input
+changes at the lower bound of its budget, in both modes (section Scan and
+test).
 ``ch_tune_ready`` is the one input that is not registered at its pin,
 because it feeds the next state of ``ch_tune_valid`` directly. ``rst_n`` and
 ``reg_rst_n`` have no budget. Each is bounded by a maximum delay of 1,000 ps
@@ -398,17 +405,18 @@ to the first stages of its reset synchronizers, with no hold check.
 The hand-off SDC gives the same budgets against the clock pins, with the
 clock arrival at the reference register added in. Its ``-max`` delays take
 the late arrival at SS and its ``-min`` delays the early arrival at FF, the
-corners where setup and hold are signed off. For ``func`` on the first pass
-the reference arrivals were 429.6 ps (late, SS) and 228.9 ps (early, FF) on
-``clk``, and 84.4 ps and 41.9 ps on ``reg_clk``. ``fe0_i`` thus reads
-``-max 779.6`` and ``-min 228.9``, and ``reg_rdata`` reads ``-max 1515.6``
-and ``-min -41.9``.
+corners where setup and hold are signed off. For ``func`` in the closure
+run the reference arrivals are 436.0 ps (late, SS) and 233.1 ps (early, FF)
+on ``clk``, and 85.5 ps and 42.4 ps on ``reg_clk``. ``fe0_i`` thus reads
+``-max 786.0`` and ``-min 233.1``, and ``reg_rdata`` reads ``-max 1514.5``
+and ``-min -42.4``.
 
 Timed flat at a corner where a bound was not resolved, the hand-off SDC
-moves that bound by the latency difference in the table above. At SS, for
-example, the hold bounds of ``bse_func.sdc`` lie 143.2 ps earlier than the
-block's own, and the worst hold slack reads -159.4 ps where the block's own
-constraints give -16.3 ps (first full pass). The per-corner files in
+moves that bound by the difference in the reference arrival between the
+corners. At SS, for example, the hold bounds of ``bse_func.sdc`` lie
+144.8 ps earlier than the block's own, and the worst hold slack reads
+-168.5 ps where the block's own constraints give -23.8 ps, the
+``scan_in[1]`` miss (closure run). The per-corner files in
 ``reports/`` of the hand-off folder (``bse_func_ss.sdc`` and the others)
 hold the exact bounds of each corner.
 
@@ -440,9 +448,25 @@ has an inverted output, so a chain with an odd number of stages inverts.
      - 94
      - true
 
-The lengths and polarities are those of the first full pass's final
-database. Stitching runs again in every pass, so the closure run writes its
-own list, with its order file beside it in the build folder.
+The lengths and polarities are those of the closure run's final database,
+whose chain list and order file stand in the build folder
+(``build/flow/final_scan_chains.txt`` and ``final_scan_order.txt``).
+Stitching runs again in every pass, so each layout writes its own. The
+project's shift simulation of the closure run's netlist passed through all
+17 chains (16,051 flip-flops), every bit coming out as shifted in.
+
+In the closure run one hold path misses, and it stands as open in the
+pending list of the sign-off. The first flip-flop of chain 1
+(``u_fft.u_twiddle_a.bank_write_data[30]``) sits behind the twiddle A clock
+gate. At SS its clock arrives at 443.3 ps, 65.5 ps after that of the
+reference register from which the budget of ``scan_in[1]`` counts. The path
+from ``scan_in[1]`` to its scan input therefore misses hold by 23.8 ps at
+SS, 16.7 ps at TT and 15.6 ps at FF, in ``func`` and ``shift`` alike (1 of
+33,482 endpoints). Until it is repaired, the chip must hold ``scan_in[1]``
+at least 23.8 ps past the lower bound of its budget. The Liberty models
+carry the requirement, as a hold arc of 363.3 ps after ``clk`` at SS and
+223.2 ps at FF, the largest of any input. The other 16 scan inputs meet
+hold.
 
 To shift, the tester holds ``scan_en`` and ``test_mode`` at 1 and clocks
 ``clk`` and ``reg_clk`` at 100 MHz, the period of the ``shift``
@@ -488,7 +512,7 @@ Macros
 
 The macros stand upright along the core's north and south edges, with their
 M4 pins facing the logic that uses them. Their power is that of the
-sustained workload at TT in the sign-off of the first full pass. The Liberty
+sustained workload at TT in the sign-off of the closure run. The Liberty
 column gives each instance's figure there, and the total adds the access
 power that the specification counts on top of it, 3 mW for a 1R1W register
 file and 2 mW for a single-port macro.
@@ -539,8 +563,8 @@ file and 2 mW for a single-port macro.
    * - ``u_fft.u_twiddle_b.u_table.u_macro``
      - fakeram7_256x32
      - 123.292, 120.528, R0
-     - 1.93
-     - 3.93
+     - 1.92
+     - 3.92
    * - ``u_fft.u_stage2.u_line.g_macro[1].g_rf128.u_sram.u_macro``
      - fakeregfile_128x64
      - 131.652, 2.160, R0
@@ -554,13 +578,13 @@ file and 2 mW for a single-port macro.
    * - ``u_fft.u_stage4.u_line.g_macro[0].g_rf64.u_sram.u_macro``
      - fakeregfile_64x64
      - 164.872, 2.160, R0
-     - 3.72
-     - 6.72
+     - 3.71
+     - 6.71
    * - ``u_fft.u_stage5.u_line.g_macro[0].g_rf64.u_sram.u_macro``
      - fakeregfile_64x64
      - 185.232, 2.160, R0
-     - 3.72
-     - 6.72
+     - 3.71
+     - 6.71
    * - ``u_average.g_bank[0].u_bank.u_macro``
      - fakeram_256x64
      - 198.092, 2.160, MY
@@ -594,11 +618,11 @@ file and 2 mW for a single-port macro.
    * - all 18
      -
      -
-     - 47.33
-     - 92.33
+     - 47.32
+     - 92.32
 
-The block drew 131.6 mW on that workload at TT (first full pass). The
-macros took 92.3 mW of it, 47.3 mW from Liberty and 45.0 mW added by the
+The block drew 131.6 mW on that workload at TT (closure run, an estimate).
+The macros took 92.3 mW of it, 47.3 mW from Liberty and 45.0 mW added by the
 specification, and the standard cells 39.3 mW. The macros' layouts are not
 in the block's GDS. The kit's fake macros have LEF and Liberty views only,
 and their cells stay empty in ``bse.gds``.
@@ -654,15 +678,16 @@ loaded in one session, ``write_timing_model`` gives the fast model the slow
 clock-to-output, which hides hold misses at the chip, so each model has a
 session of its own. It also counts the input driving cell into every arc,
 the clock's too, so the models are written without it. And in ``shift``
-OpenSTA passes no clock through a clock gate whose test enable is held at
-1, so the gated registers lose their clock. A shift model written so had
-no arc at 12 of the 17 scan inputs and at 16 of the scan outputs. For the
-model alone, ``scan_en`` is therefore held at 1 at the scan flip-flops and
-left free at the clock gates, and every scan pin keeps its arcs. The shift
-SDC keeps the mode as written, so its reference is the mean over the 1,054
-ungated ``clk`` registers (410.2 ps at SS on the first pass, against
-400.9 ps over all of them in ``func``), and OpenSTA leaves the gated
-registers untimed when it reads it. The sign-off times them.
+OpenSTA passes no clock through a clock gate whose test enable is held at 1,
+so the gated registers lose their clock. A shift model written so had no arc
+at 12 of the 17 scan inputs and at 16 of the scan outputs (first full pass).
+For the model alone, ``scan_en`` is therefore held at 1 at the scan
+flip-flops and left free at the clock gates, and every scan pin keeps its
+arcs. The shift SDC keeps the mode as written, so its reference is the mean
+over the 1,054 ungated ``clk`` registers (415.9 ps at SS in the closure run,
+against 406.9 ps over all of them in ``func``), and OpenSTA leaves the gated
+registers untimed when it reads it. The sign-off times them, so in ``shift``
+only the sign-off and the models show the ``scan_in[1]`` hold miss.
 
 Every hand-off SDC is checked in a fresh OpenSTA session, without the
 layout and without the sign-off installation, against the kit's Liberty,
@@ -677,11 +702,12 @@ bound is resolved there.
 Hand-off test
 ~~~~~~~~~~~~~
 
-We ran ``make handoff THREADS=2`` in a scratch clone of the repository whose
-``build/flow`` held copies of the first full pass's final database, SPEF,
-netlist and GDS, while the closure run's place and route shared the machine.
-It wrote every file in 29 minutes, and every check passed. A second
-``make handoff`` only hashed the inputs (4 s).
+The closure run's ``make signoff`` wrote the base revision's views with
+10 threads from its final database, SPEF, netlist and GDS, while its
+sign-off ran beside them. It wrote every file in 15 minutes, and every
+check passed. A second ``make handoff`` only hashes the inputs. That took
+4 s in the hand-off test on the first full pass and was not timed on the
+closure run.
 
 .. list-table::
    :header-rows: 1
@@ -690,37 +716,40 @@ It wrote every file in 29 minutes, and every check passed. A second
      - time (s)
      - result
    * - ``bse.gds``, ``bse.v``, three SPEF copies
-     - 1
+     - under 1
      -
    * - ``bse.lef``
-     - 72
-     - three corridors open, 1,693 free M7 tracks
+     - 34
+     - nine corridors open, 1,941 free M7 tracks
    * - ``bse_func_ss.lib``, ``_tt``, ``_ff``
-     - 253, 299, 217
+     - 114, 123, 128
      - every port of the netlist a pin, bus bits included
    * - ``bse_shift_ss.lib``, ``_tt``, ``_ff``
-     - 182, 220, 217
+     - 100, 115, 103
      - every scan pin with its arcs
    * - ``bse_func.sdc`` in OpenSTA at SS and FF
-     - 85, 72
-     - 466 port delays, all numbers, setup +23.07 ps at SS and hold -5.09 ps at
-       FF
+     - 47, 51
+     - 466 port delays, all numbers, setup +23.44 ps at SS and hold
+       -15.58 ps at FF (``scan_in[1]``)
    * - ``bse_shift.sdc`` in OpenSTA at SS and FF
-     - 55, 49
-     - 466 port delays, all numbers, setup +788.54 ps at SS and hold +2.84 ps
-       at FF
+     - 43, 42
+     - 466 port delays, all numbers, setup +789.68 ps at SS and hold
+       +13.35 ps at FF, the gated registers untimed
 
 In each of the four OpenSTA sessions all 235 data ports took the slack of
-the original constraints within 0.0005 ps, and no warning was printed. The
-checks were also run once on bad inputs, and each failed:
+the original constraints within 0.0005 ps, and no warning was printed.
+
+The checks were also run once on bad inputs, before the closure run, and
+each failed. The constraint checks then read the views of the first full
+pass, and the abstract check a power grid database with the nine corridors.
+They were not repeated on the closure run.
 
 .. list-table::
    :header-rows: 1
 
    * - input
      - result
-   * - the closure run's grid database with an extra ``VDD`` strap in
-       corridor 5
+   * - the grid database with an extra ``VDD`` strap in corridor 5
      - abstract check fails, M7 at 178.960 to 179.504 um inside corridor 5
    * - ``constraints/bse_func.sdc`` as the hand-off SDC
      - 67 lines that do not stand alone (``source``, variables)
