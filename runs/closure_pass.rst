@@ -177,3 +177,12 @@ Misses and margins
   in runs/clock_skew_sources.rst, smaller sink clusters brought it to
   35.3 ps but raised the skew to 112.9 ps, above the plan's target, so the
   flow keeps the larger clusters.
+
+With the hold miss on the pending list
+--------------------------------------
+
+``signoff run signoff/bse.toml --only slack --out build/signoff-slack -j 4``
+on the same build read the miss as open in 824 s::
+
+   OPEN  slack        36 of 42 items passed, 824 s
+   SIGNOFF PARTIAL bse (not signed off): 0 passed; open: slack; not run: ...
