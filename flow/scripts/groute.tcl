@@ -56,9 +56,22 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/groute_congestion_repair.rpt
 estimate_parasitics -global_routing
+# The scan inputs count from the register at the mean arrival and end at
+# the first flip-flop of a chain, which may sit on any subtree, so their
+# hold rests on the skew between two subtrees. The routed clock wires moved
+# that by up to 35 ps (scan_in[1] of the closure run), so these paths are
+# repaired as if the inputs changed 40 ps earlier. Their setup budget leaves
+# room for it. The functional inputs end at port registers near the mean
+# and keep the common margin.
+set scan_inputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend scan_inputs "scan_in\[$chain\]"
+}
+set_input_delay {*}$::outside -min -40 [get_ports $scan_inputs]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set_input_delay {*}$::outside -min 0 [get_ports $scan_inputs]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/groute_congestion_timing.rpt
