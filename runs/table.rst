@@ -184,3 +184,11 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0
      - 0 router markers; DRC passes
      - 25,381
+   * - scan_input_hold, scan inputs repaired at -40 ps
+     - global route (scratch copy, two threads)
+     - -10.47 (global route estimate)
+     - not read
+     - +15.02; scan_in[1] +115.8 at SS with placement parasitics
+     - 0
+     - not run
+     - not read

@@ -85,7 +85,10 @@ Open:
 - hold on one scan input path (`signoff/pending`). The ECO stage's repair
   (one buffer) was tried and left out, because its detailed route of the
   whole block stuck at 399 markers and stopped on DRT-1231
-  (`runs/eco_stage_repair.rst`);
+  (`runs/eco_stage_repair.rst`). The global route stage now repairs the
+  scan inputs with 40 ps more margin (`runs/scan_input_hold.rst`), judged
+  at global route only, so `make signoff` from this commit starts again
+  from global route and its result is not yet known;
 - the port registers sit 44.6 ps from the mean arrival at SS, within the
   50 ps limit but above the 40 ps aimed at;
 - the ECO round scripts on the routed database (`eco/eco.mk`,
@@ -152,4 +155,6 @@ test runs.
 | `runs/` | run table and a record of each run that decided something |
 
 The figures above come from the closure run on the flow of commit 7275f61;
-the records, this file and the pending list were written after it.
+the records, this file and the pending list were written after it. Later
+commits change the global route stage (the scan inputs' hold margin) and
+add the ECO round scripts, neither of which has been through a full run.
