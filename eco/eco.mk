@@ -35,3 +35,136 @@ endef
 
 $(eval $(call eco_revision,1))
 $(eval $(call eco_revision,2))
+
+# ECO LAYOUT
+# Each round is a script on the previous revision's routed database: base
+# final.odb to ECO 1, ECO 1's final.odb to ECO 2. The revision's RTL is
+# synthesized by the project's own recipe in its patched copy, the changed
+# registers are found by comparing their cones with the previous netlist,
+# and the round copies the new cones into the database, then routes the
+# changed nets and writes the revision's final files into $(ECO_BUILD)/ecoN.
+# The previous revision's files are only read, so a missing one stops the
+# round rather than building it.
+ECO_PREVIOUS_1 = $(BUILD)
+ECO_PREVIOUS_2 = $(ECO_BUILD)/eco1
+ECO_COMMON = $(COMMON) $(BACKEND) flow/scripts/scan_trace.tcl
+ECO_SYNTH_FILES = rtl flow/config.mk flow/scripts/flatten.tcl flow/scripts/synth_report.tcl Makefile
+
+# As the flow's stage keys: a hash of the inputs and of the step before,
+# rewritten only when it changes, and the step runs again when its output
+# is gone. The synthesis key hashes the committed files that the copy is
+# made of, with the patches.
+define eco_key
+$(ECO_BUILD)/eco$(1)/$(2).key: FORCE $(5)
+	@mkdir -p $(ECO_BUILD)/eco$(1)
+	@test -f $(ECO_BUILD)/eco$(1)/$(3) || rm -f $(ECO_BUILD)/eco$(1)/$(2).done
+	@{ $(4); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+define eco_layout
+$(eval $(call eco_key,$(1),synth,synth.v,git ls-tree -r $(ECO_COMMIT) $(ECO_SYNTH_FILES); cat $(ECO_PATCHES_$(1)) eco/eco.mk,))
+$(eval $(call eco_key,$(1),cones,plan.tcl,sha256sum $(ECO_PREVIOUS_$(1))/final.v $(ECO_BUILD)/eco$(1)/synth.v flow/scripts/eco_cones.py,$(ECO_BUILD)/eco$(1)/synth.done))
+$(eval $(call eco_key,$(1),round,patched.odb,sha256sum $(ECO_PREVIOUS_$(1))/final.odb $(ECO_PREVIOUS_$(1))/final_scan_order.txt $(ECO_BUILD)/eco$(1)/plan.tcl $(ECO_COMMON) flow/scripts/eco_round.tcl,$(ECO_BUILD)/eco$(1)/cones.done))
+$(eval $(call eco_key,$(1),route,routed.def,sha256sum $(BACKEND) flow/scripts/eco_route.tcl flow/scripts/eco_splice.py,$(ECO_BUILD)/eco$(1)/round.done))
+$(eval $(call eco_key,$(1),finish,final.odb,sha256sum $(ECO_COMMON) flow/scripts/eco_finish.tcl,$(ECO_BUILD)/eco$(1)/route.done))
+$(eval $(call eco_key,$(1),gds,final.gds,sha256sum $(BACKEND),$(ECO_BUILD)/eco$(1)/finish.done))
+
+.PHONY: eco$(1)_synth eco$(1)_cones eco$(1)_round eco$(1)_route eco$(1)_layout eco$(1)_checks eco$(1)_signoff
+
+# SYNTHESIS
+# The make file of the copy runs the base's synthesis recipe there. The
+# base's flow/config.mk exports VERILOG_FILES with ?=, so the copy would take
+# the base's RTL from the environment unless it is unset.
+$(ECO_BUILD)/eco$(1)/synth.done: $(ECO_BUILD)/eco$(1)/synth.key
+	@date +"%s start $$@" >> $(ECO_BUILD)/eco$(1)/times.log
+	$(MAKE) --no-print-directory eco$(1)_tree
+	unset VERILOG_FILES; $(MAKE) -C $(ECO_BUILD)/eco$(1)/tree synth THREADS=$(THREADS)
+	cp $(ECO_BUILD)/eco$(1)/tree/build/flow/synth.v $(ECO_BUILD)/eco$(1)/synth.v
+	@date +"%s end $$@" >> $(ECO_BUILD)/eco$(1)/times.log
+	cp $$< $$@
+
+# CHANGED REGISTERS
+$(ECO_BUILD)/eco$(1)/cones.done: $(ECO_BUILD)/eco$(1)/cones.key
+	@date +"%s start $$@" >> $(ECO_BUILD)/eco$(1)/times.log
+	$(CHECKS_PYTHON) flow/scripts/eco_cones.py --old $(ECO_PREVIOUS_$(1))/final.v --new $(ECO_BUILD)/eco$(1)/synth.v \
+	  --work $(ECO_BUILD)/eco$(1)/cones --plan $(ECO_BUILD)/eco$(1)/plan.tcl --report $(ECO_BUILD)/eco$(1)/cones.txt \
+	  --prefix eco$(1) --expect-change 2>&1 | tee $(ECO_BUILD)/eco$(1)/cones.log; test $$$${PIPESTATUS[0]} -eq 0
+	@date +"%s end $$@" >> $(ECO_BUILD)/eco$(1)/times.log
+	cp $$< $$@
+
+# ROUND
+$(ECO_BUILD)/eco$(1)/round.done: $(ECO_BUILD)/eco$(1)/round.key
+	@date +"%s start $$@" >> $(ECO_BUILD)/eco$(1)/times.log
+	ECO_START=$(ECO_PREVIOUS_$(1))/final.odb ECO_SCAN_ORDER=$(ECO_PREVIOUS_$(1))/final_scan_order.txt \
+	  ECO_PLAN=$(ECO_BUILD)/eco$(1)/plan.tcl ECO_OUT=$(ECO_BUILD)/eco$(1) ECO_PREFIX=eco$(1) \
+	  $(OPENROAD) flow/scripts/eco_round.tcl 2>&1 | tee $(ECO_BUILD)/eco$(1)/round.log; test $$$${PIPESTATUS[0]} -eq 0
+	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' $(ECO_BUILD)/eco$(1)/round.log
+	@date +"%s end $$@" >> $(ECO_BUILD)/eco$(1)/times.log
+	cp $$< $$@
+
+# ROUTING OF THE CHANGED NETS
+$(ECO_BUILD)/eco$(1)/route.done: $(ECO_BUILD)/eco$(1)/route.key
+	@date +"%s start $$@" >> $(ECO_BUILD)/eco$(1)/times.log
+	ECO_OUT=$(ECO_BUILD)/eco$(1) ECO_LEFS="$(GDS_LEFS)" $(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | \
+	  tee $(ECO_BUILD)/eco$(1)/route.log; test $$$${PIPESTATUS[0]} -eq 0
+	$(CHECKS_PYTHON) flow/scripts/eco_splice.py $(ECO_BUILD)/eco$(1)/patched.def $(ECO_BUILD)/eco$(1)/routed_nets.def \
+	  $(ECO_BUILD)/eco$(1)/routed.def
+	@date +"%s end $$@" >> $(ECO_BUILD)/eco$(1)/times.log
+	cp $$< $$@
+
+# FINISH
+$(ECO_BUILD)/eco$(1)/finish.done: $(ECO_BUILD)/eco$(1)/finish.key
+	@date +"%s start $$@" >> $(ECO_BUILD)/eco$(1)/times.log
+	ECO_OUT=$(ECO_BUILD)/eco$(1) ECO_LEFS="$(GDS_LEFS)" $(OPENROAD) flow/scripts/eco_finish.tcl 2>&1 | tee $(ECO_BUILD)/eco$(1)/finish.log; \
+	  test $$$${PIPESTATUS[0]} -eq 0
+	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' $(ECO_BUILD)/eco$(1)/finish.log
+	@date +"%s end $$@" >> $(ECO_BUILD)/eco$(1)/times.log
+	cp $$< $$@
+
+# GDS
+# As the base's stream, with the technology file's LEF paths counted from
+# the revision's folder.
+$(ECO_BUILD)/eco$(1)/gds.done: $(ECO_BUILD)/eco$(1)/gds.key
+	@date +"%s start $$@" >> $(ECO_BUILD)/eco$(1)/times.log
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(ASAP7)/KLayout/asap7.lyt --output $(ECO_BUILD)/eco$(1)/klayout.lyt \
+	  --lef-files $(GDS_LEFS) --reference-dir $(ECO_BUILD)/eco$(1)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(ECO_BUILD)/eco$(1)/final.def -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file= -rd out_file=$(ECO_BUILD)/eco$(1)/final.gds \
+	  -rd tech_file=$(ECO_BUILD)/eco$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_BUILD)/eco$(1)/gds.log; test $$$${PIPESTATUS[0]} -eq 0
+	@date +"%s end $$@" >> $(ECO_BUILD)/eco$(1)/times.log
+	cp $$< $$@
+
+eco$(1)_synth: $(ECO_BUILD)/eco$(1)/synth.done
+eco$(1)_cones: $(ECO_BUILD)/eco$(1)/cones.done
+eco$(1)_round: $(ECO_BUILD)/eco$(1)/round.done
+eco$(1)_route: $(ECO_BUILD)/eco$(1)/route.done
+eco$(1)_layout: $(ECO_BUILD)/eco$(1)/gds.done
+
+# PROJECT CHECKS OF THE REVISION
+# The scan shift against the revision's own chain report, and the database
+# checks on its final database. Each check runs even when one before it
+# failed.
+eco$(1)_checks: eco$(1)_layout
+	@status=0; \
+	FLOW_HOME=$(CHECKS_FLOW_HOME) $(CHECKS_PYTHON) checks/scan_shift.py --netlist $(ECO_BUILD)/eco$(1)/final.v \
+	  --chains $(ECO_BUILD)/eco$(1)/scan_chains.txt --work $(ECO_BUILD)/eco$(1)/checks/scan || status=1; \
+	for check in accumulate_slack m7_free slvt; do \
+	  CHECK_DB=$(ECO_BUILD)/eco$(1)/final.odb FLOW_HOME=$(CHECKS_FLOW_HOME) $(CHECKS_OPENROAD) checks/$$$$check.tcl || status=1; \
+	done; \
+	exit $$$$status
+
+# SIGN-OFF
+# The copy is made again after the layout, so that it holds the committed
+# configuration, and the run writes into a folder of its own.
+eco$(1)_signoff: eco$(1)_layout
+	$(MAKE) --no-print-directory eco$(1)_tree
+	cd $(ECO_BUILD)/eco$(1)/tree && signoff run signoff/bse_eco$(1).toml \
+	  --out $(abspath $(ECO_BUILD))/signoff-eco$(1) -j $(THREADS)
+endef
+
+$(eval $(call eco_layout,1))
+$(eval $(call eco_layout,2))

@@ -89,6 +89,27 @@ reason = "held by the clk half while core_ack is high, and loaded by the bus hal
 registers = ["u_fft.u_stage*.delay_re", "u_fft.u_stage*.delay_im", "u_fft.u_stage*.u_line.write_data", "u_fft.u_multiplier_*.part_re", "u_fft.u_multiplier_*.part_im", "u_fft.u_multiplier_*.x_wr_low", "u_fft.u_multiplier_*.x_wi_low", "u_fft.u_multiplier_*.y_wr_low", "u_fft.u_multiplier_*.y_wi_low", "u_fft.u_rotate*.first_low", "u_fft.u_rotate*.second_low", "u_input.re_part", "u_input.im_part", "u_input.i_square", "u_input.q_square", "u_input.i_low_low", "u_input.q_low_low", "u_search.u_smooth.g_lane*.window", "u_search.u_smooth.g_lane*.product_sum", "u_search.u_smooth.g_lane*.sum"]
 reason = "synthesis maps these unpacked register arrays as memories and names their flip-flops by the flat bit of a widened word, and merges equal registers (the W8 rotators' low products, the input stage's squares), so their names no longer match the RTL"
 
+# FROZEN LAYOUT
+# The round starts from the routed database of the ECO 1 revision, one
+# revision back in the build. The new and changed cones are placed in free
+# sites around locked cells, so no start cell may move, and the clock tree,
+# ports, pins and outline stay as they were. The cells of the old cones that
+# the round removed count under placement, and are listed with the names
+# that build/eco2/round_changes.txt gives them.
+# The 17 new registers join existing leaf nets of the clk tree, so they count
+# under clock_tree as new sinks.
+[frozen]
+start = "../../eco1/final.odb"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["u_control.clip_work*", "u_control.clip_count*", "u_control.average_saturated*"]
+reason = "the round adds the 17 registers of the saturation count, each on the nearest leaf of the free clk tree"
+
+# ROUND SIZE
+[[goal]]
+figure = "eco_cells_added_moved"
+value = "cells_added + cells_moved"
+max = 500
+
 # REVISION DATABASES
 # This configuration runs in the patched copy of the revision
 # (build/eco2/tree, made by make eco2_tree), so the revision's netlist,
