@@ -192,3 +192,11 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0
      - not run
      - not read
+   * - eco1_round, second run of the ECO 1 round
+     - route of the changed nets (scratch session), not finished
+     - +7.0 (placement parasitics)
+     - not read
+     - -46.1 (placement parasitics)
+     - not run
+     - 0 router markers on the changed nets
+     - not read

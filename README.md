@@ -25,8 +25,9 @@ verdict was SIGNOFF FAIL, since the pending list was empty when the run
 started. That miss is now listed in `signoff/pending`. IR drop, clock-pin
 slew and skew, which failed or lay near their limits in the first full pass
 (`runs/first_pass.rst`), now pass with margin. The two revisions with ECO 1
-and ECO 2 are specified, patched and tested at RTL, but not yet built as
-layouts.
+and ECO 2 are specified, patched and tested at RTL; ECO 1 has been placed
+and routed on the closure database by its round script, and neither
+revision is signed off.
 
 ## Targets and results
 
@@ -91,10 +92,12 @@ Open:
   from global route and its result is not yet known;
 - the port registers sit 44.6 ps from the mean arrival at SS, within the
   50 ps limit but above the 40 ps aimed at;
-- the ECO round scripts on the routed database (`eco/eco.mk`,
-  `flow/scripts/eco_*`): written, not yet run through routing, so the
-  revisions `bse_eco1` and `bse_eco2` have no layout, sign-off or hand-off
-  views yet, and there is no release.
+- the revisions. The ECO round scripts (`eco/eco.mk`, `flow/scripts/eco_*`)
+  ran ECO 1 on the closure run's routed database: 459 cells added, none
+  moved, the changed nets routed alone to no marker (`runs/eco1_round.rst`).
+  Its extracted timing, project checks, sign-off and hand-off views, and all
+  of ECO 2, are still to run, and `make signoff` does not build the
+  revisions yet. There is no release.
 
 Nothing is signed off: the only sign-off is a SIGNOFF PASS of
 `signoff run signoff/bse.toml`.
