@@ -48,3 +48,17 @@ The lock check reads N/A in the clone, since a clean checkout has no
 reference lock beside it to compare with. Synthesis took under 6 minutes
 of the flow's 12, and the mutants, on two threads, were the longest part
 beside it.
+
+At the end of the closure work, ``.ci/run`` passed again on a fresh clone
+of commit 9eb768b, under the same conditions (empty HOME, system PATH, four
+cores by ``taskset``), while an ECO round used four other threads, in
+16 minutes 20 seconds::
+
+   CI bench     PASS    80 s  build/ci/bench.log
+   CI coverage  PASS    99 s  build/ci/coverage.log
+   CI mutants   PASS   709 s  build/ci/mutants.log
+   CI proofs    PASS    30 s  build/ci/proofs.log
+   CI flow      PASS   819 s  build/ci/flow.log
+   CI check     PASS     6 s  build/ci/check.log
+   CI early     PASS   155 s  build/ci/early.log
+   CI 980 s on 4 threads
