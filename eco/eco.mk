@@ -50,20 +50,20 @@ ECO_PREVIOUS_2 = $(ECO_BUILD)/eco1
 ECO_COMMON = $(COMMON) $(BACKEND) flow/scripts/scan_trace.tcl
 ECO_SYNTH_FILES = rtl flow/config.mk flow/scripts/flatten.tcl flow/scripts/synth_report.tcl Makefile
 
-# As the flow's stage keys: a hash of the inputs and of the step before,
-# rewritten only when it changes, and the step runs again when its output
-# is gone. The synthesis key hashes the committed files that the copy is
-# made of, with the patches.
+# As the flow's stage keys: a hash of the inputs and of the step before
+# (whose .done file holds its own key), rewritten only when it changes, and
+# the step runs again when its output is gone. The synthesis key hashes the
+# committed files that the copy is made of, with the patches.
 define eco_key
 $(ECO_BUILD)/eco$(1)/$(2).key: FORCE $(5)
 	@mkdir -p $(ECO_BUILD)/eco$(1)
 	@test -f $(ECO_BUILD)/eco$(1)/$(3) || rm -f $(ECO_BUILD)/eco$(1)/$(2).done
-	@{ $(4); } | sha256sum > $$@.new
+	@{ $(4); $(if $(5),sha256sum $(5);) } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
 define eco_layout
-$(eval $(call eco_key,$(1),synth,synth.v,git ls-tree -r $(ECO_COMMIT) $(ECO_SYNTH_FILES); cat $(ECO_PATCHES_$(1)) eco/eco.mk,))
+$(eval $(call eco_key,$(1),synth,synth.v,git ls-tree -r $(ECO_COMMIT) $(ECO_SYNTH_FILES); cat $(ECO_PATCHES_$(1)),))
 $(eval $(call eco_key,$(1),cones,plan.tcl,sha256sum $(ECO_PREVIOUS_$(1))/final.v $(ECO_BUILD)/eco$(1)/synth.v flow/scripts/eco_cones.py,$(ECO_BUILD)/eco$(1)/synth.done))
 $(eval $(call eco_key,$(1),round,patched.odb,sha256sum $(ECO_PREVIOUS_$(1))/final.odb $(ECO_PREVIOUS_$(1))/final_scan_order.txt $(ECO_BUILD)/eco$(1)/plan.tcl $(ECO_COMMON) flow/scripts/eco_round.tcl,$(ECO_BUILD)/eco$(1)/cones.done))
 $(eval $(call eco_key,$(1),route,routed.def,sha256sum $(BACKEND) flow/scripts/eco_route.tcl flow/scripts/eco_splice.py,$(ECO_BUILD)/eco$(1)/round.done))
@@ -147,13 +147,15 @@ eco$(1)_layout: $(ECO_BUILD)/eco$(1)/gds.done
 # PROJECT CHECKS OF THE REVISION
 # The scan shift against the revision's own chain report, and the database
 # checks on its final database. Each check runs even when one before it
-# failed.
+# failed. The accumulate's 150 ps are the base's reserve for the rounding
+# operand of ECO 1, which the revisions spend, so they are held to a
+# positive slack.
 eco$(1)_checks: eco$(1)_layout
 	@status=0; \
 	FLOW_HOME=$(CHECKS_FLOW_HOME) $(CHECKS_PYTHON) checks/scan_shift.py --netlist $(ECO_BUILD)/eco$(1)/final.v \
 	  --chains $(ECO_BUILD)/eco$(1)/scan_chains.txt --work $(ECO_BUILD)/eco$(1)/checks/scan || status=1; \
 	for check in accumulate_slack m7_free slvt; do \
-	  CHECK_DB=$(ECO_BUILD)/eco$(1)/final.odb FLOW_HOME=$(CHECKS_FLOW_HOME) $(CHECKS_OPENROAD) checks/$$$$check.tcl || status=1; \
+	  CHECK_DB=$(ECO_BUILD)/eco$(1)/final.odb CHECK_SLACK_LIMIT=0 FLOW_HOME=$(CHECKS_FLOW_HOME) $(CHECKS_OPENROAD) checks/$$$$check.tcl || status=1; \
 	done; \
 	exit $$$$status
 

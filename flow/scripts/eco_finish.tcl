@@ -33,6 +33,12 @@ if {$antennas} {
 # FILL
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
+
+# SUPPLY PINS
+# The global connection rules live in the database, not in the DEF, so they
+# are set again as the power grid stage sets them.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # SCAN CHAINS

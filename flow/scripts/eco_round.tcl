@@ -370,8 +370,11 @@ foreach item $registers {
 
 # SCAN CHAINS
 # A new register goes into the chain of its clock beside the nearest chained
-# flip-flop, between that flip-flop and the next one, and takes the scan
-# enable from that flip-flop's SE net.
+# flip-flop on its own clock leaf, or the nearest one on its clock where the
+# leaf has none on a chain, between that flip-flop and the next one, and
+# takes the scan enable from that flip-flop's SE net. A neighbour on another
+# leaf of another gate's tree left hold misses of up to 46 ps at FF on the
+# new links.
 set chains [scan_trace_chains $block]
 if {[info exists ::env(ECO_SCAN_ORDER)]} {
   scan_write_report $chains $out/start_scan_chains.txt $out/start_scan_order.txt
@@ -379,9 +382,11 @@ if {[info exists ::env(ECO_SCAN_ORDER)]} {
     error "the chains of $start differ from $::env(ECO_SCAN_ORDER)"
   }
 }
+set link_pins {}
 foreach item $registers {
   lassign $item inst
   set clock [scan_clock_port [[$inst findITerm CLK] getNet]]
+  set leaf [[$inst findITerm CLK] getNet]
   lassign [centre $inst] x y
   set best {}
   foreach chain $chains {
@@ -391,6 +396,9 @@ foreach item $registers {
     foreach flop [lrange [dict get $chain flops] 0 end-1] {
       lassign [centre $flop] flop_x flop_y
       set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {[[$flop findITerm CLK] getNet] ne $leaf} {
+        set distance [expr {$distance + 1000000 * $dbu}]
+      }
       if {$best eq {} || $distance < [lindex $best 0]} {
         set best [list $distance $flop [dict get $chain index]]
       }
@@ -412,7 +420,9 @@ foreach item $registers {
   [$inst findITerm SE] connect [[$flop findITerm SE] getNet]
   touch $link
   touch [[$flop findITerm SE] getNet]
-  puts [format "eco: %-40s chain %2d after %s" [$inst getName] $index [$flop getName]]
+  lappend link_pins [$inst findITerm SI] $successor
+  set same [expr {[[$flop findITerm CLK] getNet] eq $leaf ? "same leaf" : "other leaf"}]
+  puts [format "eco: %-40s chain %2d after %s (%s)" [$inst getName] $index [$flop getName] $same]
   set chains [scan_trace_chains $block]
 }
 set chains [scan_trace_chains $block]
@@ -539,6 +549,45 @@ if {$ends_setup < $margin * 1e-12} {
 }
 hold_old 0
 legalize
+
+# HOLD ON THE NEW SCAN LINKS
+# The resizer's hold repair would also take the base's own misses, whose
+# cells it may not touch, so a link pin that misses hold at FF by the
+# placement estimate gets hold buffers of its own, one more in each pass.
+set hold_margin 15e-12
+set holds 0
+for {set pass 0} {$pass < 4 && [llength $link_pins]} {incr pass} {
+  estimate_parasitics -placement
+  set short {}
+  foreach iterm $link_pins {
+    set pin [get_pins "[[$iterm getInst] getName]/SI"]
+    set paths [find_timing_paths -to $pin -path_delay min -scenes fast -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] && [[lindex $paths 0] slack] < $hold_margin} {
+      lappend short [list $iterm [[lindex $paths 0] slack]]
+    }
+  }
+  if {![llength $short]} {
+    break
+  }
+  foreach item $short {
+    lassign $item iterm slack
+    set buffer [odb::dbInst_create $block [master HB4xp67_ASAP7_75t_L] ${prefix}_h[incr holds]]
+    set output [odb::dbNet_create $block ${prefix}_hn$holds]
+    set net [$iterm getNet]
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm Y] connect $output
+    lassign [centre [$iterm getInst]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    touch $net
+    touch $output
+    puts [format "eco: %-40s hold %+.1f ps at FF, buffer %s" [[$iterm getInst] getName] [expr {$slack * 1e12}] [$buffer getName]]
+  }
+  legalize
+}
 set added_after_repair {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
