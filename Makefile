@@ -192,27 +192,66 @@ include eco/eco.mk
 include flow/handoff.mk
 
 # SIGN-OFF
-# The flow to GDS and the hand-off views, then the sign-off command and, side
-# by side with it, the project's own checks on two threads each and the
-# hand-off views of flow/handoff.mk. Every step
-# runs even when one before it failed, and the target fails at the end if
-# any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_LOG = build/signoff.log
-.PHONY: signoff
-signoff: gds views $(BUILD)/power_sources.done
+# The base's layout runs first and alone, since its detailed route takes
+# most of the memory. Then the sign-off of each revision, with the project's
+# checks and the hand-off views beside it, runs while the round of the next
+# revision builds on ECO_THREADS. A round starts only from a finished
+# revision before it. Every other step runs even when one before it failed,
+# and the target fails at the end if any did. SIGNOFF_ARGS=--record renews
+# the rows of runs/signoff.csv of each revision.
+ECO_THREADS ?= 4
+SIGNOFF_JOBS ?= $(THREADS)
+
+.PHONY: signoff signoff_bse signoff_eco1 signoff_eco2 signoff_summary
+signoff: gds $(BUILD)/power_sources.done
 	@mkdir -p build
-	@rm -f build/checks.log
+	@rm -f build/signoff_*.status
 	@date +"%s start signoff" >> $(BUILD)/times.log
+	@$(MAKE) --no-print-directory signoff_bse > build/signoff_bse.out 2>&1 & job=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory eco1_layout THREADS=$(ECO_THREADS) > build/eco1_layout.log 2>&1 || status=1; \
+	date +"%s end eco1 layout" >> $(BUILD)/times.log; \
+	wait $$job; \
+	date +"%s end signoff bse" >> $(BUILD)/times.log; \
+	test $$status -eq 0 || exit 0; \
+	$(MAKE) --no-print-directory signoff_eco1 > build/signoff_eco1.out 2>&1 & job=$$!; \
+	$(MAKE) --no-print-directory eco2_layout THREADS=$(ECO_THREADS) > build/eco2_layout.log 2>&1 || status=1; \
+	date +"%s end eco2 layout" >> $(BUILD)/times.log; \
+	wait $$job; \
+	date +"%s end signoff bse_eco1" >> $(BUILD)/times.log; \
+	test $$status -eq 0 || exit 0; \
+	$(MAKE) --no-print-directory signoff_eco2 > build/signoff_eco2.out 2>&1; \
+	date +"%s end signoff bse_eco2" >> $(BUILD)/times.log
+	@$(MAKE) --no-print-directory signoff_summary
+
+# Each revision's part leaves its exit code in build/signoff_REVISION.status,
+# and the summary fails on a part that failed or did not run.
+signoff_summary:
 	@status=0; \
-	signoff run signoff/bse.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & \
-	signoff_job=$$!; \
-	for target in check checks handoff; do \
-	  $(MAKE) --no-print-directory -k $$target >> build/checks.log 2>&1 || status=1; \
+	for revision in bse bse_eco1 bse_eco2; do \
+	  log=build/signoff_$$revision.log; \
+	  echo "== $$revision"; \
+	  if ! test -f build/signoff_$$revision.status; then echo "$$revision NOT RUN"; status=1; continue; fi; \
+	  grep -hE '^(FAIL|ERROR|OPEN) ' $$log; \
+	  grep -hE '^(PASS|FAIL) ' build/checks_$$revision.log; \
+	  grep -hE '^SIGNOFF ' $$log || echo "$$revision: no verdict in $$log"; \
+	  test "$$(cat build/signoff_$$revision.status)" = 0 || status=1; \
 	done; \
-	date +"%s end checks" >> $(BUILD)/times.log; \
-	wait $$signoff_job || status=1; \
-	date +"%s end signoff" >> $(BUILD)/times.log; \
-	tail -n 40 $(SIGNOFF_LOG); \
-	grep -E '^SIGNOFF ' $(SIGNOFF_LOG); \
-	grep -hE '^(PASS|FAIL) ' build/checks.log; \
+	for part in eco1 eco2; do \
+	  grep -q '^Error\|\*\*\*' build/$${part}_layout.log 2>/dev/null && { echo "== $$part layout failed"; tail -n 20 build/$${part}_layout.log; status=1; }; \
+	done; \
+	exit $$status
+
+# The base's sign-off beside the floorplan check, the project's checks on two
+# threads each and the hand-off views.
+signoff_bse:
+	@status=0; \
+	signoff run signoff/bse.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_bse.log 2>&1 & \
+	job=$$!; \
+	rm -f build/checks_bse.log; \
+	for target in check checks handoff; do \
+	  $(MAKE) --no-print-directory -k $$target >> build/checks_bse.log 2>&1 || status=1; \
+	done; \
+	wait $$job || status=1; \
+	echo $$status > build/signoff_bse.status; \
 	exit $$status

@@ -70,7 +70,7 @@ $(eval $(call eco_key,$(1),route,routed.def,sha256sum $(BACKEND) flow/scripts/ec
 $(eval $(call eco_key,$(1),finish,final.odb,sha256sum $(ECO_COMMON) flow/scripts/eco_finish.tcl,$(ECO_BUILD)/eco$(1)/route.done))
 $(eval $(call eco_key,$(1),gds,final.gds,sha256sum $(BACKEND),$(ECO_BUILD)/eco$(1)/finish.done))
 
-.PHONY: eco$(1)_synth eco$(1)_cones eco$(1)_round eco$(1)_route eco$(1)_layout eco$(1)_checks eco$(1)_signoff
+.PHONY: eco$(1)_synth eco$(1)_cones eco$(1)_round eco$(1)_route eco$(1)_layout eco$(1)_views eco$(1)_checks eco$(1)_signoff signoff_eco$(1)
 
 # SYNTHESIS
 # The make file of the copy runs the base's synthesis recipe there. The
@@ -144,28 +144,52 @@ eco$(1)_round: $(ECO_BUILD)/eco$(1)/round.done
 eco$(1)_route: $(ECO_BUILD)/eco$(1)/route.done
 eco$(1)_layout: $(ECO_BUILD)/eco$(1)/gds.done
 
+eco$(1)_views: eco$(1)_layout
+	$(MAKE) --no-print-directory handoff_eco$(1)
+
 # PROJECT CHECKS OF THE REVISION
-# The scan shift against the revision's own chain report, and the database
-# checks on its final database. Each check runs even when one before it
-# failed. The accumulate's 150 ps are the base's reserve for the rounding
-# operand of ECO 1, which the revisions spend, so they are held to a
-# positive slack.
+# The four-state reset check on the revision's RTL, the scan shift against
+# its own chain report, and the database checks on its final database. Each
+# check runs even when one before it failed. The accumulate's 150 ps are the
+# base's reserve for the rounding operand of ECO 1, which the revisions
+# spend, so they are held to a positive slack.
 eco$(1)_checks: eco$(1)_layout
 	@status=0; \
+	$(CHECKS_PYTHON) checks/xprop.py --rtl $(ECO_BUILD)/eco$(1)/tree/rtl --work $(ECO_BUILD)/eco$(1)/checks/xprop || status=1; \
 	FLOW_HOME=$(CHECKS_FLOW_HOME) $(CHECKS_PYTHON) checks/scan_shift.py --netlist $(ECO_BUILD)/eco$(1)/final.v \
 	  --chains $(ECO_BUILD)/eco$(1)/scan_chains.txt --work $(ECO_BUILD)/eco$(1)/checks/scan || status=1; \
-	for check in accumulate_slack m7_free slvt; do \
+	for check in accumulate_slack m7_free slvt clock_skew; do \
 	  CHECK_DB=$(ECO_BUILD)/eco$(1)/final.odb CHECK_SLACK_LIMIT=0 FLOW_HOME=$(CHECKS_FLOW_HOME) $(CHECKS_OPENROAD) checks/$$$$check.tcl || status=1; \
 	done; \
 	exit $$$$status
 
 # SIGN-OFF
 # The copy is made again after the layout, so that it holds the committed
-# configuration, and the run writes into a folder of its own.
+# configuration, and the run writes into a folder of its own. In make
+# signoff the project's checks and the hand-off views run beside it. With --record the copy's rows
+# of the revision replace those of runs/signoff.csv.
 eco$(1)_signoff: eco$(1)_layout
 	$(MAKE) --no-print-directory eco$(1)_tree
 	cd $(ECO_BUILD)/eco$(1)/tree && signoff run signoff/bse_eco$(1).toml \
-	  --out $(abspath $(ECO_BUILD))/signoff-eco$(1) -j $(THREADS)
+	  --out $(abspath $(ECO_BUILD))/signoff-eco$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff_eco$(1):
+	@status=0; \
+	$(MAKE) --no-print-directory eco$(1)_tree > build/signoff_bse_eco$(1).log 2>&1 || status=1; \
+	(cd $(ECO_BUILD)/eco$(1)/tree && signoff run signoff/bse_eco$(1).toml --out $(abspath $(ECO_BUILD))/signoff-eco$(1) \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)) >> build/signoff_bse_eco$(1).log 2>&1 & \
+	job=$$$$!; \
+	rm -f build/checks_bse_eco$(1).log; \
+	for target in eco$(1)_checks handoff_eco$(1); do \
+	  $(MAKE) --no-print-directory -k $$$$target >> build/checks_bse_eco$(1).log 2>&1 || status=1; \
+	done; \
+	wait $$$$job || status=1; \
+	case " $(SIGNOFF_ARGS) " in *" --record "*) \
+	  { grep -v '^bse_eco$(1),' runs/signoff.csv; grep '^bse_eco$(1),' $(ECO_BUILD)/eco$(1)/tree/runs/signoff.csv; } \
+	    > runs/signoff.csv.new && mv runs/signoff.csv.new runs/signoff.csv || status=1;; \
+	esac; \
+	echo $$$$status > build/signoff_bse_eco$(1).status; \
+	exit $$$$status
 endef
 
 $(eval $(call eco_layout,1))

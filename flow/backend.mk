@@ -1,5 +1,4 @@
 BACKEND = flow/backend.mk flow/scripts/corners.tcl
-HANDOFF = $(BUILD)/handoff
 
 # OUTPUT KEYS
 # As the stage keys, for stages that save no database under their own name.
@@ -18,7 +17,6 @@ $(eval $(call stage_key,droute,$(COMMON) $(BACKEND) flow/scripts/droute.tcl,$(BU
 $(eval $(call stage_key,eco,$(COMMON) $(BACKEND) flow/scripts/extract.tcl flow/scripts/eco.tcl,$(BUILD)/droute.done))
 $(eval $(call output_key,finish,$(BUILD)/final.odb,$(COMMON) $(BACKEND) flow/scripts/finish.tcl flow/scripts/scan_trace.tcl,$(BUILD)/eco.done))
 $(eval $(call output_key,gds,$(BUILD)/final.gds,$(BACKEND) flow/scripts/picture.py,$(BUILD)/finish.done))
-$(eval $(call output_key,views,$(HANDOFF)/bse.lef,$(COMMON) $(BACKEND) flow/scripts/views.tcl,$(BUILD)/finish.done))
 
 # GLOBAL ROUTE
 # The router writes its congestion file only where routing cells overflow,
@@ -70,21 +68,7 @@ $(BUILD)/gds.done: $(BUILD)/gds.key
 	@date +"%s end $@" >> $(BUILD)/times.log
 	cp $< $@
 
-# HAND-OFF VIEWS
-# One session for each mode and corner.
-$(BUILD)/views.done: $(BUILD)/views.key
-	@date +"%s start $@" >> $(BUILD)/times.log
-	@mkdir -p $(HANDOFF)
-	for mode in func shift; do \
-	  for corner in slow fast; do \
-	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/views_$${mode}_$$corner.log; \
-	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
-	  done; \
-	done
-	@date +"%s end $@" >> $(BUILD)/times.log
-	cp $< $@
-
-.PHONY: scan_stitch cts groute droute eco finish gds views backend
+.PHONY: scan_stitch cts groute droute eco finish gds backend
 scan_stitch: $(BUILD)/scan_stitch.done
 cts: $(BUILD)/cts.done
 groute: $(BUILD)/groute.done
@@ -92,8 +76,7 @@ droute: $(BUILD)/droute.done
 eco: $(BUILD)/eco.done
 finish: $(BUILD)/finish.done
 gds: $(BUILD)/gds.done
-views: $(BUILD)/views.done
-backend: gds views
+backend: gds
 
 # POWER FEED POINTS
 # Renews signoff/bse_power.toml after a change of the power grid. The

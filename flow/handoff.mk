@@ -100,7 +100,10 @@ $(HANDOFF_REVISIONS:%=build/handoff/%.done): build/handoff/%.done: build/handoff
 	done
 	cp $< $@
 
-.PHONY: handoff handoff_eco1 handoff_eco2
+.PHONY: handoff handoff_eco1 handoff_eco2 views
 handoff: build/handoff/bse.done
 handoff_eco1: build/handoff/bse_eco1.done
 handoff_eco2: build/handoff/bse_eco2.done
+
+# The views of all three revisions, with the layouts of the two rounds.
+views: handoff eco1_views eco2_views
