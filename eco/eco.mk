@@ -65,7 +65,7 @@ endef
 define eco_layout
 $(eval $(call eco_key,$(1),synth,synth.v,git ls-tree -r $(ECO_COMMIT) $(ECO_SYNTH_FILES); cat $(ECO_PATCHES_$(1)),))
 $(eval $(call eco_key,$(1),cones,plan.tcl,sha256sum $(ECO_PREVIOUS_$(1))/final.v $(ECO_BUILD)/eco$(1)/synth.v flow/scripts/eco_cones.py,$(ECO_BUILD)/eco$(1)/synth.done))
-$(eval $(call eco_key,$(1),round,patched.odb,sha256sum $(ECO_PREVIOUS_$(1))/final.odb $(ECO_PREVIOUS_$(1))/final_scan_order.txt $(ECO_BUILD)/eco$(1)/plan.tcl $(ECO_COMMON) flow/scripts/eco_round.tcl,$(ECO_BUILD)/eco$(1)/cones.done))
+$(eval $(call eco_key,$(1),round,patched.odb,sha256sum $(ECO_PREVIOUS_$(1))/final.odb $(ECO_PREVIOUS_$(1))/final_scan_order.txt $(ECO_BUILD)/eco$(1)/plan.tcl $(ECO_COMMON) flow/scripts/eco_round.tcl flow/scripts/eco_nets.tcl,$(ECO_BUILD)/eco$(1)/cones.done))
 $(eval $(call eco_key,$(1),route,routed.def,sha256sum $(BACKEND) flow/scripts/eco_route.tcl flow/scripts/eco_splice.py,$(ECO_BUILD)/eco$(1)/round.done))
 $(eval $(call eco_key,$(1),finish,final.odb,sha256sum $(ECO_COMMON) flow/scripts/eco_finish.tcl,$(ECO_BUILD)/eco$(1)/route.done))
 $(eval $(call eco_key,$(1),gds,final.gds,sha256sum $(BACKEND),$(ECO_BUILD)/eco$(1)/finish.done))

@@ -14,7 +14,7 @@ $(eval $(call stage_key,scan_stitch,$(COMMON) $(BACKEND) flow/scripts/scan_stitc
 $(eval $(call stage_key,cts,$(COMMON) $(BACKEND) flow/scripts/cts.tcl,$(BUILD)/scan_stitch.done))
 $(eval $(call stage_key,groute,$(COMMON) $(BACKEND) flow/scripts/groute.tcl,$(BUILD)/cts.done))
 $(eval $(call stage_key,droute,$(COMMON) $(BACKEND) flow/scripts/droute.tcl,$(BUILD)/groute.done))
-$(eval $(call stage_key,eco,$(COMMON) $(BACKEND) flow/scripts/extract.tcl flow/scripts/eco.tcl,$(BUILD)/droute.done))
+$(eval $(call stage_key,eco,$(COMMON) $(BACKEND) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_nets.tcl flow/scripts/eco_route.tcl flow/scripts/eco_splice.py flow/scripts/eco_load.tcl,$(BUILD)/droute.done))
 $(eval $(call output_key,finish,$(BUILD)/final.odb,$(COMMON) $(BACKEND) flow/scripts/finish.tcl flow/scripts/scan_trace.tcl,$(BUILD)/eco.done))
 $(eval $(call output_key,gds,$(BUILD)/final.gds,$(BACKEND) flow/scripts/picture.py,$(BUILD)/finish.done))
 
@@ -34,13 +34,23 @@ $(BUILD)/groute.done: $(BUILD)/groute.key
 # The routed database's antenna and M7 corridor counts must be zero. They
 # are tested here rather than in the routing stage, so that a failure keeps
 # the routed database. Extraction runs in a session of its own, whose
-# database is not kept.
+# database is not kept. A repair leaves its changed nets unrouted in
+# eco/patched.def, and they are routed with every other wire held, as in the
+# ECO rounds.
 $(BUILD)/eco.done: $(BUILD)/eco.key
 	@date +"%s start $@" >> $(BUILD)/times.log
 	awk 'NF != 2 || $$2 != 0 {print "routing check failed: " $$0; bad = 1} END {exit bad || NR != 2}' $(BUILD)/droute_checks.txt
 	$(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(BUILD)/extract.log; test $${PIPESTATUS[0]} -eq 0
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
 	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' $(BUILD)/eco.log
+	if test -f $(BUILD)/eco/patched.def; then \
+	  ECO_OUT=$(BUILD)/eco ECO_LEFS="$(GDS_LEFS)" $(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(BUILD)/eco_route.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  test ! -s $(BUILD)/eco/route_drc.rpt || { echo "eco: markers left in $(BUILD)/eco/route_drc.rpt"; exit 1; }; \
+	  $(CHECKS_PYTHON) flow/scripts/eco_splice.py $(BUILD)/eco/patched.def $(BUILD)/eco/routed_nets.def $(BUILD)/eco/routed.def || exit 1; \
+	  ECO_LEFS="$(GDS_LEFS)" $(OPENROAD) flow/scripts/eco_load.tcl 2>&1 | tee $(BUILD)/eco_load.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	fi
 	@date +"%s end $@" >> $(BUILD)/times.log
 	cp $< $@
 

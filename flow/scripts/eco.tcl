@@ -1,4 +1,5 @@
 source flow/scripts/corners.tcl
+source flow/scripts/eco_nets.tcl
 set ::clock_tree_built 1
 load_corners droute
 set_propagated_clock [all_clocks]
@@ -7,6 +8,7 @@ read_spef -corner typical build/flow/droute.spef
 read_spef -corner fast build/flow/droute.spef
 
 set block [ord::get_db_block]
+file delete -force build/flow/eco
 
 # TIMING AFTER DETAILED ROUTE
 report_tns -max
@@ -22,10 +24,8 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
   exit
 }
 
-# Any repair here is followed by a detailed route of the whole block, which
-# visits every tile in each pass: 7 hold buffers left 348 markers after a
-# first pass of 25 minutes. ECO_REPAIR=0 keeps the routed database unchanged
-# and leaves the misses to sign-off.
+# ECO_REPAIR=0 keeps the routed database unchanged and leaves the misses
+# to sign-off.
 if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
   puts "eco: repair left out (ECO_REPAIR=0), the routed database is kept"
   save_stage eco
@@ -33,7 +33,7 @@ if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
 }
 
 # REPAIR
-# On the extracted parasitics, setup at SS and then hold at FF with a small
+# On the extracted parasitics, setup at SS and then hold in every corner with a small
 # margin. Only new and resized cells may move in legalization.
 set before {}
 foreach inst [$block getInsts] {
@@ -64,7 +64,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Every net on a new or resized cell is routed again.
+# CHANGED NETS
+# Every net on a new or resized cell is routed again, and so is every net
+# whose low wires cross such a cell. A detailed route of the whole block
+# rips up and routes every net again in its first pass (17 minutes a pass
+# and up to 41 GB for one hold buffer), so the nets are routed in a scratch
+# session by eco_route.tcl, with all other wires held, and spliced back.
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -74,6 +79,9 @@ foreach inst $changed {
     }
   }
 }
+foreach net [eco_crossing_nets $block $changed $nets] {
+  dict set nets [$net getName] $net
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -81,7 +89,9 @@ dict for {name net} $nets {
   }
 }
 puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc build/flow/eco_drc.rpt -verbose 1
 check_placement -verbose
-save_stage eco
+file mkdir build/flow/eco
+set file [open build/flow/eco/round_nets.txt w]
+puts $file [join [lsort [dict keys $nets]] \n]
+close $file
+write_def build/flow/eco/patched.def

@@ -1,5 +1,6 @@
 source flow/scripts/corners.tcl
 source flow/scripts/scan_trace.tcl
+source flow/scripts/eco_nets.tcl
 set ::clock_tree_built 1
 
 set start $::env(ECO_START)
@@ -638,70 +639,14 @@ if {!$route} {
 }
 
 # WIRES OVER NEW CELLS
-# The new cells stand in sites that were fill, where old wires on M1 to M3
-# may cross their pins. Those nets are routed again as well, because the
-# router holds every other net as it is.
-set grid [expr {10 * $dbu}]
-set footprints {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $grid}]} {$x <= [$box xMax] / $grid} {incr x} {
-      for {set y [expr {[$box yMin] / $grid}]} {$y <= [$box yMax] / $grid} {incr y} {
-        dict lappend footprints $x,$y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-}
-set low_layers {}
-foreach name {M1 V1 M2 V2 M3} {
-  dict set low_layers [[[$db getTech] findLayer $name] getName] 1
-}
-set paths [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set segment [odb::dbWirePathShape]
+set new_cells [lmap inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  set inst
+}]
 set crossing 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [dict exists $touched [$net getName]]} {
-    continue
-  }
-  set hit 0
-  $paths begin $wire
-  while {!$hit && [$paths getNextPath $path]} {
-    while {!$hit && [$paths getNextShape $segment]} {
-      set shape [$segment cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layer [[$via getBottomLayer] getName]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      if {![dict exists $low_layers $layer]} {
-        continue
-      }
-      for {set x [expr {[$shape xMin] / $grid}]} {$x <= [$shape xMax] / $grid} {incr x} {
-        for {set y [expr {[$shape yMin] / $grid}]} {$y <= [$shape yMax] / $grid} {incr y} {
-          if {![dict exists $footprints $x,$y]} {
-            continue
-          }
-          foreach box [dict get $footprints $x,$y] {
-            lassign $box left bottom right top
-            if {[$shape xMin] < $right && [$shape xMax] > $left && [$shape yMin] < $top && [$shape yMax] > $bottom} {
-              set hit 1
-            }
-          }
-        }
-      }
-    }
-  }
-  if {$hit} {
-    touch $net
-    incr crossing
-  }
+foreach net [eco_crossing_nets $block $new_cells $touched] {
+  touch $net
+  incr crossing
 }
 puts "eco: $crossing more nets cross the new cells on M1 to M3"
 
