@@ -116,13 +116,15 @@ through the patches in `eco/`, applied to a copy of the tree.
 | `make ci` | the test command: the bench, coverage, mutants and proofs beside the flow through global placement, then the floorplan check and `signoff --early` on the placed database, each part with its own log in `build/ci/` and a summary at the end |
 | `make place` | synthesis, scan swap, floorplan, power grid, global and detailed placement into `build/flow/` |
 | `make droute` | scan stitching, clock trees, global and detailed route after `make place` |
-| `make signoff` | the whole flow to GDS and the timing views, then `signoff run signoff/bse.toml` beside the floorplan check, the project's checks and the hand-off views; `ECO_REPAIR=0` keeps the routed database in the ECO stage, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the base's flow to GDS, then `signoff run` with the project's checks and hand-off views for each of `bse`, `bse_eco1` and `bse_eco2`, each revision's round building beside the sign-off of the one before; a summary at the end fails on any part that failed or did not run. `ECO_THREADS` (4) sets the rounds' threads, `ECO_REPAIR=0` keeps the routed database in the ECO stage, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make views` | the hand-off views of all three revisions into `build/handoff/` |
 | `make checks`, `make check` | the project's own checks on the latest database, and the floorplan check |
 | `make proofs` | the SymbiYosys proofs that two mutants are equivalent |
-| `make handoff` | the hand-off views of the base into `build/handoff/bse/` (`handoff_eco1`, `handoff_eco2` for the revisions) |
+| `make handoff` | the hand-off views of the base into `build/handoff/bse/` (`handoff_eco1`, `handoff_eco2` for the revisions, after their layouts) |
 | `make unit_picture` | the picture above, from the final DEF |
 | `make power_sources` | writes the IR feed points of `signoff/bse_power.toml` from the power grid |
 | `make eco1_tree`, `eco1_bench`, `eco1_function` | the patched copy of the tree for ECO 1 and its bench, mutants and coverage through `signoff` (`eco2_*` for ECO 1 and ECO 2) |
+| `make eco1_layout`, `eco1_checks`, `eco1_signoff` | the ECO 1 round on the base's routed database to GDS, its project checks, and its sign-off in the patched copy (`eco2_*` on ECO 1's database) |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` from the reference model (`--check` compares, `--revision eco1` or `eco2` for the revisions) |
 
 `flow/scripts/ir_estimate.tcl` estimates the static drop of a stage's
