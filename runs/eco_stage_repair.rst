@@ -83,3 +83,58 @@ Not tried yet: a larger hold margin before detailed route for paths from
 input ports, whose hold depends on the skew between two subtrees, and an
 ECO route that destroys the wires of the pins the router reports without
 access and then routes again.
+
+Repair routed in a scratch session
+----------------------------------
+
+The ECO stage now routes the nets of its repair as the ECO rounds do
+(``flow/scripts/eco.tcl``, ``eco_route.tcl``, ``eco_splice.py`` and
+``eco_load.tcl``). The repair's cells are legalized with every other cell
+locked, the wires of every net on a new or resized cell and of every net
+whose M1 to M3 wires cross such a cell are removed, and the patched DEF is
+routed in a session of its own in which every other routed net is held as
+a special net. The routed nets are spliced back into the DEF, from which
+the stage's database is read again.
+
+We ran the stage of commit ccba217 on a copy of the closure run's routed
+database and its SPEF, at four threads beside the sign-off of the next
+run, and then the finish stage on its result::
+
+   [INFO RSZ-0046] Found 2 endpoints with hold violations.
+   eco: 1 new or resized cells, 4 nets routed again
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: scratch route took 124 s
+
+The four nets are ``scan_in[1]``, the new buffer's output and two nets
+whose low wires crossed the buffer's site. The one marker of the first
+pass was an M2 short between a clock leaf net and a held net, which the
+second pass cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - whole-block detailed route
+     - scratch session
+   * - nets routed
+     - every net, 2 of them changed
+     - 4
+   * - router markers after each pass
+     - 399, 399, then DRT-1231
+     - 1, 0
+   * - time of the route
+     - stopped after 35 min
+     - 2.1 min
+   * - memory at its peak
+     - up to 41 GB
+     - 4.5 GB
+   * - setup / hold after the finish stage's extraction (ps)
+     - not reached
+     - +23.44 / +5.19
+
+The closure run's successor did not need the repair, because the global
+route stage now leaves the scan inputs 40 ps more hold margin
+(``runs/scan_input_hold.rst``), so the stage ran on the base only in this
+test. The ECO stage as changed has not been through sign-off.
+
