@@ -10,6 +10,10 @@ ECO_COMMIT ?= HEAD
 ECO_PATCHES_1 = eco/eco1.patch
 ECO_PATCHES_2 = eco/eco1.patch eco/eco2.patch
 
+# A release run compares its figures with the record and can't write it, so
+# the revisions may take other sign-off arguments than the base.
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
 # A patch that does not apply stops the copy. GNU patch still places a hunk
 # of tb/bse_tb.sv or design.json whose outer context lines have moved or
 # changed.
@@ -171,20 +175,20 @@ eco$(1)_checks: eco$(1)_layout
 eco$(1)_signoff: eco$(1)_layout
 	$(MAKE) --no-print-directory eco$(1)_tree
 	cd $(ECO_BUILD)/eco$(1)/tree && signoff run signoff/bse_eco$(1).toml \
-	  --out $(abspath $(ECO_BUILD))/signoff-eco$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	  --out $(abspath $(ECO_BUILD))/signoff-eco$(1) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS)
 
 signoff_eco$(1):
 	@status=0; \
 	$(MAKE) --no-print-directory eco$(1)_tree > build/signoff_bse_eco$(1).log 2>&1 || status=1; \
 	(cd $(ECO_BUILD)/eco$(1)/tree && signoff run signoff/bse_eco$(1).toml --out $(abspath $(ECO_BUILD))/signoff-eco$(1) \
-	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)) >> build/signoff_bse_eco$(1).log 2>&1 & \
+	  -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS)) >> build/signoff_bse_eco$(1).log 2>&1 & \
 	job=$$$$!; \
 	rm -f build/checks_bse_eco$(1).log; \
 	for target in eco$(1)_checks handoff_eco$(1); do \
 	  $(MAKE) --no-print-directory -k $$$$target >> build/checks_bse_eco$(1).log 2>&1 || status=1; \
 	done; \
 	wait $$$$job || status=1; \
-	case " $(SIGNOFF_ARGS) " in *" --record "*) \
+	case " $(ECO_SIGNOFF_ARGS) " in *" --record "*) \
 	  { grep -v '^bse_eco$(1),' runs/signoff.csv; grep '^bse_eco$(1),' $(ECO_BUILD)/eco$(1)/tree/runs/signoff.csv; } \
 	    > runs/signoff.csv.new && mv runs/signoff.csv.new runs/signoff.csv || status=1;; \
 	esac; \
