@@ -39,6 +39,34 @@ were then read with placement parasitics, at SS and FF:
      - +346.3
      - -10.47 / +15.02
 
-The change was judged at global route only. Whether it holds after
-detailed route and extraction is for the next full run to show, which
-starts again from the global route stage.
+The change was judged at global route only.
+
+After detailed route
+--------------------
+
+The next ``make signoff`` ran the changed stage at ten threads, routed the
+block to no marker in 34 minutes, and its ECO stage found nothing to repair
+on the extracted parasitics::
+
+   worst slack max 18.27
+   worst slack min 4.39
+   eco: no setup or hold miss after detailed route, nothing changed
+
+The path from ``scan_in[1]`` now has +74.4 ps of hold at SS, read in
+OpenROAD on the final database and SPEF with the three corners loaded. The
+sign-off's ``slack`` check of the same run passed 42 of 42 items, hold in
+every mode and corner included (run record "Closure run 2").
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed and extracted
+     - ``scan_in[1]`` hold SS (ps)
+     - worst hold SS / TT / FF, OpenROAD (ps)
+   * - closure run
+     - -19.41
+     - -19.41 / -14.31 / -14.59
+   * - scan inputs at -40 ps for the repair
+     - +74.42
+     - +11.89 / +10.95 / +4.39
+
