@@ -200,3 +200,19 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - not run
      - 0 router markers on the changed nets
      - not read
+   * - eco_stage_repair, repair routed in a scratch session
+     - ECO stage and finish on a copy of the closure run's routed database
+     - +23.44 (extracted, OpenROAD)
+     - 0
+     - -19.41 before, +5.19 after (SS, TT and FF in one session)
+     - 0
+     - 1, then 0 router markers on the 4 changed nets
+     - not read
+   * - closure_signoff, closure run 2 with the scan inputs' hold margin
+     - sign-off (SIGNOFF PASS)
+     - +18.3 (sign-off)
+     - 0
+     - +11.9 at SS, +4.4 at FF (sign-off)
+     - 0
+     - 0 router markers; DRC passes
+     - 25,382
