@@ -9,15 +9,17 @@ full-height M7 corridors are left free for the chip's buses. The chip
 connects the block at pins on the west, south and north edges, feeds it from
 M8, and times it with the Liberty models of the hand-off.
 
-Every figure below names the run that produced it. Unless a figure says
-otherwise, it comes from the closure run, a ``make signoff`` on an empty
-build folder with the flow of commit 7275f61 and the RTL of commit dd4d381
-(run record "Closure run to GDS and sign-off"), or from the hand-off views
-that this run wrote from its routed database. The closure run does not pass
-sign-off. One hold path misses, from ``scan_in[1]`` to the first flip-flop
-of chain 1 (-23.8 ps at SS), and stands as open in the pending list of the
-sign-off (section Scan and test). Power and IR figures are estimates,
-because the macros have typical-only Liberty views.
+Every figure below names the run that produced it. Two runs are cited.
+The closure run is a ``make signoff`` on an empty build folder with the
+flow of commit 7275f61 and the RTL of commit dd4d381 (run record "Closure
+run to GDS and sign-off"). It missed hold on one scan input. Closure run 2
+is the ``make signoff`` of commit 4831cb5 on the same RTL (run record
+"Closure run 2"), which took the closure run's floorplan, grid and clock
+trees, routed the block again with more hold margin on the scan inputs and
+gave SIGNOFF PASS for ``bse``. Its hand-off views are the ones delivered.
+Pins, corridors, straps and clock trees are the same in both runs, and a
+figure read on the closure run alone says so. Power and IR figures are
+estimates, because the macros have typical-only Liberty views.
 
 Pins
 ----
@@ -265,7 +267,7 @@ M7. The chip's own drop in M8 and above comes on top.
      - ``VDD``
      - ``VSS``
    * - closure grid, the rows above
-     - sign-off of the closure run, routed
+     - sign-off of the closure run and of closure run 2, routed
      - 0.98%
      - 1.07%
    * - closure grid, the rows above
@@ -281,8 +283,8 @@ M7. The chip's own drop in M8 and above comes on top.
      - 2.58%
      - 1.30%
 
-The sign-off row is the closure run's static analysis at TT on the
-sustained workload, with the worst points at the stage 4 delay-line macro
+The sign-off row is the static analysis at TT on the sustained workload,
+the same to the hundredth of a percent in both runs, with the worst points at the stage 4 delay-line macro
 (``VDD``, 6.9 mV) and a macro clock buffer (``VSS``, 7.5 mV). The placement
 estimates are those of the run record "Static IR drop: corridors and power
 grid". Rows shifted from the assumed places leave the straps' end segments
@@ -319,7 +321,7 @@ uncertainty and 5% of on-chip variation early and late (10% on the macros).
 
 Each clock has one tree inside the block. Its insertion delay, from the
 clock pin to the registers that the port budgets count from, is the
-following in ``func`` (closure run, hand-off sessions with one corner
+following in ``func`` (closure run 2, hand-off sessions with one corner
 each, extracted wires and the driving cell):
 
 .. list-table::
@@ -331,19 +333,19 @@ each, extracted wires and the driving cell):
      - ``reg_clk`` registers
      - ``reg_clk`` mean
    * - SS
-     - 364.6 to 466.7 ps
-     - 406.9 ps
-     - 77.3 to 81.6 ps
-     - 79.2 ps
+     - 364.5 to 466.7 ps
+     - 406.8 ps
+     - 77.2 to 81.5 ps
+     - 79.1 ps
    * - TT
-     - 277.4 to 349.3 ps
-     - 306.6 ps
-     - 56.0 to 60.0 ps
+     - 277.3 to 349.3 ps
+     - 306.5 ps
+     - 56.1 to 59.9 ps
      - 57.7 ps
    * - FF
-     - 225.0 to 283.9 ps
-     - 250.1 ps
-     - 44.3 to 48.2 ps
+     - 224.9 to 283.8 ps
+     - 250.0 ps
+     - 44.3 to 48.1 ps
      - 45.8 ps
 
 The Liberty models carry this delay in their arcs, so the chip's timing
@@ -394,9 +396,6 @@ and an output budget is the part of the period left to the chip.
      - 0 to 1,200
 
 In ``shift`` every port has 0 to 3,000 ps, 30% of the shift period.
-In the closure run the block misses hold at ``scan_in[1]`` when that input
-changes at the lower bound of its budget, in both modes (section Scan and
-test).
 ``ch_tune_ready`` is the one input that is not registered at its pin,
 because it feeds the next state of ``ch_tune_valid`` directly. ``rst_n`` and
 ``reg_rst_n`` have no budget. Each is bounded by a maximum delay of 1,000 ps
@@ -405,18 +404,17 @@ to the first stages of its reset synchronizers, with no hold check.
 The hand-off SDC gives the same budgets against the clock pins, with the
 clock arrival at the reference register added in. Its ``-max`` delays take
 the late arrival at SS and its ``-min`` delays the early arrival at FF, the
-corners where setup and hold are signed off. For ``func`` in the closure
-run the reference arrivals are 436.0 ps (late, SS) and 233.1 ps (early, FF)
-on ``clk``, and 85.5 ps and 42.4 ps on ``reg_clk``. ``fe0_i`` thus reads
-``-max 786.0`` and ``-min 233.1``, and ``reg_rdata`` reads ``-max 1514.5``
+corners where setup and hold are signed off. For ``func`` in closure run 2
+the reference arrivals are 435.8 ps (late, SS) and 232.8 ps (early, FF) on
+``clk``, and 85.5 ps and 42.4 ps on ``reg_clk``. ``fe0_i`` thus reads
+``-max 785.8`` and ``-min 232.8``, and ``reg_rdata`` reads ``-max 1514.5``
 and ``-min -42.4``.
 
 Timed flat at a corner where a bound was not resolved, the hand-off SDC
 moves that bound by the difference in the reference arrival between the
 corners. At SS, for example, the hold bounds of ``bse_func.sdc`` lie
-144.8 ps earlier than the block's own, and the worst hold slack reads
--168.5 ps where the block's own constraints give -23.8 ps, the
-``scan_in[1]`` miss (closure run). The per-corner files in
+145.0 ps earlier than the block's own, and the worst hold slack reads
+-74.9 ps where the block's own constraints give +11.9 ps (closure run 2). The per-corner files in
 ``reports/`` of the hand-off folder (``bse_func_ss.sdc`` and the others)
 hold the exact bounds of each corner.
 
@@ -448,25 +446,21 @@ has an inverted output, so a chain with an odd number of stages inverts.
      - 94
      - true
 
-The lengths and polarities are those of the closure run's final database,
+The lengths and polarities are those of closure run 2's final database,
 whose chain list and order file stand in the build folder
 (``build/flow/final_scan_chains.txt`` and ``final_scan_order.txt``).
 Stitching runs again in every pass, so each layout writes its own. The
-project's shift simulation of the closure run's netlist passed through all
+project's shift simulation of closure run 2's netlist passed through all
 17 chains (16,051 flip-flops), every bit coming out as shifted in.
 
-In the closure run one hold path misses, and it stands as open in the
-pending list of the sign-off. The first flip-flop of chain 1
-(``u_fft.u_twiddle_a.bank_write_data[30]``) sits behind the twiddle A clock
-gate. At SS its clock arrives at 443.3 ps, 65.5 ps after that of the
-reference register from which the budget of ``scan_in[1]`` counts. The path
-from ``scan_in[1]`` to its scan input therefore misses hold by 23.8 ps at
-SS, 16.7 ps at TT and 15.6 ps at FF, in ``func`` and ``shift`` alike (1 of
-33,482 endpoints). Until it is repaired, the chip must hold ``scan_in[1]``
-at least 23.8 ps past the lower bound of its budget. The Liberty models
-carry the requirement, as a hold arc of 363.3 ps after ``clk`` at SS and
-223.2 ps at FF, the largest of any input. The other 16 scan inputs meet
-hold.
+Every scan input meets hold in closure run 2. The first flip-flop of
+chain 1 (``u_fft.u_twiddle_a.bank_write_data[30]``) sits behind the twiddle
+A clock gate, and its clock arrives at SS about 65 ps after that of the
+reference register from which the budget of ``scan_in[1]`` counts. In the
+closure run that path missed hold by 23.8 ps at SS. The global route stage
+now repairs the scan inputs' hold as if they changed 40 ps earlier, and the
+path has +74.4 ps of hold at SS in closure run 2 (OpenROAD on its final
+database, run record "Hold margin of the scan inputs at global route").
 
 To shift, the tester holds ``scan_en`` and ``test_mode`` at 1 and clocks
 ``clk`` and ``reg_clk`` at 100 MHz, the period of the ``shift``
@@ -686,8 +680,7 @@ flip-flops and left free at the clock gates, and every scan pin keeps its
 arcs. The shift SDC keeps the mode as written, so its reference is the mean
 over the 1,054 ungated ``clk`` registers (415.9 ps at SS in the closure run,
 against 406.9 ps over all of them in ``func``), and OpenSTA leaves the gated
-registers untimed when it reads it. The sign-off times them, so in ``shift``
-only the sign-off and the models show the ``scan_in[1]`` hold miss.
+registers untimed when it reads it. The sign-off times them.
 
 Every hand-off SDC is checked in a fresh OpenSTA session, without the
 layout and without the sign-off installation, against the kit's Liberty,
@@ -702,12 +695,10 @@ bound is resolved there.
 Hand-off test
 ~~~~~~~~~~~~~
 
-The closure run's ``make signoff`` wrote the base revision's views with
+Closure run 2's ``make signoff`` wrote the base revision's views with
 10 threads from its final database, SPEF, netlist and GDS, while its
-sign-off ran beside them. It wrote every file in 15 minutes, and every
-check passed. A second ``make handoff`` only hashes the inputs. That took
-4 s in the hand-off test on the first full pass and was not timed on the
-closure run.
+sign-off ran beside them. It wrote every file in 9 minutes, and every
+check passed. A second ``make handoff`` only hashes the inputs.
 
 .. list-table::
    :header-rows: 1
@@ -719,30 +710,30 @@ closure run.
      - under 1
      -
    * - ``bse.lef``
-     - 34
+     - 24
      - nine corridors open, 1,941 free M7 tracks
    * - ``bse_func_ss.lib``, ``_tt``, ``_ff``
-     - 114, 123, 128
+     - 77, 66, 65
      - every port of the netlist a pin, bus bits included
    * - ``bse_shift_ss.lib``, ``_tt``, ``_ff``
-     - 100, 115, 103
+     - 67, 71, 70
      - every scan pin with its arcs
    * - ``bse_func.sdc`` in OpenSTA at SS and FF
-     - 47, 51
-     - 466 port delays, all numbers, setup +23.44 ps at SS and hold
-       -15.58 ps at FF (``scan_in[1]``)
+     - 31, 33
+     - 466 port delays, all numbers, setup +18.27 ps at SS and hold
+       +4.39 ps at FF
    * - ``bse_shift.sdc`` in OpenSTA at SS and FF
-     - 43, 42
-     - 466 port delays, all numbers, setup +789.68 ps at SS and hold
-       +13.35 ps at FF, the gated registers untimed
+     - 28, 27
+     - 466 port delays, all numbers, setup +790.20 ps at SS and hold
+       +13.24 ps at FF, the gated registers untimed
 
 In each of the four OpenSTA sessions all 235 data ports took the slack of
-the original constraints within 0.0005 ps, and no warning was printed.
+the original constraints within 0.0001 ps, and no warning was printed.
 
 The checks were also run once on bad inputs, before the closure run, and
 each failed. The constraint checks then read the views of the first full
 pass, and the abstract check a power grid database with the nine corridors.
-They were not repeated on the closure run.
+They were not repeated on either closure run.
 
 .. list-table::
    :header-rows: 1
