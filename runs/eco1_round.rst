@@ -148,11 +148,76 @@ the synthesized cone, and the accumulate keeps +62.92 ps of the base's
 passed on ``final.v`` with the revision's chain report (17 chains, 16,051
 flip-flops).
 
+Round on closure run 2's database
+---------------------------------
+
+The round ran again in ``make signoff`` on the database of closure run 2,
+the signed-off base, at four threads beside the base's sign-off. Its
+synthesis was that of the run above (same key). The cone comparison found
+the same 48 end points, the plan the same 456 gates, and the round removed
+the same 215 cells, whose names the revision's ``[frozen]`` exceptions
+list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - cone comparison and patch
+     - 1.5 min
+     - 48 end points, 456 gates
+   * - round
+     - 5.7 min
+     - 459 added (456 gates, 3 buffers), 215 removed, 0 moved, 0 resized,
+       614 nets touched
+   * - route of 1,059 nets
+     - 13.7 min, 10.2 GB peak, 4 threads
+     - router markers after each pass 1051, 160, 103, 0
+   * - finish and GDS
+     - 4.1 min
+     - no antenna violation, every scan chain as the round wrote it
+
+The route was restarted three times by hand before it ran through, and the
+time is that of the last start. The finish's timing on the extracted
+parasitics, with SS, TT and FF in one session, and the revision's project
+checks (``make eco1_checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (closure run 2)
+     - ECO 1
+   * - setup / hold WNS, OpenROAD (ps)
+     - +18.27 / +4.39
+     - +17.35 / +4.39
+   * - accumulate slack at SS, read to sum registers (ps)
+     - +433.16
+     - +61.73
+   * - accumulate's worst path
+     - ``held_word[1][14]`` to ``write_low[10]``, 9 cells, arrival
+       893.6 ps, required 1326.7 ps
+     - ``held_word[1][2]`` to ``write_low[19]``, 19 cells, arrival
+       1274.0 ps, required 1335.7 ps
+   * - standard cells / SLVT share
+     - 112,593 / 16.5%
+     - 112,837 / 16.4%
+   * - port registers from the mean arrival at SS (ps)
+     - 44.4
+     - 44.0
+   * - M7 tracks free in the corridors
+     - 1,941 of 5,083
+     - 1,941 of 5,083
+
+The scan shift passed on the revision's netlist with its chain report, and
+so did the four-state reset check on its RTL.
+
 Not checked
 -----------
 
-The sign-off of ``signoff/bse_eco1.toml`` was not run with this record.
-Before it, the ``frozen`` check ran on a copy of the base's routed database
+The sign-off of ``signoff/bse_eco1.toml`` has its own record. Before it,
+the ``frozen`` check ran on a copy of the base's routed database
 against a trial of the round, and passed ports, clock tree, pins, pin order
 and outline with the 215 removed cells as its only placement changes
 (``cells_added=459 cells_moved=0``). The hold of the new logic was judged
