@@ -360,8 +360,9 @@ added by ``eco/eco1.patch`` and ``eco/eco2.patch``). Model tests are in
        322 if mapped again), ECO 2 adds about 95 cells and 17 flip-flops.
        The ECO scripts are to count added and moved cells and fail above
        500.
-     - The estimate in the run record. The ECO scripts' own count is not
-       written yet.
+     - The estimate in the run record, and the rounds' own count against
+       the revision's goal of at most 500 cells added or moved (459 in
+       ECO 1, 238 in ECO 2, none moved; run records of the rounds).
    * - E8
      - The text says synthesis removed ``bin_clipped``, but its two
        flip-flops are in the routed base.
@@ -379,8 +380,9 @@ added by ``eco/eco1.patch`` and ``eco/eco2.patch``). Model tests are in
      - The plan cites the accumulate slack check and the sign-off timing of
        the first full pass (func mode at SS, 5% OCV): ``u_average.write_low[10]``
        at +433.8 ps, the shift and clip to ``spec_wdata`` at +210.5 ps.
-     - ``make check-accumulate`` on the routed base. On ``bse_eco1`` it
-       waits for the ECO 1 database.
+     - ``make check-accumulate`` on the routed base, and ``make
+       eco1_checks`` on ``bse_eco1`` (+61.73 ps at SS, run record of the
+       ECO 1 round).
    * - E10
      - "One to three" saturated bins fails a correct design for an off-bin
        tone.
@@ -418,11 +420,13 @@ added by ``eco/eco1.patch`` and ``eco/eco2.patch``). Model tests are in
        generator). ``test_saturation_count_per_sweep``.
    * - E15
      - The plan does not say which chains take the new flip-flops.
-     - The plan requires the ECO scripts to use the shortest nearby
-       ``clk`` chains, keep them within one flip-flop of each other and write
-       the order that the revision's scan shift simulation reads.
-     - Scan shift simulation of ``bse_eco2``, which waits for the ECO
-       scripts.
+     - The plan requires the ECO scripts to link each new flip-flop after
+       the nearest chained flip-flop on its own clock leaf and write the
+       order that the revision's scan shift simulation reads. Balanced
+       chains were given up for hold on the new links (chains of 997 to
+       1,006 flip-flops in ``bse_eco2``).
+     - Scan shift simulation of ``bse_eco2`` with its chain report, in
+       ``make eco2_checks``.
    * - E16
      - ``SATURATION.SATURATED`` and ``STATUS.FFT_SATURATED`` are near the
        same name, and the RTL name ``saturated`` is taken.

@@ -852,10 +852,13 @@ every new flip-flop is cleared by ``rst``, so a pair in flight at a reset is
 never counted after it. No interrupt event is added.
 
 The ECO scripts connect new flip-flops to existing clock leaves near the
-logic that they serve and put them into the shortest ``clk`` scan chains near
-them, so that the chains still differ by one flip-flop at most. The scan
-shift simulation of each revision reads the chain order that the revision's
-ECO script writes.
+logic that they serve, and link each into a ``clk`` scan chain after the
+nearest chained flip-flop on the same leaf. A link to a flip-flop on a leaf
+of another gate's tree missed hold by up to 46 ps at FF in a trial of the
+ECO 2 round, so the chains are not balanced again. In ``bse_eco2`` they run
+from 997 to 1,006 flip-flops, and a full shift takes 8 clocks more than in
+the base (0.8%). The scan shift simulation of each revision reads the chain
+order that the revision's ECO script writes.
 
 Size
 ~~~~
