@@ -10,6 +10,8 @@ include checks/checks.mk
 include checks/proofs.mk
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+SIGNOFF_JOBS ?= $(THREADS)
+ECO_THREADS ?= 4
 RTL = $(sort $(wildcard rtl/*.sv))
 SDC = constraints/bse_func.sdc constraints/bse_shift.sdc
 COMMON = flow/config.mk flow/stages.mk flow/scripts/load.tcl $(SDC)
@@ -199,8 +201,6 @@ include flow/handoff.mk
 # revision before it. Every other step runs even when one before it failed,
 # and the target fails at the end if any did. SIGNOFF_ARGS=--record renews
 # the rows of runs/signoff.csv of each revision.
-ECO_THREADS ?= 4
-SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: signoff signoff_bse signoff_eco1 signoff_eco2 signoff_summary
 signoff: gds $(BUILD)/power_sources.done
