@@ -1,0 +1,100 @@
+Sign-off of the ECO revisions
+=============================
+
+``make signoff THREADS=10 SIGNOFF_ARGS=--record`` of commit 4831cb5 built
+both rounds on closure run 2's base (run records of the ECO 1 and ECO 2
+rounds) and signed off each revision in its patched copy. Neither revision
+passes. Both fail ``routing`` and ``drc`` on spacing markers around the
+changed logic, and ``bse_eco1`` also stops in ``rtl``::
+
+   SIGNOFF FAIL bse_eco1 (not signed off): 25 passed; failed: rtl, routing, drc; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL bse_eco2 (not signed off): 26 passed; failed: routing, drc; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The make file of that commit passed an empty ``-j`` to the revisions'
+sign-off, so the ECO 1 run stopped at once, and we ran
+``signoff run signoff/bse_eco1.toml --out build/signoff-eco1 -j 10 --record``
+by hand in ``build/eco1/tree``. The ECO 2 run is the make file's own, after
+the fix. Both wrote their figures, whose rows stand in ``runs/signoff.csv``.
+``lock`` is not applicable in the patched copies, which lie outside the
+project's folder. Every other check passed in both, ``frozen`` (ports,
+clock tree, placement with the listed removals, pins, pin order, outline),
+``equiv``, ``bench`` and ``gatesim`` with the revision's bench, ``slack``,
+``clocks``, ``ir``, ``power`` and ``goals`` (at most 500 cells added or moved)
+among them.
+
+Routing markers
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule (router's check)
+     - ``bse_eco1``
+     - ``bse_eco2``
+   * - corner spacing, M2 / M3 / M4
+     - 26 / 38 / 6
+     - 80 / 132 / 15
+   * - end-of-line keep-out, M3 / M4 / M5
+     - 6 / 6 / 0
+     - 12 / 9 / 3
+   * - end-of-line spacing, M3 / M4
+     - 2 / 2
+     - 4 / 3
+   * - DRC deck, corner-to-corner M2 / M3 (sampled windows)
+     - 9 / 18
+     - 30 / 75
+
+Every marker pairs a net that a round routed with a net that it held::
+
+   fail rules/Corner_Spacing/M3: 38 in .../signoff-eco1/routing/violations.txt: clknet_3_2__leaf_u_average.u_gate.gclk and u_average.write_high[19] at 220.383 100.253 um, ...
+
+We read the shapes at four of the DRC markers in ``build/eco1/final.odb``.
+Each lies between a wire of a net in the round's list and a wire of a net
+outside it, 18 to 20 nm apart corner to corner. The round routes the changed
+nets in a scratch session in which every other net is special wiring, and
+the router does not hold special wiring to the LEF's ``LEF58_CORNERSPACING``
+and end-of-line rules. Its own check in that session ended with no marker.
+The ECO stage of the base routes its repairs the same way, and the test of
+that stage (run record of the ECO stage repair) was not checked for these
+markers, because closure run 2 needed no repair.
+
+The mend we tried was a check by the router of the spliced layout, with
+every net regular, followed by a second scratch route of both nets of each
+marker. The router's check over the region of the changed nets (169 by
+165 um) took 35 GB and was stopped by the kernel, so the check must run in
+strips of about 40 um. It was not finished in this pass, and the rows in
+``signoff/pending`` stand for the markers.
+
+rtl of bse_eco1
+---------------
+
+::
+
+   ERROR rtl          0 of 1 items passed, 1761 s
+           error run: nothing behind [[retimed]] changed in the random cycles (u_fft.u_multiplier_a.sum_re[24], u_fft.u_multiplier_a.sum_re[25], u_fft.u_multiplier_a.sum_re[26] and 5 more); check the design's clocks and each reset's level
+
+The proof left 8 compare points to the random cycles, against 352 in the
+base's passing run, where the same ``sum_re[24]`` to ``[26]`` were among
+them. None of the 8 toggled, and the check then stops rather than judging.
+``bse_eco2``'s run passed ``rtl`` on the same FFT logic. We hold this for a
+limit of the check and list it with a ``tool:`` reason. As our stand-in,
+``flow/scripts/eco_cones.py`` compared the base's ``final.v`` with
+``bse_eco1``'s::
+
+   end points: 18252 new, 18252 old; 48 differ in structure; registers added 0, removed 0, clock changed 0
+   changed in u_average: 48
+
+Every end point but the 48 accumulate sums has the same structure in both
+netlists, so the 8 points are those of the base. The 48 sums are compared
+with the revision's synthesis by ``equiv`` and exercised by the revision's
+bench at gate level, and both passed. The comparison was seen to fail on a
+netlist with one gate changed (run record of the ECO 1 round).
+
+Not checked
+-----------
+
+- No revision run was repeated with the pending rows in place, so neither
+  has an OPEN verdict on record.
+- The release bars were not applied to the revisions.
+- The revisions' hand-off views were written and their constraint checks
+  passed, but they come from layouts with the markers above.
