@@ -790,11 +790,46 @@ are the same in all three, and so are the hand-off scripts.
 
 ``ID`` reads 0x42534531 in all three, so the chip must identify the
 revision of its engine itself, for example in its own stepping register.
-The ECO revisions change logic in the averager and the control unit and the
-wiring between them. Their layouts have not been written yet, and nothing
-in these notes has been read from them. Each gets its own timing models,
-abstract and parasitics from its own layout, and its timing and power
-figures will differ from the base's where the patched logic lies. The
-abstract of each is checked for open corridors as the base's is. The
-Launeddas-BSE interface (section Revisions) gives the exact behaviour of
+The Launeddas-BSE interface (section Revisions) gives the exact behaviour of
 each.
+
+The ECO revisions change logic in the averager and the control unit and the
+wiring around it, and keep the base's pins, clock trees, placement and
+outline. Each has its own timing models, abstract and parasitics from its
+own layout, written by the same scripts as the base's, and every hand-off
+constraint check passed on them. Neither revision is signed off. Both carry
+spacing markers where their rounds routed new wires beside old ones (run
+record "Sign-off of the ECO revisions"), so their GDS must not be taken into
+the chip as it stands. The figures of closure run 2's ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``bse``
+     - ``bse_eco1``
+     - ``bse_eco2``
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF FAIL (``rtl``, ``routing``, ``drc``)
+     - SIGNOFF FAIL (``routing``, ``drc``)
+   * - setup at SS / hold at FF, ``func`` (ps)
+     - +18.3 / +4.4
+     - +17.4 / +4.4
+     - +4.7 / +4.4
+   * - ``clk`` mean arrival at SS (ps)
+     - 406.8
+     - 407.2
+     - 407.4
+   * - power at TT on the workload (mW)
+     - 131.6
+     - 131.7
+     - 131.7
+   * - free M7 tracks in the corridors
+     - 1,941
+     - 1,941
+     - 1,941
+   * - scan chains (flip-flops)
+     - 94 to 998
+     - 94 to 998
+     - 94 to 1,006

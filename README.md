@@ -14,44 +14,67 @@ ASAP7 at a 1.0 GHz sample clock, with 18 SRAM macros.
 
 The picture is drawn from the closure run's final DEF by `make
 unit_picture`: macros in dark blue, cells coloured by unit, the nine M7
-corridors hatched and the M7 supply straps between them.
+corridors hatched and the M7 supply straps between them. Closure run 2 has
+the same floorplan, grid and clock trees, and 14 more hold buffers.
 
-The base design is not signed off. The closure run (`runs/closure_pass.rst`,
-`make signoff THREADS=10` on the flow of commit 7275f61, RTL of commit
-dd4d381) routed the block to GDS and ran the sign-off command in both
-modes. 27 checks passed and one failed: `slack`, on a single hold path from
-`scan_in[1]` to the first flip-flop of chain 1 (-23.8 ps at SS). The
-verdict was SIGNOFF FAIL, since the pending list was empty when the run
-started. That miss is now listed in `signoff/pending`. IR drop, clock-pin
-slew and skew, which failed or lay near their limits in the first full pass
-(`runs/first_pass.rst`), now pass with margin. The two revisions with ECO 1
-and ECO 2 are specified, patched and tested at RTL; ECO 1 has been placed
-and routed on the closure database by its round script, and neither
-revision is signed off.
+The base design `bse` is signed off. Closure run 2 (`runs/closure_signoff.rst`,
+`make signoff THREADS=10 SIGNOFF_ARGS=--record` at commit 4831cb5, RTL of
+commit dd4d381) routed it to GDS, and the sign-off command gave
+`SIGNOFF PASS bse: 28 passed` in both modes. Every project check passed on
+its final database. The two revisions, `bse_eco1` (ECO 1) and `bse_eco2`
+(ECO 1 and ECO 2), were built by their round scripts on that database in
+the same `make signoff` and are **not signed off**: both fail `routing` and
+`drc` on spacing markers around the changed logic, and `bse_eco1` also
+stops in `rtl` (`signoff/pending`, `runs/eco_signoff.rst`). Release 1.0 is
+therefore not declared.
 
-## Targets and results
+## Base: targets and results
 
-Figures are from the sign-off run of the closure run, with extracted
-parasitics, unless the row names another run.
+Figures are from the sign-off of closure run 2, with extracted parasitics,
+unless the row names another source.
 
-| target (specification) | measured | run |
+| target (specification) | measured | source |
 |---|---|---|
-| 1.0 GHz setup at SS, both modes | met: worst setup slack +23.4 ps in `func` (+234.7 at TT, +283.4 at FF) | closure_pass, sign-off `slack` |
-| hold at SS, TT and FF, both modes | missed: 1 of 33,482 endpoints, `scan_in[1]` to the first flip-flop of chain 1, -23.8 ps at SS, -15.6 ps at FF | closure_pass, sign-off `slack` |
-| clock-pin slew at most 60 ps | met: 28.4 ps worst | closure_pass, sign-off `clocks` |
-| clock skew (plan's target 110 ps at SS) | 102.2 ps at SS, mean latency 407 ps | closure_pass, sign-off `clocks` |
-| port registers within 50 ps of the mean arrival (aim 40 ps) | limit met, aim missed: 44.6 ps at SS, 23.6 ps at FF | closure_pass, sign-off `clocks`, checks/clock_skew |
-| accumulate keeps 150 ps for ECO 1 | met: +433.0 ps at SS on the routed, extracted database | closure_pass, checks/accumulate_slack |
-| front-end inputs 350 ps, channelizer 500 ps, tune outputs 450 ps, register port 1.6 ns | met in the port budgets of the SDC | closure_pass, sign-off `sdc` and `slack` |
-| about 50,000 cells; DATA_WIDTH 14 to 16 | 98,763 logic cells at 14, against the check's bar of 1.5 times the specification's 100,000 (150,000); the plan gives the reason for the size | closure_pass, sign-off `size` |
-| one spectrum every 2,048 clocks | `bench_spectrum_cycles` 2048, no drops at N = 37 | closure_pass, sign-off `goals`, bench `+test=workload` |
-| outline at most 53,600 um2; about 2:1, starting utilization 46% | 325.296 x 164.700 um = 53,576 um2, core 2.00:1, 46.0% | closure_pass, sign-off `goals`, floorplan check |
-| signals on M1 to M7, a third of M7 free | routed on M2 to M7; 1,941 of 5,083 M7 tracks (38.2%) free in nine corridors, no M7 wire in a corridor | closure_pass, checks/m7_free, routing stage |
-| SLVT at most 25% of cells | 16.5% (18,603 of 112,579 cells) | closure_pass, checks/slvt |
-| static IR drop within 3% per rail | met: 0.98% on VDD, 1.07% on VSS | closure_pass, sign-off `ir` |
-| DRC, LVS, antennas | DRC and LVS pass; the kit has no antenna rule and check_antennas finds nothing | closure_pass, sign-off `drc`, `lvs`, `antenna` |
-| routing | no marker from the router's checker run afresh, no open or short; 542,027 um of wire | closure_pass, sign-off `routing` |
-| power on the sustained workload | 131.6 mW at TT (macros 92.3, clock 11.7, leakage 2.6) | closure_pass, sign-off `power` |
+| 1.0 GHz setup at SS, both modes | met: +18.3 ps in `func` (+234.7 at TT, +282.2 at FF) | sign-off `slack` |
+| hold at SS, TT and FF, both modes | met: +11.9 ps at SS, +10.9 at TT, +4.4 at FF | sign-off `slack` |
+| clock-pin slew at most 60 ps | met: 28.4 ps worst | sign-off `clocks` |
+| clock skew (plan's target 110 ps at SS) | 102.2 ps at SS, mean latency 406.8 ps | sign-off `clocks` |
+| port registers within 50 ps of the mean arrival (aim 40 ps) | limit met, aim missed: 44.4 ps at SS, 23.5 ps at FF | sign-off `clocks`, checks/clock_skew |
+| accumulate keeps 150 ps for ECO 1 | met: +433.2 ps at SS | checks/accumulate_slack |
+| front-end inputs 350 ps, channelizer 500 ps, tune outputs 450 ps, register port 1.6 ns | met in the port budgets of the SDC | sign-off `sdc` and `slack` |
+| about 50,000 cells; DATA_WIDTH 14 to 16 | 98,763 logic cells at 14, against the check's bar of 1.5 times the specification's 100,000 (150,000); the plan gives the reason for the size | sign-off `size` |
+| one spectrum every 2,048 clocks | `bench_spectrum_cycles` 2048, no drops at N = 37 | sign-off `goals`, bench `+test=workload` |
+| outline at most 53,600 um2; about 2:1, starting utilization 46% | 325.296 x 164.700 um = 53,576 um2, core 2.00:1, 46.0% | sign-off `goals`, floorplan check |
+| signals on M1 to M7, a third of M7 free | routed on M2 to M7; 1,941 of 5,083 M7 tracks (38.2%) free in nine corridors, no M7 wire in a corridor | checks/m7_free, routing stage |
+| SLVT at most 25% of cells | 16.5% (18,603 of 112,593 cells) | checks/slvt |
+| static IR drop within 3% per rail | met: 0.98% on VDD, 1.07% on VSS | sign-off `ir` |
+| DRC, LVS, antennas | DRC and LVS pass; the kit has no antenna rule and check_antennas finds nothing | sign-off `drc`, `lvs`, `antenna` |
+| routing | no marker from the router's checker run afresh, no open or short; 542,068 um of wire | sign-off `routing` |
+| power on the sustained workload | 131.6 mW at TT (macros 92.3, clock 11.7, leakage 2.6) | sign-off `power` |
+
+## Revisions
+
+Both revisions' layouts come from the same `make signoff`, and each was
+signed off in its patched copy of the tree. `bse_eco1`'s sign-off ran by
+hand with the same arguments, because the make file of that commit passed it
+an empty `-j` (`runs/eco1_round.rst`, `runs/eco2_round.rst`,
+`runs/eco_signoff.rst`).
+
+| figure | `bse` | `bse_eco1` | `bse_eco2` |
+|---|---|---|---|
+| verdict | SIGNOFF PASS | SIGNOFF FAIL: `rtl`, `routing`, `drc` | SIGNOFF FAIL: `routing`, `drc` |
+| checks passed | 28 | 25 | 26 |
+| cells added / moved by the round | | 459 / 0 (215 removed) | 238 / 0 (142 removed) |
+| setup at SS / hold at FF (ps) | +18.3 / +4.4 | +17.4 / +4.4 | +4.7 / +4.4 |
+| accumulate from the read registers at SS (ps) | +433.2 | +61.7 | +61.0 |
+| router markers (sign-off `routing`) | 0 | 86 | 258 |
+| power at TT (mW) | 131.6 | 131.7 | 131.7 |
+| scan chains | 17, 94 to 998 | 17, 94 to 998 | 17, 94 to 1,006 |
+
+The markers are corner and end-of-line spacing between a net that a round
+routed and a net that it held. Each round routes its changed nets in a
+scratch session where every other net is special wiring, to which the router
+does not apply those rules. The ECO 2 figure includes the 86 of ECO 1.
 
 ## Status
 
@@ -66,41 +89,42 @@ Closed:
   the argument for the units behind it written in the plan, not proved
   (`make proofs`, `runs/mutant_survivors.rst`);
 - constraints for `func` and `shift`; the flow from synthesis through scan
-  stitching, clock trees, global and detailed route, fill and GDS, run by
-  `make signoff`, with a stage time log;
-- the closure of the first pass's IR drop (nine M7 corridors with supply
-  straps between them, a denser macro grid), clock-pin slew and skew;
-- the project's checks, all passing on the closure run's final database:
-  scan shift, four-state reset, SLVT share, M7 tracks, port-register skew
-  and insertion delay, accumulate slack, and the floorplan check;
-- the hand-off views of the base (`make handoff`: GDS, LEF abstract,
-  netlist, SPEF, Liberty at SS, TT and FF for each mode, each written in a
-  session of its own, and a standalone SDC for each mode), and the
-  integration notes in `doc/integration.rst`;
+  stitching, clock trees, global and detailed route, an ECO stage that
+  routes its repairs in a scratch session, fill and GDS;
+- the closure of the base: IR drop, clock-pin slew and skew in the closure
+  run, and hold in closure run 2, which the global route stage reached by
+  repairing the scan inputs with 40 ps more margin
+  (`runs/scan_input_hold.rst`); SIGNOFF PASS for `bse` and every project
+  check passing;
+- the hand-off views of all three revisions (`make views`: GDS, LEF
+  abstract, netlist, SPEF, Liberty at SS, TT and FF for each mode, each
+  written in a session of its own, and a standalone SDC for each mode), and
+  the integration notes in `doc/integration.rst`;
 - ECO 1 and ECO 2 in the plan, interface and model, their patches in
-  `eco/` and the revision benches, mutants and coverage
-  (`runs/eco_benches.rst`).
+  `eco/`, the revision benches, mutants and coverage
+  (`runs/eco_benches.rst`), and the round scripts, run by `make signoff` on
+  the signed-off base: each within 500 cells, no cell moved, every changed
+  net routed, the revision's project checks passing (scan shift with the
+  new chains, four-state reset, accumulate slack, SLVT, M7, port skew).
 
 Open:
 
-- hold on one scan input path (`signoff/pending`). The ECO stage's repair
-  (one buffer) was tried and left out, because its detailed route of the
-  whole block stuck at 399 markers and stopped on DRT-1231
-  (`runs/eco_stage_repair.rst`). The global route stage now repairs the
-  scan inputs with 40 ps more margin (`runs/scan_input_hold.rst`), judged
-  at global route only, so `make signoff` from this commit starts again
-  from global route and its result is not yet known;
-- the port registers sit 44.6 ps from the mean arrival at SS, within the
-  50 ps limit but above the 40 ps aimed at;
-- the revisions. The ECO round scripts (`eco/eco.mk`, `flow/scripts/eco_*`)
-  ran ECO 1 on the closure run's routed database: 459 cells added, none
-  moved, the changed nets routed alone to no marker (`runs/eco1_round.rst`).
-  Its extracted timing, project checks, sign-off and hand-off views, and all
-  of ECO 2, are still to run, and `make signoff` does not build the
-  revisions yet. There is no release.
+- `bse_eco1` and `bse_eco2` are not signed off. Their spacing markers need a
+  router check of the spliced layout and a second route of both nets of
+  each marker; a first try of that check over the whole changed region
+  needed 35 GB and must run in strips. `bse_eco1`'s `rtl` check stops on 8
+  compare points that never toggle, listed with a `tool:` reason and a
+  stand-in (`runs/eco_signoff.rst`). The revisions' runs were not repeated
+  with these rows in place;
+- release 1.0: the release bars apply only after all three pass;
+- the port registers of `clk` sit 44.4 ps from the mean arrival at SS,
+  within the 50 ps limit but above the 40 ps aimed at;
+- `bse_eco2`'s worst setup path, ECO 1's half step into the low sum, has
+  +4.7 ps at SS. The project's accumulate check starts at the read registers
+  and misses this path;
+- hold at FF has +4.4 ps in all three revisions, a thin margin.
 
-Nothing is signed off: the only sign-off is a SIGNOFF PASS of
-`signoff run signoff/bse.toml`.
+Only a SIGNOFF PASS of `signoff run signoff/NAME.toml` counts as signed off.
 
 ## RTL freeze
 
@@ -132,12 +156,16 @@ database before routing, from the instance powers of a sign-off power run
 (`IR_STAGE`, `IR_POWER`, `IR_OUT` and `IR_SOURCES` in the environment; see
 `runs/ir_grid.rst`).
 
-A stage runs again only when the content of its inputs changes. The
-closure run took 2 h 44 min at 10 threads without the failed ECO repair:
-91.5 min from synthesis to the routed database (58 min of it in detailed
-route, with 38.3 GB of memory at its peak), 4 min of extraction, 21 min to
-the GDS and views, and 55 min of sign-off with the project's checks and the
-hand-off views beside it. `build/flow/times.log` records each stage.
+A stage runs again only when the content of its inputs changes, and
+`build/flow/times.log` records each stage. In closure run 2 at 10 threads,
+global route took 5.3 min, detailed route 34.2 min (38 GB at its peak in
+the closure run), the ECO stage 2.1 min and the finish with the GDS 3.7 min.
+The base's sign-off took 31.7 min with its checks and views beside it and
+the ECO 1 round beside them on 4 threads; the revisions' sign-offs and the
+ECO 2 round took 61 min more. The stages up to the clock tree came from the
+closure run's build, whose inputs had not changed, so the whole command has
+not been timed from an empty build folder. The closure run took 91.5 min
+from synthesis to the routed database.
 
 Tools that the project needs: the `signoff` command (sign-off of every check;
 only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with
@@ -159,7 +187,7 @@ test runs.
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes |
 | `runs/` | run table and a record of each run that decided something |
 
-The figures above come from the closure run on the flow of commit 7275f61;
-the records, this file and the pending list were written after it. Later
-commits change the global route stage (the scan inputs' hold margin) and
-add the ECO round scripts, neither of which has been through a full run.
+The figures above come from closure run 2, the `make signoff` of commit
+4831cb5; the records, this file and the pending list were written after it.
+Later commits fix the sign-off jobs of the revisions in the make file and
+change only records and documents.
