@@ -111,6 +111,17 @@ The pending list was emptied before the sign-off started, since a row
 under which nothing fails is itself a failure. The run's figures renewed
 ``runs/signoff.csv``.
 
+Release run
+-----------
+
+With the record committed, ``signoff run signoff/bse.toml --release --out
+build/signoff-release-bse -j 5`` ran on the same build beside the
+revisions' sign-off and passed every release bar, its 16 recorded figures
+within their room of the record::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not checked or still open
 -------------------------
 
