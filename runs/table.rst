@@ -216,3 +216,27 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0
      - 0 router markers; DRC passes
      - 25,382
+   * - closure_signoff, release run of closure run 2
+     - sign-off with the release bars (SIGNOFF PASS)
+     - +18.3 (sign-off)
+     - 0
+     - +4.4 at FF (sign-off)
+     - 0
+     - 0 router markers; DRC passes
+     - 25,382
+   * - eco1_round and eco_signoff, ECO 1 on closure run 2
+     - sign-off of bse_eco1 (SIGNOFF FAIL: rtl, routing, drc)
+     - +17.4 (sign-off)
+     - 0
+     - +4.4 at FF (sign-off)
+     - 0
+     - 86 router markers, 27 DRC markers in sampled windows
+     - 25,408
+   * - eco2_round and eco_signoff, ECO 2 on ECO 1
+     - sign-off of bse_eco2 (SIGNOFF FAIL: routing, drc)
+     - +4.7 (sign-off)
+     - 0
+     - +4.4 at FF (sign-off)
+     - 0
+     - 258 router markers, 105 DRC markers in sampled windows
+     - 25,422
