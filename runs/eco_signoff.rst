@@ -58,12 +58,42 @@ The ECO stage of the base routes its repairs the same way, and the test of
 that stage (run record of the ECO stage repair) was not checked for these
 markers, because closure run 2 needed no repair.
 
-The mend we tried was a check by the router of the spliced layout, with
+The mend we tried is a check by the router of the spliced layout, with
 every net regular, followed by a second scratch route of both nets of each
-marker. The router's check over the region of the changed nets (169 by
-165 um) took 35 GB and was stopped by the kernel, so the check must run in
-strips of about 40 um. It was not finished in this pass, and the rows in
-``signoff/pending`` stand for the markers.
+marker. The router's check over the whole region of the changed nets (169
+by 165 um) took 35 GB and was stopped by the kernel. Run on columns of 20 um
+tiles that the rerouted wires touch (``runs/eco_markers/eco_markers.tcl``,
+which no build runs), it took 3.5 minutes a pass on ``bse_eco1``'s spliced
+layout. We kept the markers between two nets and those of one rerouted net,
+since a marker of one old net against a cell stands in the base as well,
+and routed their nets again with every other net held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers kept
+     - nets routed again
+     - route time
+     - router markers in the scratch route after each pass
+   * - after the round's route
+     - 118 (87 corner spacing, 25 end-of-line keep-out, 5 end-of-line
+       spacing, 1 metal spacing)
+     - 178
+     - 13.4 min
+     - 939, 150, 86, 5, 5, 0
+   * - after one repair
+     - 76 (69 corner spacing, 40 of them against a held net)
+     - not run
+     -
+     -
+
+A pass moves the markers to the next held neighbours rather than clearing
+them, because the repaired nets meet held special wiring again. The next
+attempt is to hold the old wiring in a form the router checks against these
+rules, for example as routing obstructions of special nets without
+wiring, and to compare the markers as above before a sign-off run. The rows
+in ``signoff/pending`` stand for the markers meanwhile.
 
 rtl of bse_eco1
 ---------------

@@ -110,10 +110,11 @@ Closed:
 
 Open:
 
-- `bse_eco1` and `bse_eco2` are not signed off. Their spacing markers need a
-  router check of the spliced layout and a second route of both nets of
-  each marker; a first try of that check over the whole changed region
-  needed 35 GB and must run in strips. `bse_eco1`'s `rtl` check stops on 8
+- `bse_eco1` and `bse_eco2` are not signed off. A router check of the
+  spliced layout followed by a second route of both nets of each marker
+  took `bse_eco1`'s markers only from 118 to 76 in a trial, because the
+  repaired nets meet held wiring again; the old wiring must be held in a
+  form that the router checks against these rules. `bse_eco1`'s `rtl` check stops on 8
   compare points that never toggle, listed with a `tool:` reason and a
   stand-in (`runs/eco_signoff.rst`). The revisions' runs were not repeated
   with these rows in place;
