@@ -7,7 +7,9 @@
 # ECO 1, and a database without such a path fails. CHECK_SLACK_LIMIT (ps)
 # sets another limit. Seen to fail with a limit of 450 ps on the first
 # pass's database (+433.84 ps), and on a copy of it with the read registers
-# bypassed, where the read data reaches the sum registers directly.
+# bypassed, where the read data reaches the sum registers directly. The
+# paths from any start point were seen to fail with CHECK_ANY_LIMIT=10 on
+# the ECO 2 database (+4.67 ps).
 
 suppress_message STA 1212
 
@@ -134,9 +136,23 @@ lassign $worst slack start end
 report_checks -from $launch -to $sum_inputs -path_delay max -format full_clock_expanded \
   -fields {slew cap fanout input_pins} > build/checks/accumulate_paths.txt
 
-set figure [format "worst setup slack %+.2f ps at SS, limit %.0f ps, %d of %d sum register inputs below it, %s to %s" \
-  $slack $limit $below [llength $paths] $start $end]
-if {$slack >= $limit} {
+# ANY START POINT
+# In the revisions the rounding operand of ECO 1 reaches the sum registers
+# from the shift setting, not from the read registers, so every path into
+# them must also keep CHECK_ANY_LIMIT (ps, default 0).
+set any_limit 0.0
+if {[info exists ::env(CHECK_ANY_LIMIT)]} {
+  set any_limit $::env(CHECK_ANY_LIMIT)
+}
+set any_paths [find_timing_paths -to $sum_inputs -path_delay max -group_path_count 1 -endpoint_path_count 1]
+set any_path [lindex $any_paths 0]
+set any_slack [expr {1e12 * [$any_path slack]}]
+set any_start [get_full_name [get_property $any_path startpoint]]
+set any_end [get_full_name [$any_path pin]]
+
+set figure [format "worst setup slack %+.2f ps at SS, limit %.0f ps, %d of %d sum register inputs below it, %s to %s; from any start point %+.2f ps, limit %.0f ps, %s to %s" \
+  $slack $limit $below [llength $paths] $start $end $any_slack $any_limit $any_start $any_end]
+if {$slack >= $limit && $any_slack >= $any_limit} {
   puts "PASS accumulate_slack: $figure"
 } else {
   puts "FAIL accumulate_slack: $figure"
