@@ -100,6 +100,9 @@ revision's project checks:
 The worst setup path of ECO 2 is ECO 1's half step, from the shift setting
 through the rounding operand into the low sum. It lost 12.7 ps when the
 round routed again the nets that cross its new cells in the averager. The
-project's accumulate check starts at the read registers only and does not
-see this path, which we found by reading the final timing report. That is a
-weakness of the check for the revisions.
+project's accumulate check started at the read registers only and did not
+see this path, which we found by reading the final timing report. It now
+also holds every path into the sum registers to a positive slack, and
+passes on all three databases of this run (+433.16, +17.35 and +4.67 ps
+from any start point). With a limit of 10 ps on that figure it fails on
+ECO 2's database.

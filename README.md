@@ -123,8 +123,8 @@ Open:
 - the port registers of `clk` sit 44.4 ps from the mean arrival at SS,
   within the 50 ps limit but above the 40 ps aimed at;
 - `bse_eco2`'s worst setup path, ECO 1's half step into the low sum, has
-  +4.7 ps at SS. The project's accumulate check starts at the read registers
-  and misses this path;
+  +4.7 ps at SS, a thin margin. The project's accumulate check now holds
+  every path into the sum registers to a positive slack as well;
 - hold at FF has +4.4 ps in all three revisions, a thin margin.
 
 Only a SIGNOFF PASS of `signoff run signoff/NAME.toml` counts as signed off.
