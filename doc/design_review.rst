@@ -373,8 +373,9 @@ added by ``eco/eco1.patch`` and ``eco/eco2.patch``). Model tests are in
        closes behind ``ABORT`` and they then held the last pair, which the
        bench showed as ``COUNT`` 255 after an aborted frame.
      - ``saturation``: ``ABORT`` in a last frame, then a sweep with one
-       saturated bin reads exactly 0x101. Equivalence of ``bse_eco2`` waits
-       for its database.
+       saturated bin reads exactly 0x101. ``equiv`` and ``rtl`` of
+       ``bse_eco2`` passed in its sign-off (run record "Sign-off of the ECO
+       revisions").
    * - E9
      - The slack figure comes from a placement run, not the routed one.
      - The plan cites the accumulate slack check and the sign-off timing of
