@@ -89,11 +89,19 @@ and routed their nets again with every other net held:
      -
 
 A pass moves the markers to the next held neighbours rather than clearing
-them, because the repaired nets meet held special wiring again. The next
-attempt is to hold the old wiring in a form the router checks against these
-rules, for example as routing obstructions of special nets without
-wiring, and to compare the markers as above before a sign-off run. The rows
-in ``signoff/pending`` stand for the markers meanwhile.
+them, because the repaired nets meet held special wiring again.
+
+A second trial held the old wiring as routing obstructions, with the held
+nets special and without wiring, and routed the round's 1,059 nets of
+``bse_eco1`` again from its patched layout, at eight threads. The scratch
+route ended with no marker after six passes (1374, 137, 74, 11, 11, 0) in
+8.4 minutes, and the same check then kept 74 markers, 54 of them on a
+rerouted net: 16 corner spacing (against 64 with special wiring), 30
+end-of-line keep-out and 7 end-of-line spacing. The router holds
+obstructions to corner spacing in part, and to the end-of-line rules not at
+all. 20 of the markers lie between two old nets and were not compared with
+the base. Neither trial went into the flow, and the rows in
+``signoff/pending`` stand for the markers.
 
 rtl of bse_eco1
 ---------------
