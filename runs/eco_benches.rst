@@ -68,9 +68,7 @@ on a quieter machine. Coverage took 140 s and 108 s, mutants 613 s and 696 s
 for ``bse_eco1`` and ``bse_eco2``, at four threads.
 
 ``lock`` is not applicable in a copy, since the copy has no locked folder
-beside it::
-
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+beside it, and the run says so and compares nothing.
 
 The revision configurations include ``signoff/bse.limits.toml``, which the
 patches do not touch, and the base configuration is checked against the lock
