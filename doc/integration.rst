@@ -812,8 +812,8 @@ the chip as it stands. The figures of closure run 2's ``make signoff``:
      - ``bse_eco2``
    * - sign-off
      - SIGNOFF PASS
-     - SIGNOFF FAIL (``rtl``, ``routing``, ``drc``)
-     - SIGNOFF FAIL (``routing``, ``drc``)
+     - SIGNOFF OPEN (``rtl``, ``routing``, ``drc``)
+     - SIGNOFF OPEN (``routing``, ``drc``)
    * - setup at SS / hold at FF, ``func`` (ps)
      - +18.3 / +4.4
      - +17.4 / +4.4

@@ -128,11 +128,21 @@ with the revision's synthesis by ``equiv`` and exercised by the revision's
 bench at gate level, and both passed. The comparison was seen to fail on a
 netlist with one gate changed (run record of the ECO 1 round).
 
+With the pending rows
+---------------------
+
+Both revisions were signed off again in their patched copies of commit
+80d3fb7, with the rows of ``signoff/pending`` in place and the record rows
+committed, at six jobs each side by side. The rows cover every miss, the
+record check passed, and the ``rtl`` check of ``bse_eco1`` stopped in the
+same way again::
+
+   SIGNOFF OPEN bse_eco1 (not signed off): 26 passed; open: rtl, routing, drc; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN bse_eco2 (not signed off): 27 passed; open: routing, drc; not applicable: lock, antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 
-- No revision run was repeated with the pending rows in place, so neither
-  has an OPEN verdict on record.
 - The release bars were not applied to the revisions.
 - The revisions' hand-off views were written and their constraint checks
   passed, but they come from layouts with the markers above.
