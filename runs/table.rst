@@ -240,3 +240,11 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0
      - 258 router markers, 105 DRC markers in sampled windows
      - 25,422
+   * - eco_signoff, both revisions again with the pending rows
+     - sign-off of bse_eco1 and bse_eco2 (SIGNOFF OPEN each)
+     - +17.4 and +4.7 (sign-off)
+     - 0
+     - +4.4 at FF (sign-off)
+     - 0
+     - 86 and 258 router markers, listed as open
+     - 25,408 and 25,422
