@@ -22,9 +22,11 @@ The base design `bse` is signed off. Closure run 2 (`runs/closure_signoff.rst`,
 commit dd4d381) routed it to GDS, and the sign-off command gave
 `SIGNOFF PASS bse: 28 passed` in both modes. Every project check passed on
 its final database, and a release run of the same build passed the release
-bars (`SIGNOFF PASS bse: 29 passed`, record included). The two revisions, `bse_eco1` (ECO 1) and `bse_eco2`
-(ECO 1 and ECO 2), were built by their round scripts on that database in
-the same `make signoff` and are **not signed off**: both fail `routing` and
+bars (`SIGNOFF PASS bse: 29 passed`, record included). The run took the
+stages up to the clock tree from the closure run's build, as its record
+explains. The two revisions, `bse_eco1` (ECO 1) and `bse_eco2` (ECO 1 and
+ECO 2), were built by their round scripts on that database in the same
+`make signoff` and are **not signed off**: both fail `routing` and
 `drc` on spacing markers around the changed logic, and `bse_eco1` also
 stops in `rtl`. With those misses listed in `signoff/pending`, their
 sign-off reads SIGNOFF OPEN (`runs/eco_signoff.rst`). Release 1.0 is
@@ -120,6 +122,10 @@ Open:
   stand-in (`runs/eco_signoff.rst`);
 - release 1.0: the base passes the release bars, and the revisions must
   pass sign-off first;
+- a `make signoff` from an empty build folder. Closure run 2 reused the
+  closure run's stages up to the clock tree, and the keys of its clock
+  tree, global and detailed route stages were renewed by hand after a make
+  file change that did not touch their recipes (`runs/closure_signoff.rst`);
 - the port registers of `clk` sit 44.4 ps from the mean arrival at SS,
   within the 50 ps limit but above the 40 ps aimed at;
 - `bse_eco2`'s worst setup path, ECO 1's half step into the low sum, has
