@@ -17,7 +17,11 @@ is the ``make signoff`` of commit 4831cb5 on the same RTL (run record
 "Closure run 2"), which took the closure run's floorplan, grid and clock
 trees, routed the block again with more hold margin on the scan inputs and
 gave SIGNOFF PASS for ``bse``, and a release run of its build passed the
-release bars. Its hand-off views are the ones delivered.
+release bars. Its hand-off views are the ones delivered. A ``make
+signoff`` of commit 4fd8cf7 from an empty build folder later rebuilt the
+base with the same sign-off figures, passed the release bars too and wrote
+the same views but for their time stamps (run record "Base from an empty
+build folder").
 Pins, corridors, straps and clock trees are the same in both runs, and a
 figure read on the closure run alone says so. Power and IR figures are
 estimates, because the macros have typical-only Liberty views.

@@ -28,7 +28,10 @@ stitch stage ran again and gave a database of the same size, and the keys
 of the clock tree, global route and detailed route stages were then renewed
 without running them again, because the recipes of those stages had not
 changed. ``build/flow/times.log`` carries a line that says so. Every stage
-from the ECO stage on ran in the second invocation.
+from the ECO stage on ran in the second invocation. A later ``make
+signoff`` of commit 4fd8cf7 from an empty build folder ran every stage
+afresh and gave the same 91 sign-off figures but a simulation's run time
+(``runs/clean_build.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -248,3 +248,19 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0
      - 86 and 258 router markers, listed as open
      - 25,408 and 25,422
+   * - clean_build, make signoff of 4fd8cf7 from an empty build folder
+     - sign-off of bse (SIGNOFF PASS, 28 passed; release bars passed, 29)
+     - +18.3 (sign-off)
+     - 0
+     - +4.4 at FF (sign-off)
+     - 0
+     - 0 router markers; DRC passes
+     - 25,382
+   * - eco_signoff, fifth trial: bse_eco1 with metal patches and routes by hand
+     - trial sign-off of bse_eco1 (SIGNOFF FAIL: routing, 1 marker; rtl open)
+     - +18.8 (sign-off)
+     - 0
+     - +4.4 at FF (sign-off)
+     - 0
+     - 1 router marker; DRC passes
+     - 25,408

@@ -1,0 +1,87 @@
+Base from an empty build folder
+===============================
+
+``make signoff THREADS=10 SIGNOFF_ARGS=--record`` ran in a fresh clone of
+commit 4fd8cf7 whose ``build/`` pointed at an empty folder. It built the
+base from synthesis to GDS and signed it off in both modes::
+
+   SIGNOFF PASS bse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every project check beside it passed (floorplan check, four-state reset,
+scan shift through 17 chains, SLVT 16.5%, M7 38.19% free, port registers
+44.4 ps from the mean arrival at SS, accumulate +433.16 ps), and so did
+the constraint checks of the hand-off views.
+
+The sign-off's 91 figures are those of closure run 2 but one, the RTL
+simulation's run time (10.8 s there, 16.0 s here): the stages that closure
+run 2 had reused, and whose keys were renewed there by hand, give the
+same database when run from nothing.
+
+Stage times
+-----------
+
+From ``build/flow/times.log`` of the run, at 10 threads. The detailed
+route ran beside trial routes of the ECO rounds on four threads for its
+first 20 minutes, and took 41.6 min against 34.2 in closure run 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (min)
+   * - synthesis (module by module, then flattened)
+     - 4.4
+   * - scan swap, floorplan
+     - 0.3
+   * - power grid
+     - 1.6
+   * - global placement
+     - 3.2
+   * - detailed placement
+     - 1.5
+   * - scan stitching
+     - 0.2
+   * - clock trees
+     - 6.0
+   * - global route
+     - 6.2
+   * - detailed route
+     - 41.6
+   * - ECO stage (extraction and timing, nothing to repair)
+     - 2.9
+   * - finish
+     - 3.8
+   * - GDS
+     - 1.2
+   * - base from synthesis to GDS
+     - 72.9
+   * - sign-off of ``bse`` with its checks and views beside it
+     - 44.1
+
+Release bars
+------------
+
+On the same build, ``signoff run signoff/bse.toml --release --out
+build/signoff-release-bse -j 6`` compared the figures with the committed
+record rows, and the record check passed with the other 28 (40.5 min)::
+
+   SIGNOFF PASS bse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ECO rounds
+--------------
+
+The rounds of the same invocation were stopped by hand after the base's
+layout, while the ECO 1 round routed: its routing still held every other
+net as special wiring, which gives the spacing markers of the run record
+of the revisions' sign-off. The rounds ran again at a later commit with
+the clearing passes, on this base (run record of the ECO rounds with
+clearing passes).
+
+Hand-off views
+--------------
+
+The base's views of this build match those of closure run 2, compared
+with ``cmp``: LEF, netlist, both SDC and the six Liberty models are equal
+byte for byte, the three SPEF differ only in their ``*DATE`` line, and the
+GDS differs in 1,752 bytes, all at the date fields of its structure
+records.

@@ -17,25 +17,26 @@ unit_picture`: macros in dark blue, cells coloured by unit, the nine M7
 corridors hatched and the M7 supply straps between them. Closure run 2 has
 the same floorplan, grid and clock trees, and 14 more hold buffers.
 
-The base design `bse` is signed off. Closure run 2 (`runs/closure_signoff.rst`,
-`make signoff THREADS=10 SIGNOFF_ARGS=--record` at commit 4831cb5, RTL of
-commit dd4d381) routed it to GDS, and the sign-off command gave
-`SIGNOFF PASS bse: 28 passed` in both modes. Every project check passed on
-its final database, and a release run of the same build passed the release
-bars (`SIGNOFF PASS bse: 29 passed`, record included). The run took the
-stages up to the clock tree from the closure run's build, as its record
-explains. The two revisions, `bse_eco1` (ECO 1) and `bse_eco2` (ECO 1 and
-ECO 2), were built by their round scripts on that database in the same
-`make signoff` and are **not signed off**: both fail `routing` and
-`drc` on spacing markers around the changed logic, and `bse_eco1` also
-stops in `rtl`. With those misses listed in `signoff/pending`, their
-sign-off reads SIGNOFF OPEN (`runs/eco_signoff.rst`). Release 1.0 is
-therefore not declared.
+The base design `bse` is signed off from an empty build folder.
+`make signoff THREADS=10 SIGNOFF_ARGS=--record` in a fresh clone of commit
+4fd8cf7, RTL of commit dd4d381, built it from synthesis to GDS in 72.9 min
+and the sign-off command gave `SIGNOFF PASS bse: 28 passed` in both modes,
+with every project check passing; a release run of the same build then gave
+`SIGNOFF PASS bse: 29 passed` with the record compared
+(`runs/clean_build.rst`). Its figures equal those of closure run 2
+(`runs/closure_signoff.rst`) but for a simulation's run time. The two
+revisions, `bse_eco1` (ECO 1) and `bse_eco2` (ECO 1 and ECO 2), are built
+by their round scripts on the same base database and are **not signed
+off**: both fail `routing` and `drc` on spacing markers around the changed
+logic, and `bse_eco1` also stops in `rtl`. With those misses listed in
+`signoff/pending`, their sign-off reads SIGNOFF OPEN
+(`runs/eco_signoff.rst`). Release 1.0 is therefore not declared.
 
 ## Base: targets and results
 
-Figures are from the sign-off of closure run 2, with extracted parasitics,
-unless the row names another source.
+Figures are from the sign-off of the clean build of commit 4fd8cf7
+(`runs/clean_build.rst`), with extracted parasitics, unless the row names
+another source; closure run 2 gave the same.
 
 | target (specification) | measured | source |
 |---|---|---|
@@ -99,7 +100,9 @@ Closed:
   run, and hold in closure run 2, which the global route stage reached by
   repairing the scan inputs with 40 ps more margin
   (`runs/scan_input_hold.rst`); SIGNOFF PASS for `bse` and every project
-  check passing;
+  check passing, from an empty build folder in one `make signoff` of
+  commit 4fd8cf7, and the release bars passed on that build
+  (`runs/clean_build.rst`);
 - the hand-off views of all three revisions (`make views`: GDS, LEF
   abstract, netlist, SPEF, Liberty at SS, TT and FF for each mode, each
   written in a session of its own, and a standalone SDC for each mode), and
@@ -113,19 +116,29 @@ Closed:
 
 Open:
 
-- `bse_eco1` and `bse_eco2` are not signed off. A router check of the
-  spliced layout followed by a second route of both nets of each marker
-  took `bse_eco1`'s markers only from 118 to 76 in a trial, because the
-  repaired nets meet held wiring again; the old wiring must be held in a
-  form that the router checks against these rules. `bse_eco1`'s `rtl` check stops on 8
-  compare points that never toggle, listed with a `tool:` reason and a
-  stand-in (`runs/eco_signoff.rst`);
+- `bse_eco1` and `bse_eco2` are not signed off. Every marker lies
+  between a net that a round routed and a net it held as special wiring,
+  to which the router does not apply the LEF58 corner and end-of-line
+  rules. Four trials on `bse_eco1` did not clear them: a second route of
+  both nets of each marker (118 to 76), held wiring as obstructions (54
+  left), blockages over the markers (98 to 55 in one pass of 18 min), and
+  the neighbours held as regular nets, which the router checks with every
+  rule but whose first pass took 20 GB and left 801 markers for 73 nets,
+  and whose third stopped on DRT-1231 after ripping up a neighbour. A
+  fifth trial, by hand, cleared every router marker on `bse_eco1`'s round
+  nets (98 to 0) with metal patches that extend a corner across the short
+  gap, alternated with routes of the nets left; a trial sign-off of that
+  layout passed `drc`, `slack` and 25 more checks and left one `routing`
+  marker, made by a patch on a held net (`runs/eco_signoff.rst`). The same
+  steps took `bse_eco2`'s 309 markers to 96 before time ran out. The
+  patching step is not yet in the round scripts. `bse_eco1`'s `rtl` check stops on 8 compare
+  points that never toggle, again when tried in this tree, listed with a
+  `tool:` reason and a stand-in;
+- the clean build's `make signoff` exited 2, because its ECO 1 round was
+  stopped by hand after the base's layout; the whole command, revisions
+  included, has not been timed from an empty folder;
 - release 1.0: the base passes the release bars, and the revisions must
   pass sign-off first;
-- a `make signoff` from an empty build folder. Closure run 2 reused the
-  closure run's stages up to the clock tree, and the keys of its clock
-  tree, global and detailed route stages were renewed by hand after a make
-  file change that did not touch their recipes (`runs/closure_signoff.rst`);
 - the port registers of `clk` sit 44.4 ps from the mean arrival at SS,
   within the 50 ps limit but above the 40 ps aimed at;
 - `bse_eco2`'s worst setup path, ECO 1's half step into the low sum, has
@@ -166,15 +179,16 @@ database before routing, from the instance powers of a sign-off power run
 `runs/ir_grid.rst`).
 
 A stage runs again only when the content of its inputs changes, and
-`build/flow/times.log` records each stage. In closure run 2 at 10 threads,
-global route took 5.3 min, detailed route 34.2 min (38 GB at its peak in
-the closure run), the ECO stage 2.1 min and the finish with the GDS 3.7 min.
-The base's sign-off took 31.7 min with its checks and views beside it and
-the ECO 1 round beside them on 4 threads; the revisions' sign-offs and the
-ECO 2 round took 61 min more. The stages up to the clock tree came from the
-closure run's build, whose inputs had not changed, so the whole command has
-not been timed from an empty build folder. The closure run took 91.5 min
-from synthesis to the routed database.
+`build/flow/times.log` records each stage. From an empty build folder at 10
+threads (`runs/clean_build.rst`) the base took 72.9 min from synthesis to
+GDS: synthesis 4.4 min, placement 6.6, clock trees 6.0, global route 6.2,
+detailed route 41.6 (34.2 in closure run 2; 38 GB at its peak), the ECO
+stage 2.9 and the finish with the GDS 5.0. The base's sign-off with its
+checks and views beside it took 44.1 min. In closure run 2 everything after
+the base's layout (the base's sign-off beside the ECO 1 round, then the
+revisions' sign-offs beside the ECO 2 round) took 114 min; in the clean
+build the rounds were stopped by hand, so the whole command has not been
+timed end to end from an empty folder.
 
 Tools that the project needs: the `signoff` command (sign-off of every check;
 only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with
@@ -196,7 +210,9 @@ test runs.
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes |
 | `runs/` | run table and a record of each run that decided something |
 
-The figures above come from closure run 2, the `make signoff` of commit
-4831cb5; the records, this file and the pending list were written after it.
+The base's figures above come from the clean build of commit 4fd8cf7 and
+equal those of closure run 2 (commit 4831cb5); the revisions' figures come
+from closure run 2. The records, this file and the pending list were
+written after them.
 Later commits fix the sign-off jobs of the revisions in the make file and
 change only records and documents.
