@@ -103,6 +103,216 @@ all. 20 of the markers lie between two old nets and were not compared with
 the base. Neither trial went into the flow, and the rows in
 ``signoff/pending`` stand for the markers.
 
+Third and fourth trials
+-----------------------
+
+Both ran on ``bse_eco1``'s spliced layout of closure run 2 (the same base
+database as the clean build, ``runs/clean_build.rst``), with the router's
+check on 20 um tile columns of the nets of the last route and a marker
+kept when one of its nets is a net of the round. The first check found 98
+such markers on 73 of the round's nets (26 / 39 / 6 corner spacing on M2 /
+M3 / M4, 21 end-of-line keep-out, 5 end-of-line spacing, 1 metal spacing)
+in 2.4 to 3.9 minutes.
+
+*Blockages over the markers.* The round's nets of each marker were routed
+again in the scratch session with a routing blockage over the marker,
+bloated by 10 nm, so that the held wire's corner or line end could not be
+met again. Where the marker lay within 60 nm of a pin of the round's net, a
+blockage would have covered the net's own pin access (a first try without
+this exception left the scratch route stuck at 15 markers, shorts and
+keep-outs at the blockages among them), so the held net of the marker was routed again instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers on the round's nets
+     - at a pin / blocked
+     - nets routed again (held ones among them)
+     - scratch route markers per router pass
+     - time
+   * - 1
+     - 98
+     - 52 / 46
+     - 104 (31)
+     - 657, 150, 94, 2, 2, 0
+     - 18 min
+   * - 2
+     - 55
+     - 32 / 23
+     - 60 (7)
+     - 529, 113, 62, 12, 0
+     - 13 min
+
+Of the 55 markers of the second check, 3 lay where a marker of the first
+had been. 21 were between a net routed again in pass 1 and a net of the
+round that pass 1 had held, 15 between a net routed again and an old net,
+11 on the held nets that pass 1 routed again, and 8 of one net alone. The
+count fell by about half a pass, each pass taking 13 to 18 minutes on four
+threads, so that a clean layout was several passes away; we stopped after
+the second route.
+
+*Neighbours held as regular nets.* With the spliced layout read whole, the
+nets to route unrouted and every other net left a regular net with its
+wires, the global router routed the unrouted nets alone (2,839 guides for
+104 nets), and the detailed router took only those guides, so that it
+checks the new wires against the old ones with every rule of the LEF. Its
+first pass still works over every regular net of the die: with all of them
+regular it reached 33 GB at 40% of its first pass after 9 minutes on five
+threads, where we stopped it, and a run with
+``bse_eco1``'s 1,059 nets to route and the 29,897 nets within 2 um of their
+pins (counted on 5 um tiles) regular took 24 GB and 9.6 minutes for a first pass that left 2,771
+markers. For the 73 nets of the markers, with the 13,251 nets within 1 um
+of their old wires (counted on 2 um tiles) regular and the rest special,
+the first pass took 21 GB at its peak and 6.5 minutes on eight threads and
+left 801 markers, against 628 in the first try of the third trial, where
+every other net was special. The count includes markers among the regular
+neighbours themselves, which we did not sort. The second pass left 156,
+and in the third the router ripped up a regular neighbour and stopped::
+
+   [ERROR DRT-1231] Pin u_average.held_word\[1\]\[24\]$_DFF_P_/SI does not have access point
+
+as the whole-block route of the ECO stage had stopped on another scan
+input (run record of the ECO stage repair): the router found no access
+point on a pin of a net that it had no guide for, which it had ripped up
+near a marker. The same run with the neighbours' wiring marked ``FIXED``
+instead of ``ROUTED`` gave the same 801 and 156 markers and stopped in the
+same way.
+
+Neither trial went into the flow. The scripts of the fourth, as its last
+run used them, are in ``runs/eco_markers/clearing_trial.patch``, a patch to ``flow/`` that
+no build applies; the third trial's check differed from them only in the
+handling of the markers described above, and its script was not kept.
+A clearing step along these lines needs the regular neighbours kept from
+being ripped up, or given guides and pin access of their own, and their
+reach small enough to route in minutes; that is the next thing to try.
+
+*Metal patches in place (fifth trial).* Most markers are corner spacing
+between the corner of a wire or via enclosure of one net and that of a
+wire on the next track, the two less than the minimum spacing apart in
+one direction only. ``runs/eco_markers/patch_trial.tcl`` writes for each
+such marker a patch that extends the first net's shape (the round's net
+where it touches the marker's corner, else the held one) 2 nm across the
+short gap, so that the two shapes run side by side at the legal gap, and
+``runs/eco_markers/patch_apply.py`` adds the patches to the nets' routing
+in the DEF. Neither is run by a build. On the same spliced layout and the
+same tiles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - markers on the round's nets
+     - corner spacing M2 / M3 / M4
+     - end-of-line keep-out / spacing, metal spacing
+     - all markers in the tiles
+   * - spliced layout of the round
+     - 98
+     - 26 / 39 / 6
+     - 21 / 5, 1
+     - 483
+   * - with 21 patches (round's nets only, wires)
+     - 79
+     - 11 / 36 / 5
+     - 21 / 5, 1
+     - not counted
+   * - with 66 patches (both nets, wires and via enclosures)
+     - 34
+     - 1 / 1 / 5
+     - 21 / 5, 1
+     - 420
+
+Only the corner spacing count changed, in the round's nets and in all
+markers of the tiles (88 to 25), so the patches made no marker of another
+kind or between two held nets. The 5 left on M4 have gaps of 24 nm, the M4
+spacing, in both directions, which this run's threshold of 18 nm (the M2
+and M3 spacing) left alone; the script now takes each layer's spacing. We
+expect that an extension can't mend the 27 end-of-line markers, since it
+would bring the wider via enclosure that meets the line end beside the
+line at less than the spacing; that was reasoned, not tried.
+
+The markers that patches leave were then taken by a second route of their
+nets in the scratch session, every other net held as special wiring as in
+the round, and the two steps alternated, with the router's check of the
+spliced layout (the round's nets' tiles, about 2 minutes at 8 to 10
+threads) after each, all by hand with the scripts above and those of the
+fourth trial's patch (``ECO_HALO=0``, the round's own route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - markers on the round's nets after it
+     - all markers in the tiles
+   * - spliced layout of the round
+     - 98
+     - 483
+   * - 66 patches
+     - 34 (7 corner, 21 end-of-line keep-out, 5 end-of-line spacing, 1
+       metal spacing)
+     - 420
+   * - route of their 15 nets again (2.7 min, scratch route 127, 7, 8, 8,
+       0 markers)
+     - 17 (10 corner, 6 end-of-line keep-out, 1 metal spacing)
+     - 403
+   * - 8 patches
+     - 10 on 5 nets
+     - 396
+   * - route of the 5 nets again, then 3 patches
+     - 10, the same: the same nets routed again in the same
+       surroundings take the same ways
+     - 396
+   * - route of the 5 nets again with a blockage over each of their 10
+       markers, bloated by 10 nm (scratch route 109, 3, 0)
+     - 2 (corner spacing)
+     - 388
+   * - 2 patches
+     - 0
+     - 386
+
+The check then found no marker on a net of the round. None of the 386
+markers left in the tiles involves a net of the round; we did not run the
+same check on the base's layout to compare them.
+
+*Trial sign-off of bse_eco1.* The cleared layout went through the
+revision's finish (``flow/scripts/eco_finish.tcl``) and GDS steps by hand,
+in the build folder of closure run 2's ECO 1 round, and ``signoff run
+signoff/bse_eco1.toml -j 8`` ran in the revision's copy of the tree, with
+its ``routing`` and ``drc`` rows taken out of that copy's pending list and
+the ``rtl`` row kept::
+
+   SIGNOFF FAIL bse_eco1 (not signed off): 27 passed; failed: routing; open: rtl; not applicable: lock, antenna, rebuilt, levels, faults
+
+``drc`` passed, and ``routing`` found one marker of the 86::
+
+   fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: net5843 and u_average._0009_ at 220.275 77.512 um
+
+Neither net is a net of the round. The first patches had extended
+``net5843``, a held net, to clear its marker against the round's
+``u_average.write_pair[2]``, and the extension met ``u_average._0009_``;
+our check keeps only markers on the round's nets, so it did not count this
+one. A patching step has to count the held nets it patches with the
+round's from then on. The router's check on a box around the marker found
+it; its gaps are 18 nm both ways, the M3 spacing, which the trial script
+leaves alone, and a patch of 20 nm on ``u_average._0009_`` across one of
+them cleared it in that box check. With that patch the layout went through the finish
+and GDS again, and ``signoff run signoff/bse_eco1.toml --only
+routing,drc,slack`` passed all three (``routing`` 5 of 5, no marker). ``slack``, ``frozen``,
+``goals``, ``record``, ``equiv``, ``gatesim`` and the other checks passed
+with the patches in place. The project's own checks of the revision were
+not run on this layout.
+
+The same steps ran on ``bse_eco2``'s spliced layout of closure run 2,
+with the nets of both rounds counted, since that layout carries ECO 1's
+markers too (1,920 nets). The first check found 309 markers on them (229
+corner spacing); 215 patches left 96 (16 corner spacing, 61 end-of-line
+keep-out, 11 end-of-line spacing, 8 metal spacing) on 40 nets. The route of
+those 40 nets with a blockage over each marker stayed at 6 markers in the
+scratch session (a short on M3 and end-of-line and spacing markers on M2,
+each against a held wire) through 29 router passes, and we stopped it for lack of
+time.
+
+
 rtl of bse_eco1
 ---------------
 
@@ -114,7 +324,10 @@ rtl of bse_eco1
 The proof left 8 compare points to the random cycles, against 352 in the
 base's passing run, where the same ``sum_re[24]`` to ``[26]`` were among
 them. None of the 8 toggled, and the check then stops rather than judging.
-``bse_eco2``'s run passed ``rtl`` on the same FFT logic. We hold this for a
+``bse_eco2``'s run passed ``rtl`` on the same FFT logic. Tried again
+with ``signoff run signoff/bse_eco1.toml --only rtl`` in the revision's
+copy of commit 4fd8cf7, the check stopped in the same way on the same 8
+points (788 s), so the row stays. We hold this for a
 limit of the check and list it with a ``tool:`` reason. As our stand-in,
 ``flow/scripts/eco_cones.py`` compared the base's ``final.v`` with
 ``bse_eco1``'s::
