@@ -53,6 +53,10 @@ ECO_PREVIOUS_1 = $(BUILD)
 ECO_PREVIOUS_2 = $(ECO_BUILD)/eco1
 ECO_COMMON = $(COMMON) $(BACKEND) flow/scripts/scan_trace.tcl
 ECO_SYNTH_FILES = rtl flow/config.mk flow/scripts/flatten.tcl flow/scripts/synth_report.tcl Makefile
+ECO_CLEAR_SCRIPTS = flow/scripts/eco_clear.sh flow/scripts/eco_clear.tcl flow/scripts/eco_clear_route.tcl \
+  flow/scripts/eco_route.tcl flow/scripts/eco_patch.py flow/scripts/eco_splice.py
+ECO_CLEAR_PREVIOUS_2 = $(ECO_BUILD)/eco1/counted_nets.txt
+ECO_CLEAR_THREADS ?= 8
 
 # As the flow's stage keys: a hash of the inputs and of the step before
 # (whose .done file holds its own key), rewritten only when it changes, and
@@ -71,10 +75,11 @@ $(eval $(call eco_key,$(1),synth,synth.v,git ls-tree -r $(ECO_COMMIT) $(ECO_SYNT
 $(eval $(call eco_key,$(1),cones,plan.tcl,sha256sum $(ECO_PREVIOUS_$(1))/final.v $(ECO_BUILD)/eco$(1)/synth.v flow/scripts/eco_cones.py,$(ECO_BUILD)/eco$(1)/synth.done))
 $(eval $(call eco_key,$(1),round,patched.odb,sha256sum $(ECO_PREVIOUS_$(1))/final.odb $(ECO_PREVIOUS_$(1))/final_scan_order.txt $(ECO_BUILD)/eco$(1)/plan.tcl $(ECO_COMMON) flow/scripts/eco_round.tcl flow/scripts/eco_nets.tcl,$(ECO_BUILD)/eco$(1)/cones.done))
 $(eval $(call eco_key,$(1),route,routed.def,sha256sum $(BACKEND) flow/scripts/eco_route.tcl flow/scripts/eco_splice.py,$(ECO_BUILD)/eco$(1)/round.done))
-$(eval $(call eco_key,$(1),finish,final.odb,sha256sum $(ECO_COMMON) flow/scripts/eco_finish.tcl,$(ECO_BUILD)/eco$(1)/route.done))
+$(eval $(call eco_key,$(1),clear,cleared.def,sha256sum $(BACKEND) $(ECO_CLEAR_SCRIPTS) $(ECO_CLEAR_PREVIOUS_$(1)),$(ECO_BUILD)/eco$(1)/route.done))
+$(eval $(call eco_key,$(1),finish,final.odb,sha256sum $(ECO_COMMON) flow/scripts/eco_finish.tcl,$(ECO_BUILD)/eco$(1)/clear.done))
 $(eval $(call eco_key,$(1),gds,final.gds,sha256sum $(BACKEND),$(ECO_BUILD)/eco$(1)/finish.done))
 
-.PHONY: eco$(1)_synth eco$(1)_cones eco$(1)_round eco$(1)_route eco$(1)_layout eco$(1)_views eco$(1)_checks eco$(1)_signoff signoff_eco$(1)
+.PHONY: eco$(1)_synth eco$(1)_cones eco$(1)_round eco$(1)_route eco$(1)_clear eco$(1)_layout eco$(1)_views eco$(1)_checks eco$(1)_signoff signoff_eco$(1)
 
 # SYNTHESIS
 # The make file of the copy runs the base's synthesis recipe there. The
@@ -117,6 +122,20 @@ $(ECO_BUILD)/eco$(1)/route.done: $(ECO_BUILD)/eco$(1)/route.key
 	@date +"%s end $$@" >> $(ECO_BUILD)/eco$(1)/times.log
 	cp $$< $$@
 
+# CLEARING PASSES
+# The scratch route holds the other nets as special wiring, which the router
+# does not hold to the LEF58 corner spacing and end-of-line rules, so the
+# spliced layout has markers between the round's nets and held ones.
+# eco_clear.sh finds them with the router's check and mends them by metal
+# patches and routes under blockages, pass by pass (clear.log), and writes
+# cleared.def. ECO 2 counts the nets that ECO 1 routed or patched as well.
+$(ECO_BUILD)/eco$(1)/clear.done: $(ECO_BUILD)/eco$(1)/clear.key
+	@date +"%s start $$@" >> $(ECO_BUILD)/eco$(1)/times.log
+	ECO_LEFS="$(GDS_LEFS)" flow/scripts/eco_clear.sh $(ECO_BUILD)/eco$(1) \
+	  "openroad -no_init -no_splash -exit -threads $(ECO_CLEAR_THREADS)" $(CHECKS_PYTHON) $(ECO_CLEAR_PREVIOUS_$(1))
+	@date +"%s end $$@" >> $(ECO_BUILD)/eco$(1)/times.log
+	cp $$< $$@
+
 # FINISH
 $(ECO_BUILD)/eco$(1)/finish.done: $(ECO_BUILD)/eco$(1)/finish.key
 	@date +"%s start $$@" >> $(ECO_BUILD)/eco$(1)/times.log
@@ -146,6 +165,7 @@ eco$(1)_synth: $(ECO_BUILD)/eco$(1)/synth.done
 eco$(1)_cones: $(ECO_BUILD)/eco$(1)/cones.done
 eco$(1)_round: $(ECO_BUILD)/eco$(1)/round.done
 eco$(1)_route: $(ECO_BUILD)/eco$(1)/route.done
+eco$(1)_clear: $(ECO_BUILD)/eco$(1)/clear.done
 eco$(1)_layout: $(ECO_BUILD)/eco$(1)/gds.done
 
 eco$(1)_views: eco$(1)_layout
