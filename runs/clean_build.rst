@@ -73,9 +73,7 @@ The ECO rounds
 The rounds of the same invocation were stopped by hand after the base's
 layout, while the ECO 1 round routed: its routing still held every other
 net as special wiring, which gives the spacing markers of the run record
-of the revisions' sign-off. The rounds ran again at a later commit with
-the clearing passes, on this base (run record of the ECO rounds with
-clearing passes).
+of the revisions' sign-off.
 
 Hand-off views
 --------------
@@ -85,3 +83,43 @@ with ``cmp``: LEF, netlist, both SDC and the six Liberty models are equal
 byte for byte, the three SPEF differ only in their ``*DATE`` line, and the
 GDS differs in 1,752 bytes, all at the date fields of its structure
 records.
+
+Second build from an empty folder
+---------------------------------
+
+``make signoff THREADS=10 SIGNOFF_ARGS=--record`` ran again on a new
+machine, in a fresh clone of commit 3249e1f (the same flow and RTL as
+4fd8cf7; later commits had changed only records and documents) whose
+``build/`` pointed at an empty folder, and this time ran to its end with
+the revisions' rounds of that commit, which had no clearing step yet.
+From ``build/flow/times.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time (min)
+   * - base, synthesis to GDS (detailed route 35.5)
+     - 62.0
+   * - base's sign-off with its checks and views, beside the ECO 1 round
+       (27.5 min on 4 threads)
+     - 30.9
+   * - bse_eco1's sign-off beside the ECO 2 round
+     - 33.5
+   * - bse_eco2's sign-off
+     - 28.5
+   * - whole command
+     - 154.8
+
+::
+
+   SIGNOFF PASS bse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN bse_eco1 (not signed off): 25 passed; open: rtl, routing, drc; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN bse_eco2 (not signed off): 26 passed; open: routing, drc; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The base's project checks passed with the same figures as above, and the
+``--record`` run left ``runs/signoff.csv`` unchanged, so the base's
+figures of this build equal those of the first. The revisions' OPEN
+verdicts are those of the pending rows of that commit. The clearing step
+of the rounds then ran in the same build folder (run record of the
+revisions' sign-off, clearing step).

@@ -313,6 +313,85 @@ each against a held wire) through 29 router passes, and we stopped it for lack o
 time.
 
 
+Clearing step in the rounds
+---------------------------
+
+The fifth trial's steps became a step of each round, between the route
+and the finish (``eco/eco.mk``, ``make ecoN_clear``), at commit 6f5a6dc:
+
+- ``flow/scripts/eco_clear.tcl`` reads the spliced layout with every net
+  regular and runs the router's check (``check_drc``) on the tiles of
+  20 um that the last step changed, each box 1 um wider on every side; the
+  first pass and a full check at the end take the tiles of every counted
+  net. It keeps the markers on counted nets: the round's, the previous
+  revision's counted nets for ECO 2, and every held net that a patch has
+  touched, which counts from then on (the one marker that the trial's
+  sign-off found came from such a net);
+- a patch pass writes, for each corner spacing marker, a patch that extends
+  the shape touching the marker's corner 2 nm past the gap that is under
+  the layer's spacing (or the shorter gap, where both are at least the
+  spacing), and ``flow/scripts/eco_patch.py`` adds the patches to the DEF;
+- where no marker can take a patch, or after a patch pass, a route pass
+  unroutes the counted nets of the markers and routes them again in the
+  round's scratch session (``flow/scripts/eco_clear_route.tcl`` runs
+  ``eco_route.tcl`` with the router's passes bounded to 10), with a routing
+  blockage over each marker, bloated by 10 nm, and splices them back;
+- ``flow/scripts/eco_clear.sh`` alternates the two for at most 12 passes,
+  logs a line a pass in ``build/ecoN/clear.log`` and writes
+  ``cleared.def``, which the finish reads. The round's own route and the
+  base's ECO stage are unchanged.
+
+On ``bse_eco1``, in the build folder of the second build from an empty
+folder (run record of the clean build), with ``make eco1_layout THREADS=4``
+at commit 6f5a6dc (the clearing on 8 threads; synthesis, cones, round and
+route were taken from that build), ``build/eco1/clear.log``::
+
+   pass 1: 104 markers on counted nets; 74 patches on 72 nets; 122 s
+   pass 2: 46 markers on counted nets; route of 20 nets under 46 blockages, 6 router passes, 0 markers in the scratch route; 251 s
+   pass 3: 17 markers on counted nets; 5 patches on 4 nets; 51 s
+   pass 4: 17 markers on counted nets; route of 6 nets under 17 blockages, 10 router passes, 3 markers in the scratch route; 181 s
+   pass 5: 10 markers on counted nets; 4 patches on 4 nets; 35 s
+   pass 6: 6 markers on counted nets; route of 3 nets under 6 blockages, 7 router passes, 2 markers in the scratch route; 120 s
+   pass 7: 4 markers on counted nets; route of 1 nets under 4 blockages, 4 router passes, 0 markers in the scratch route; 94 s
+   pass 8: 1 markers on counted nets; 1 patches on 1 nets; 19 s
+   pass 9: 0 markers on counted nets; 15 s
+   full check: 0 markers on counted nets after 84 patches and 4 routes; 140 s
+
+The step took 17.2 min. A trial of the same script on a copy of that
+spliced layout, on 4 threads, gave the same counts in its first three
+passes before we stopped it. The check counts only markers on counted
+nets; markers between two held nets stand in the base as well.
+
+*Sign-off of bse_eco1 with the clearing step.* ``make signoff_eco1
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=10 THREADS=10`` at commit 3a51791, whose
+pending list no longer holds ``bse_eco1``'s ``routing`` and ``drc`` rows,
+in the same build folder, beside the ECO 2 round::
+
+   PASS  drc          3 of 3 items passed, 1160 s
+   PASS  routing      5 of 5 items passed, 1502 s
+   OPEN  rtl          0 of 1 items passed, 1653 s
+   SIGNOFF OPEN bse_eco1 (not signed off): 27 passed; open: rtl; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+``routing`` and ``drc`` pass, and so do ``slack`` (setup +18.5 ps at SS,
+hold +4.4 ps at FF), ``frozen``, ``goals`` (459 cells added or moved) and
+the other checks; the revision's project checks and views passed beside
+it. ``rtl`` stopped again on the same 8 compare points (below), so
+``bse_eco1`` stays not signed off on that tool row alone. Its rows in
+``runs/signoff.csv`` are those of this run.
+
+*ECO 2 round with the clearing step.* ``make eco2_layout THREADS=4`` on
+that ``bse_eco1`` started at the same time; its clearing step had taken
+the round's 268 markers to 17 in six passes (patches 164, 36 and 6; routes
+of 47, 9 and 6 nets) when the session's time ran out and we stopped it.
+``bse_eco2`` has not been built or signed off with the clearing step::
+
+   pass 1: 268 markers on counted nets; 164 patches on 155 nets; 183 s
+   pass 2: 153 markers on counted nets; route of 47 nets under 153 blockages, 9 router passes, 13 markers in the scratch route; 650 s
+   pass 3: 56 markers on counted nets; 36 patches on 32 nets; 92 s
+   pass 4: 24 markers on counted nets; route of 9 nets under 24 blockages, 11 router passes, 2 markers in the scratch route; 302 s
+   pass 5: 23 markers on counted nets; 6 patches on 6 nets; 65 s
+   pass 6: 17 markers on counted nets; route of 6 nets under 17 blockages, 9 router passes, 1 markers in the scratch route; 203 s
+
 rtl of bse_eco1
 ---------------
 

@@ -264,3 +264,11 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0
      - 1 router marker; DRC passes
      - 25,408
+   * - eco_signoff, clearing step: bse_eco1 rebuilt and signed off in the second clean build's folder
+     - sign-off of bse_eco1 (SIGNOFF OPEN, 27 passed; open: rtl, tool row)
+     - +18.5 (sign-off)
+     - 0
+     - +4.4 at FF (sign-off)
+     - 0
+     - 0 router markers; DRC passes
+     - cell area 15,951

@@ -24,13 +24,17 @@ and the sign-off command gave `SIGNOFF PASS bse: 28 passed` in both modes,
 with every project check passing; a release run of the same build then gave
 `SIGNOFF PASS bse: 29 passed` with the record compared
 (`runs/clean_build.rst`). Its figures equal those of closure run 2
-(`runs/closure_signoff.rst`) but for a simulation's run time. The two
-revisions, `bse_eco1` (ECO 1) and `bse_eco2` (ECO 1 and ECO 2), are built
-by their round scripts on the same base database and are **not signed
-off**: both fail `routing` and `drc` on spacing markers around the changed
-logic, and `bse_eco1` also stops in `rtl`. With those misses listed in
-`signoff/pending`, their sign-off reads SIGNOFF OPEN
-(`runs/eco_signoff.rst`). Release 1.0 is therefore not declared.
+(`runs/closure_signoff.rst`) but for a simulation's run time. A second
+`make signoff` from an empty build folder, of commit 3249e1f on a new
+machine, ran end to end in 155 min and gave the same base figures. The
+ECO rounds now clear the router's markers around the changed logic with a
+step of metal patches and routes under blockages (`make ecoN_clear`).
+Rebuilt with it in that build folder, `bse_eco1` (ECO 1) passes `routing`,
+`drc`, `slack` and 24 more checks, and reads SIGNOFF OPEN only because the
+`rtl` check stops on 8 compare points that never toggle, listed with a
+`tool:` reason; it is **not signed off**. `bse_eco2` (ECO 1 and ECO 2) has
+not yet been rebuilt with the clearing step and is **not signed off**: its
+last sign-off fails `routing` and `drc` (`runs/eco_signoff.rst`). Release 1.0 is therefore not declared.
 
 ## Base: targets and results
 
@@ -116,27 +120,18 @@ Closed:
 
 Open:
 
-- `bse_eco1` and `bse_eco2` are not signed off. Every marker lies
-  between a net that a round routed and a net it held as special wiring,
-  to which the router does not apply the LEF58 corner and end-of-line
-  rules. Four trials on `bse_eco1` did not clear them: a second route of
-  both nets of each marker (118 to 76), held wiring as obstructions (54
-  left), blockages over the markers (98 to 55 in one pass of 18 min), and
-  the neighbours held as regular nets, which the router checks with every
-  rule but whose first pass took 20 GB and left 801 markers for 73 nets,
-  and whose third stopped on DRT-1231 after ripping up a neighbour. A
-  fifth trial, by hand, cleared every router marker on `bse_eco1`'s round
-  nets (98 to 0) with metal patches that extend a corner across the short
-  gap, alternated with routes of the nets left; a trial sign-off of that
-  layout passed `drc`, `slack` and 25 more checks and left one `routing`
-  marker, made by a patch on a held net (`runs/eco_signoff.rst`). The same
-  steps took `bse_eco2`'s 309 markers to 96 before time ran out. The
-  patching step is not yet in the round scripts. `bse_eco1`'s `rtl` check stops on 8 compare
-  points that never toggle, again when tried in this tree, listed with a
-  `tool:` reason and a stand-in;
-- the clean build's `make signoff` exited 2, because its ECO 1 round was
-  stopped by hand after the base's layout; the whole command, revisions
-  included, has not been timed from an empty folder;
+- `bse_eco1` is not signed off: with the clearing step (9 passes, 84
+  patches and 4 routes, 104 markers to 0) its sign-off passes 27 checks,
+  `routing` and `drc` among them, and the `rtl` check stops on 8 compare
+  points that never toggle, again in this run; that row has a `tool:`
+  reason and a stand-in (`runs/eco_signoff.rst`);
+- `bse_eco2` is not signed off: its round with the clearing step had taken
+  268 markers to 17 in six passes when it was stopped for lack of time, and
+  its last sign-off (second clean build, without the step) fails `routing`
+  and `drc` on 258 router markers, listed in `signoff/pending`;
+- a single `make signoff` of the current commit from an empty folder has
+  not run: the second clean build ran commit 3249e1f, and `bse_eco1` was
+  rebuilt from its route on in that folder at commits 6f5a6dc and 3a51791;
 - release 1.0: the base passes the release bars, and the revisions must
   pass sign-off first;
 - the port registers of `clk` sit 44.4 ps from the mean arrival at SS,
@@ -211,8 +206,7 @@ test runs.
 | `runs/` | run table and a record of each run that decided something |
 
 The base's figures above come from the clean build of commit 4fd8cf7 and
-equal those of closure run 2 (commit 4831cb5); the revisions' figures come
-from closure run 2. The records, this file and the pending list were
-written after them.
-Later commits fix the sign-off jobs of the revisions in the make file and
-change only records and documents.
+equal those of closure run 2 (commit 4831cb5) and of the second clean
+build (commit 3249e1f); `bse_eco1`'s come from its sign-off at commit
+3a51791 with the clearing step, and `bse_eco2`'s from closure run 2. The
+records, this file and the pending list were written after them.
