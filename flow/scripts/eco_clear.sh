@@ -13,7 +13,8 @@
 # environment: ECO_LEFS, ECO_CLEAR_PASSES (default 12), ECO_END_ITER
 # (default 10), MIN_ROUTING_LAYER, MAX_ROUTING_LAYER
 # Out: OUT/cleared.def, OUT/counted_nets.txt (the round's nets, the
-# previous revision's counted nets and the held nets patched here),
+# previous revision's counted nets, the held nets patched here and the
+# held neighbours routed here),
 # OUT/clear.log (a line a pass), OUT/clear/N (the files of pass N).
 set -o pipefail
 out=$1
@@ -40,6 +41,7 @@ if [ -n "$previous" ]; then
   cat "$previous" >> "$work/counted.txt"
 fi
 sort -u -o "$work/counted.txt" "$work/counted.txt"
+: > "$work/rerouted.txt"
 
 # The line "eco: N router markers on counted nets" of a pass's check.
 markers_of() {
@@ -53,7 +55,7 @@ run_pass() {
   local dir=$1 mode=$2 changed=$3 before=$4
   mkdir -p "$dir"
   ECO_CLEAR_DEF=$def ECO_CLEAR_COUNTED=$work/counted.txt ECO_CLEAR_CHANGED=$changed \
-    ECO_CLEAR_BEFORE=$before ECO_PASS_DIR=$dir ECO_CLEAR_MODE=$mode \
+    ECO_CLEAR_BEFORE=$before ECO_CLEAR_REROUTED=$work/rerouted.txt ECO_PASS_DIR=$dir ECO_CLEAR_MODE=$mode \
     $openroad "$here/eco_clear.tcl" > "$dir/check.log" 2>&1 ||
     { tail -n 20 "$dir/check.log"; fail "the check of $dir failed ($dir/check.log)"; }
   markers=$(markers_of "$dir/check.log") || fail "no marker count in $dir/check.log"
@@ -89,11 +91,20 @@ for pass in $(seq 1 "$passes"); do
       result=$($python "$here/eco_splice.py" "$dir/unrouted.def" "$dir/routed_nets.def" "$dir/out.def") ||
         { echo "$result"; fail "splice of pass $pass"; }
       cp "$dir/reroute_nets.txt" "$dir/changed.txt"
+      # The nets routed here count from now on (held neighbours among them),
+      # and a marker left on one of them takes its held neighbours along in
+      # the next route (eco_clear.tcl).
+      cat "$dir/reroute_nets.txt" >> "$work/counted.txt"
+      sort -u -o "$work/counted.txt" "$work/counted.txt"
+      cat "$dir/reroute_nets.txt" >> "$work/rerouted.txt"
+      sort -u -o "$work/rerouted.txt" "$work/rerouted.txt"
       routes=$(( routes + 1 ))
       iterations=$(grep -c 'Number of violations' "$dir/route.log")
       left=$(grep 'Number of violations' "$dir/route.log" | tail -n 1 | awk '{print $NF}' | tr -d .)
       blockages=$(grep '^eco: action route' "$dir/check.log" | sed 's/.*unrouted, \([0-9]*\) blockages.*/\1/')
-      echo "pass $pass: $markers markers on counted nets; route of $(wc -l < "$dir/reroute_nets.txt") nets under $blockages blockages, $iterations router passes, ${left:-no} markers in the scratch route; $(( $(date +%s) - started )) s" |
+      neighbours=$(grep '^eco: action route' "$dir/check.log" | sed -n 's/.* \([0-9]*\) held neighbours among them.*/\1/p')
+      test -n "$neighbours" || fail "no count of held neighbours in $dir/check.log"
+      echo "pass $pass: $markers markers on counted nets; route of $(wc -l < "$dir/reroute_nets.txt") nets ($neighbours held neighbours) under $blockages blockages, $iterations router passes, ${left:-no} markers in the scratch route; $(( $(date +%s) - started )) s" |
         tee -a "$out/clear.log"
       rm -f "$dir/patched.def" "$dir/routed_nets.def"
       mode=patch;;

@@ -22,6 +22,7 @@
 #   ECO_CLEAR_CHANGED   nets whose wiring the last step changed, or "all"
 #                       to check the tiles of every counted net
 #   ECO_CLEAR_BEFORE    markers of the pass before (absent on a full check)
+#   ECO_CLEAR_REROUTED  nets that earlier route passes routed, one a line
 #   ECO_PASS_DIR        folder of the pass
 #   ECO_CLEAR_MODE      patch, route or check
 # Out, in ECO_PASS_DIR: markers.txt (one line a marker, "type layer x0 y0
@@ -337,12 +338,47 @@ if {$mode eq "patch"} {
 # as it is, for the splice, and with a routing blockage over each marker,
 # bloated by 10 nm, for the route, so that the router takes another way
 # there. A marker on M1, where the cells' pins lie, gets no blockage.
+# Where a counted net of a marker was routed by an earlier pass already
+# (ECO_CLEAR_REROUTED), the marker stood against a held neighbour, whose
+# special wiring the router does not hold to the LEF58 rules: the held
+# signal nets of that marker lose their wiring too and are routed with it,
+# as regular nets, and count from then on. Clock and supply nets stay held,
+# and so do nets of more than 16 pins, whose route would change wiring far
+# from the marker.
+set rerouted {}
+if {[info exists ::env(ECO_CLEAR_REROUTED)] && [file exists $::env(ECO_CLEAR_REROUTED)] &&
+    [file size $::env(ECO_CLEAR_REROUTED)]} {
+  set rerouted [read_names $::env(ECO_CLEAR_REROUTED)]
+}
 set reroute {}
+set neighbours {}
 foreach {key nets} $kept {
+  set again 0
   foreach name $nets {
     if {[dict exists $counted $name]} {
       dict set reroute $name [dict get $counted $name]
+      if {[dict exists $rerouted $name]} {
+        set again 1
+      }
     }
+  }
+  if {!$again} {
+    continue
+  }
+  foreach name $nets {
+    if {[dict exists $counted $name]} {
+      continue
+    }
+    set net [find_net $block $name]
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" ||
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 16} {
+      continue
+    }
+    if {[llength [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getSigType] eq "CLOCK" ? 1 : [continue]}}]]} {
+      continue
+    }
+    dict set reroute $name [$net getName]
+    dict set neighbours $name 1
   }
 }
 set file [open $pass/reroute_nets.txt w]
@@ -366,4 +402,4 @@ foreach key [dict keys $kept] {
   incr blockages
 }
 write_def $pass/patched.def
-puts "eco: action route, [dict size $reroute] nets unrouted, $blockages blockages, [expr {[clock seconds] - $started}] s"
+puts "eco: action route, [dict size $reroute] nets unrouted, $blockages blockages, [dict size $neighbours] held neighbours among them, [expr {[clock seconds] - $started}] s"
