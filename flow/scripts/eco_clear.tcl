@@ -55,6 +55,10 @@ proc read_names {path} {
   return $names
 }
 
+# A held net's name comes plain from the check's report, and the DEF may
+# escape some of its brackets and not others (a generate block's index but
+# not a bus bit), so the last resort is an index of every net by its plain
+# name, built once.
 proc find_net {block name} {
   set plain [string map {\\ {}} $name]
   foreach candidate [list $name $plain [string map {[ \\[ ] \\]} $plain]] {
@@ -62,6 +66,15 @@ proc find_net {block name} {
     if {$net ne "NULL"} {
       return $net
     }
+  }
+  if {![info exists ::plain_nets]} {
+    set ::plain_nets {}
+    foreach net [$block getNets] {
+      dict set ::plain_nets [string map {\\ {}} [$net getName]] $net
+    }
+  }
+  if {[dict exists $::plain_nets $plain]} {
+    return [dict get $::plain_nets $plain]
   }
   error "net $name is not in the layout"
 }
