@@ -17,11 +17,14 @@ is the ``make signoff`` of commit 4831cb5 on the same RTL (run record
 "Closure run 2"), which took the closure run's floorplan, grid and clock
 trees, routed the block again with more hold margin on the scan inputs and
 gave SIGNOFF PASS for ``bse``, and a release run of its build passed the
-release bars. Its hand-off views are the ones delivered. A ``make
+release bars. Release 1.0 delivers the views of the release build below. A ``make
 signoff`` of commit 4fd8cf7 from an empty build folder later rebuilt the
 base with the same sign-off figures, passed the release bars too and wrote
 the same views but for their time stamps (run record "Base from an empty
-build folder").
+build folder"). The release build, a third ``make signoff`` from an empty
+build folder (same run record, "Third build from an empty folder: release
+1.0"), gave the base the same figures and the release bars again, and
+built both revisions whose figures are given under Revisions below.
 Pins, corridors, straps and clock trees are the same in both runs, and a
 figure read on the closure run alone says so. Power and IR figures are
 estimates, because the macros have typical-only Liberty views.
@@ -802,10 +805,12 @@ The ECO revisions change logic in the averager and the control unit and the
 wiring around it, and keep the base's pins, clock trees, placement and
 outline. Each has its own timing models, abstract and parasitics from its
 own layout, written by the same scripts as the base's, and every hand-off
-constraint check passed on them. Neither revision is signed off. Both carry
-spacing markers where their rounds routed new wires beside old ones (run
-record "Sign-off of the ECO revisions"), so their GDS must not be taken into
-the chip as it stands. The figures of closure run 2's ``make signoff``:
+constraint check passed on them. ``bse_eco2`` is signed off. ``bse_eco1``
+is not: its ``rtl`` check stops on 8 compare points that never toggle,
+listed with a ``tool:`` reason and a stand-in (run record "Sign-off of the
+ECO revisions"), and every other check, ``routing`` and ``drc`` among them,
+passes. Each round's clearing step left no router marker on the nets it
+routed. The figures of the release build:
 
 .. list-table::
    :header-rows: 1
@@ -816,16 +821,16 @@ the chip as it stands. The figures of closure run 2's ``make signoff``:
      - ``bse_eco2``
    * - sign-off
      - SIGNOFF PASS
-     - SIGNOFF OPEN (``rtl``, ``routing``, ``drc``)
-     - SIGNOFF OPEN (``routing``, ``drc``)
+     - SIGNOFF OPEN (``rtl``, tool row)
+     - SIGNOFF PASS
    * - setup at SS / hold at FF, ``func`` (ps)
      - +18.3 / +4.4
-     - +17.4 / +4.4
-     - +4.7 / +4.4
+     - +18.5 / +4.4
+     - +6.1 / +4.4
    * - ``clk`` mean arrival at SS (ps)
      - 406.8
      - 407.2
-     - 407.4
+     - 407.5
    * - power at TT on the workload (mW)
      - 131.6
      - 131.7

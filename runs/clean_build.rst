@@ -123,3 +123,77 @@ figures of this build equal those of the first. The revisions' OPEN
 verdicts are those of the pending rows of that commit. The clearing step
 of the rounds then ran in the same build folder (run record of the
 revisions' sign-off, clearing step).
+
+Third build from an empty folder: release 1.0
+---------------------------------------------
+
+``make signoff THREADS=10 SIGNOFF_ARGS=--record`` ran on a new machine in a
+fresh clone of commit cb36319 whose ``build/`` pointed at an empty folder.
+The clone moved to later commits while it ran, each time before the first
+stage whose inputs the move changed:
+
+- to dce4827 (held neighbours in the clearing routes, run record of the
+  revisions' sign-off) while the base's detailed route ran, before ECO 1's
+  clearing step began;
+- to 71b3e65 after ECO 2's clearing stopped in its first pass on a net
+  name that it could not find, which ended the ``make signoff`` after
+  ``bse_eco1``'s sign-off with ``bse_eco2 NOT RUN``. ``make eco2_layout
+  THREADS=4`` then ran the clearing step again and the finish and GDS,
+  taking synthesis, cones, edits and route from the same build, whose keys
+  the commits did not change;
+- to 35318d9, which takes ``bse_eco2``'s routing and drc rows out of the
+  pending list after its clearing ended with no marker, before ``make
+  signoff_eco2 THREADS=8 SIGNOFF_ARGS=--record`` (eight threads, since the
+  base's release run below was using six).
+
+The base stages ran with the files of cb36319, which the later commits
+leave unchanged. ``bse_eco1``'s clearing ran with the script of dce4827;
+71b3e65 adds a last-resort name lookup that the ECO 1 run never reached
+(it would have stopped there otherwise), so a rebuild at the later commit
+runs that step again, and we expect the same layout from it but have not
+run it. From ``build/flow/times.log`` and the rounds' ``times.log``,
+seconds from the start of the command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time (min)
+   * - base, synthesis to GDS (detailed route 38.6, no marker after
+       its passes)
+     - 68.1
+   * - ECO 1 round beside the base's sign-off, 4 threads: synthesis 5.4,
+       cones 2.3, edits and placement 5.9, route 15.1, clearing 18.3
+       (8 threads), finish and GDS 4.1
+     - 51.0
+   * - ``bse_eco1``'s sign-off with its checks and views, beside the ECO 2
+       round (synthesis 3.9, cones 2.1, edits 6.8, route 18.7, then the
+       clearing's stop)
+     - 34.5
+   * - ECO 2 from its clearing step again (clearing 30.7 on 8 threads,
+       finish and GDS 4.2)
+     - 34.9
+   * - ``bse_eco2``'s sign-off with its checks and views
+     - 29.5
+
+The verdicts, each revision in its patched copy of the commit named
+above::
+
+   SIGNOFF PASS bse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN bse_eco1 (not signed off): 27 passed; open: rtl; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bse_eco2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Every project check of the three revisions passed (floorplan check for
+the base, four-state reset, scan shift through 17 chains, accumulate
+slack, SLVT, M7 tracks, port skew), and so did the constraint checks of
+each revision's hand-off views. The base's figures equal those of the two
+earlier builds: ``--record`` rewrote ``runs/signoff.csv`` with the same
+values and only the order of the revisions' rows changed.
+``bse_eco1``'s ``rtl`` check stopped again on the same 8 compare points
+(its ``tool:`` row, run record of the revisions' sign-off).
+
+*Release bars of the base.* ``signoff run signoff/bse.toml --release --out
+build/signoff-release-bse -j 6`` on the same build, in the clone, compared
+the figures with the record rows (37.7 min)::
+
+   SIGNOFF PASS bse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

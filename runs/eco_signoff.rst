@@ -1,6 +1,12 @@
 Sign-off of the ECO revisions
 =============================
 
+This record runs in the order of the work. Its last sections give the
+current state: in the release build, with held neighbours in the clearing
+routes, ``bse_eco2`` gave SIGNOFF PASS and ``bse_eco1`` SIGNOFF OPEN on its
+``rtl`` tool row alone (section "Held neighbours in the clearing routes",
+and the run record of the clean build).
+
 ``make signoff THREADS=10 SIGNOFF_ARGS=--record`` of commit 4831cb5 built
 both rounds on closure run 2's base (run records of the ECO 1 and ECO 2
 rounds) and signed off each revision in its patched copy. Neither revision
@@ -391,6 +397,68 @@ of 47, 9 and 6 nets) when the session's time ran out and we stopped it.
    pass 4: 24 markers on counted nets; route of 9 nets under 24 blockages, 11 router passes, 2 markers in the scratch route; 302 s
    pass 5: 23 markers on counted nets; 6 patches on 6 nets; 65 s
    pass 6: 17 markers on counted nets; route of 6 nets under 17 blockages, 9 router passes, 1 markers in the scratch route; 203 s
+
+Held neighbours in the clearing routes
+--------------------------------------
+
+The markers that ECO 2's clearing left stood against held wiring, which
+the router of the scratch session sees only as special wiring and so does
+not hold to the LEF58 corner and end-of-line rules. From commit dce4827,
+a route pass of ``flow/scripts/eco_clear.tcl`` takes along, for each marker
+whose counted net an earlier route pass routed already, the marker's held
+signal neighbours: they lose their wiring, are routed with it as regular
+nets under the blockages, and count from then on. Clock nets (a net of
+kind clock, or one that reaches a clock pin), supply nets and nets of more
+than 16 pins stay held. The route pass logs how many held neighbours it
+took. On a copy of the placed database's DEF, with a made-up marker
+carried over from a pass before, the pass took the held neighbour when the
+counted net stood in the list of routed nets, and did not when the list was
+empty or the neighbour was the clock ``clk``.
+
+Commit 71b3e65 mended a fault that the new run found at ECO 2's first
+pass: a held net whose DEF name escapes the generate block's brackets and
+not the bus bit's (``u_average.g_bank\[3\].u_bank.read_data[19]``) was
+not found from the check's plain name, and the pass stopped. A held net is
+now found, as a last resort, in an index of every net by its plain name.
+
+Both rounds ran with it in the third build from an empty folder (run
+record of the clean build), the clearing on 8 threads.
+``build/eco1/clear.log`` (commit dce4827)::
+
+   pass 1: 104 markers on counted nets; 74 patches on 72 nets; 157 s
+   pass 2: 46 markers on counted nets; route of 20 nets (0 held neighbours) under 46 blockages, 6 router passes, 0 markers in the scratch route; 271 s
+   pass 3: 17 markers on counted nets; 5 patches on 4 nets; 50 s
+   pass 4: 17 markers on counted nets; route of 8 nets (2 held neighbours) under 17 blockages, 9 router passes, 3 markers in the scratch route; 201 s
+   pass 5: 12 markers on counted nets; 6 patches on 6 nets; 42 s
+   pass 6: 6 markers on counted nets; route of 3 nets (0 held neighbours) under 6 blockages, 7 router passes, 2 markers in the scratch route; 123 s
+   pass 7: 4 markers on counted nets; route of 1 nets (0 held neighbours) under 4 blockages, 4 router passes, 0 markers in the scratch route; 100 s
+   pass 8: 1 markers on counted nets; 1 patches on 1 nets; 19 s
+   pass 9: 0 markers on counted nets; 15 s
+   full check: 0 markers on counted nets after 86 patches and 4 routes; 120 s
+
+``build/eco2/clear.log`` (commit 71b3e65; the ECO 2 round's synthesis,
+cones, edits and route were those of the same build, whose keys the
+commits did not change). The round's route left 252 markers on counted
+nets, against 268 in the trial of the second build, since ECO 1's layout
+under it differs by the held neighbours routed in its pass 4::
+
+   pass 1: 252 markers on counted nets; 161 patches on 154 nets; 195 s
+   pass 2: 123 markers on counted nets; route of 41 nets (0 held neighbours) under 123 blockages, 9 router passes, 5 markers in the scratch route; 608 s
+   pass 3: 54 markers on counted nets; 34 patches on 31 nets; 90 s
+   pass 4: 24 markers on counted nets; route of 10 nets (2 held neighbours) under 24 blockages, 9 router passes, 1 markers in the scratch route; 250 s
+   pass 5: 20 markers on counted nets; 2 patches on 2 nets; 59 s
+   pass 6: 18 markers on counted nets; route of 7 nets (0 held neighbours) under 18 blockages, 9 router passes, 2 markers in the scratch route; 217 s
+   pass 7: 6 markers on counted nets; 4 patches on 4 nets; 59 s
+   pass 8: 2 markers on counted nets; route of 2 nets (0 held neighbours) under 2 blockages, 7 router passes, 1 markers in the scratch route; 147 s
+   pass 9: 0 markers on counted nets; 28 s
+   full check: 0 markers on counted nets after 201 patches and 4 routes; 189 s
+
+The two clearings took 18.3 and 30.7 min. Both reached no marker in nine
+passes; in each only one route pass took held neighbours (two nets), so
+we cannot say how much of the gain over the second build's trial of ECO 2
+(17 markers left after six passes) is theirs and how much comes from the
+different start. The sign-off verdicts of both revisions are in the run
+record of the clean build.
 
 rtl of bse_eco1
 ---------------

@@ -272,3 +272,27 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0
      - 0 router markers; DRC passes
      - cell area 15,951
+   * - clean_build, release build: make signoff from an empty build folder (cb36319 to 35318d9), base
+     - sign-off of bse (SIGNOFF PASS, 28 passed; release bars passed, 29)
+     - +18.3 (sign-off)
+     - 0
+     - +4.4 at FF (sign-off)
+     - 0
+     - 0 router markers; DRC passes
+     - cell area 15,925
+   * - clean_build and eco_signoff, release build: bse_eco1 with held neighbours in the clearing
+     - sign-off of bse_eco1 (SIGNOFF OPEN, 27 passed; open: rtl, tool row)
+     - +18.5 (sign-off)
+     - 0
+     - +4.4 at FF (sign-off)
+     - 0
+     - 104 to 0 router markers in the clearing; sign-off routing and DRC pass
+     - cell area 15,951
+   * - clean_build and eco_signoff, release build: bse_eco2 with held neighbours in the clearing
+     - sign-off of bse_eco2 (SIGNOFF PASS, 28 passed)
+     - +6.1 (sign-off)
+     - 0
+     - +4.4 at FF (sign-off)
+     - 0
+     - 252 to 0 router markers in the clearing; sign-off routing and DRC pass
+     - cell area 15,965
