@@ -197,3 +197,14 @@ build/signoff-release-bse -j 6`` on the same build, in the clone, compared
 the figures with the record rows (37.7 min)::
 
    SIGNOFF PASS bse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+*Release bars of bse_eco2.* ``signoff run signoff/bse_eco2.toml --release
+--out build/signoff-release-eco2 -j 8`` in the revision's patched copy of
+commit 35318d9, whose ``runs/signoff.csv`` held the rows of its sign-off
+run, compared the figures with them::
+
+   SIGNOFF PASS bse_eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+``lock`` is not applicable there because the patched copy lies outside the
+project's folder; in the project's own tree the lock passed in the base's
+release run. ``bse_eco1`` had no release run, since its ``rtl`` row is open.

@@ -31,7 +31,7 @@ this file's tables comes from that build unless a row names another.
 |---|---|---|---|
 | `bse` (base) | **SIGNOFF PASS**, 28 passed | passed: `--release`, 29 passed | `build/handoff/bse` |
 | `bse_eco1` (ECO 1) | SIGNOFF OPEN, 27 passed; **not signed off** | not run | `build/handoff/bse_eco1` |
-| `bse_eco2` (ECO 1 and ECO 2) | **SIGNOFF PASS**, 28 passed | see `runs/clean_build.rst` | `build/handoff/bse_eco2` |
+| `bse_eco2` (ECO 1 and ECO 2) | **SIGNOFF PASS**, 28 passed | passed: `--release`, 29 passed (`lock` not applicable in the patched copy) | `build/handoff/bse_eco2` |
 
 `bse_eco1` is not signed off. Its one miss, from `signoff/pending`:
 `bse_eco1:rtl:run`, with a `tool:` reason. The `rtl` check stops with
