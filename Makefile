@@ -11,7 +11,10 @@ include checks/proofs.mk
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 SIGNOFF_JOBS ?= $(THREADS)
-ECO_THREADS ?= 4
+# A round is longer than the sign-off beside it, so it gets the larger share
+# of the machine: ECO_THREADS for the round, SIDE_JOBS for that sign-off.
+ECO_THREADS ?= 7
+SIDE_JOBS ?= 6
 RTL = $(sort $(wildcard rtl/*.sv))
 SDC = constraints/bse_func.sdc constraints/bse_shift.sdc
 COMMON = flow/config.mk flow/stages.mk flow/scripts/load.tcl $(SDC)
@@ -31,7 +34,7 @@ $(BUILD)/$(1).key: FORCE $(3)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stage_key,synth,$(RTL) flow/config.mk flow/scripts/flatten.tcl flow/scripts/synth_report.tcl,))
+$(eval $(call stage_key,synth,$(RTL) flow/config.mk flow/scripts/flatten.tcl flow/scripts/synth_report.tcl flow/scripts/synth_canonicalize.tcl,))
 $(eval $(call stage_key,scan,$(COMMON) flow/scripts/scan.tcl,$(BUILD)/synth.done))
 $(eval $(call stage_key,floorplan,$(COMMON) flow/scripts/floorplan.tcl,$(BUILD)/scan.done))
 $(eval $(call stage_key,pdn,$(COMMON) flow/scripts/pdn.tcl,$(BUILD)/floorplan.done))
@@ -197,7 +200,8 @@ include flow/handoff.mk
 # The base's layout runs first and alone, since its detailed route takes
 # most of the memory. Then the sign-off of each revision, with the project's
 # checks and the hand-off views beside it, runs while the round of the next
-# revision builds on ECO_THREADS. A round starts only from a finished
+# revision builds on ECO_THREADS, the sign-off beside it taking SIDE_JOBS.
+# A round starts only from a finished
 # revision before it. Every other step runs even when one before it failed,
 # and the target fails at the end if any did. SIGNOFF_ARGS=--record renews
 # the rows of runs/signoff.csv of each revision.
@@ -207,14 +211,14 @@ signoff: gds $(BUILD)/power_sources.done
 	@mkdir -p build
 	@rm -f build/signoff_*.status
 	@date +"%s start signoff" >> $(BUILD)/times.log
-	@$(MAKE) --no-print-directory signoff_bse > build/signoff_bse.out 2>&1 & job=$$!; \
+	@$(MAKE) --no-print-directory signoff_bse SIGNOFF_JOBS=$(SIDE_JOBS) > build/signoff_bse.out 2>&1 & job=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory eco1_layout THREADS=$(ECO_THREADS) > build/eco1_layout.log 2>&1 || status=1; \
 	date +"%s end eco1 layout" >> $(BUILD)/times.log; \
 	wait $$job; \
 	date +"%s end signoff bse" >> $(BUILD)/times.log; \
 	test $$status -eq 0 || exit 0; \
-	$(MAKE) --no-print-directory signoff_eco1 > build/signoff_eco1.out 2>&1 & job=$$!; \
+	$(MAKE) --no-print-directory signoff_eco1 SIGNOFF_JOBS=$(SIDE_JOBS) > build/signoff_eco1.out 2>&1 & job=$$!; \
 	$(MAKE) --no-print-directory eco2_layout THREADS=$(ECO_THREADS) > build/eco2_layout.log 2>&1 || status=1; \
 	date +"%s end eco2 layout" >> $(BUILD)/times.log; \
 	wait $$job; \

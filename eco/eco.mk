@@ -52,7 +52,8 @@ $(eval $(call eco_revision,2))
 ECO_PREVIOUS_1 = $(BUILD)
 ECO_PREVIOUS_2 = $(ECO_BUILD)/eco1
 ECO_COMMON = $(COMMON) $(BACKEND) flow/scripts/scan_trace.tcl
-ECO_SYNTH_FILES = rtl flow/config.mk flow/scripts/flatten.tcl flow/scripts/synth_report.tcl Makefile
+ECO_SYNTH_FILES = rtl flow/config.mk flow/scripts/flatten.tcl flow/scripts/synth_report.tcl \
+  flow/scripts/synth_canonicalize.tcl Makefile
 ECO_CLEAR_SCRIPTS = flow/scripts/eco_clear.sh flow/scripts/eco_clear.tcl flow/scripts/eco_clear_route.tcl \
   flow/scripts/eco_route.tcl flow/scripts/eco_patch.py flow/scripts/eco_splice.py
 ECO_CLEAR_PREVIOUS_2 = $(ECO_BUILD)/eco1/counted_nets.txt

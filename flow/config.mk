@@ -17,6 +17,9 @@ export ADDITIONAL_LIBS  = $(foreach m,$(BSE_MACROS),$(FLOW_HOME)/platforms/asap7
 export CORNER              = WC
 export ASAP7_USE_VT        = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND  = slang
+# Unpacked register arrays become one register per word before synthesis,
+# so that their flip-flops keep the RTL's names (see the script).
+export SYNTH_CANONICALIZE_TCL = $(BSE_ROOT)/flow/scripts/synth_canonicalize.tcl
 export ADDER_MAP_FILE      =
 export SYNTH_ARGS          = -noabc
 export ABC_AREA            = 0

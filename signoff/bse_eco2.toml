@@ -80,15 +80,6 @@ scheme = "qualified"
 from = ["u_bridge.u_core.core_rdata"]
 reason = "held by the clk half while core_ack is high, and loaded by the bus half only when the synchronized acknowledge arrives"
 
-# RENAMED REGISTERS
-# Synthesis maps these unpacked arrays as memories and names their
-# flip-flops by the flat bit of a widened word, and merges equal registers,
-# so their names differ from the RTL's. What they feed is compared over
-# random runs instead of by proof.
-[[retimed]]
-registers = ["u_fft.u_stage*.delay_re", "u_fft.u_stage*.delay_im", "u_fft.u_stage*.u_line.write_data", "u_fft.u_multiplier_*.part_re", "u_fft.u_multiplier_*.part_im", "u_fft.u_multiplier_*.x_wr_low", "u_fft.u_multiplier_*.x_wi_low", "u_fft.u_multiplier_*.y_wr_low", "u_fft.u_multiplier_*.y_wi_low", "u_fft.u_rotate*.first_low", "u_fft.u_rotate*.second_low", "u_input.re_part", "u_input.im_part", "u_input.i_square", "u_input.q_square", "u_input.i_low_low", "u_input.q_low_low", "u_search.u_smooth.g_lane*.window", "u_search.u_smooth.g_lane*.product_sum", "u_search.u_smooth.g_lane*.sum"]
-reason = "synthesis maps these unpacked register arrays as memories and names their flip-flops by the flat bit of a widened word, and merges equal registers (the W8 rotators' low products, the input stage's squares), so their names no longer match the RTL"
-
 # FROZEN LAYOUT
 # The round starts from the routed database of the ECO 1 revision, one
 # revision back in the build. The new and changed cones are placed in free

@@ -169,7 +169,7 @@ through the patches in `eco/`, applied to a copy of the tree.
 | `make ci` | the test command: the bench, coverage, mutants and proofs beside the flow through global placement, then the floorplan check and `signoff --early` on the placed database, each part with its own log in `build/ci/` and a summary at the end |
 | `make place` | synthesis, scan swap, floorplan, power grid, global and detailed placement into `build/flow/` |
 | `make droute` | scan stitching, clock trees, global and detailed route after `make place` |
-| `make signoff` | the base's flow to GDS, then `signoff run` with the project's checks and hand-off views for each of `bse`, `bse_eco1` and `bse_eco2`, each revision's round building beside the sign-off of the one before; a summary at the end fails on any part that failed or did not run. `ECO_THREADS` (4) sets the rounds' threads, `ECO_REPAIR=0` keeps the routed database in the ECO stage, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the base's flow to GDS, then `signoff run` with the project's checks and hand-off views for each of `bse`, `bse_eco1` and `bse_eco2`, each revision's round building beside the sign-off of the one before; a summary at the end fails on any part that failed or did not run. `ECO_THREADS` (7) sets the rounds' threads and `SIDE_JOBS` (6) the jobs of the sign-off beside a round, `ECO_REPAIR=0` keeps the routed database in the ECO stage, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | the hand-off views of all three revisions into `build/handoff/` |
 | `make checks`, `make check` | the project's own checks on the latest database, and the floorplan check |
 | `make proofs` | the SymbiYosys proofs that two mutants are equivalent |
