@@ -254,6 +254,66 @@ free_test_pins
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# GATED PORT REGISTERS
+# A scan chain ends on its flip-flop nearest the south edge, which drives
+# scan_out and so is a port register, and most of these sit behind a clock
+# gate, on that gate's tree. One of stage 1's line registers came out on a
+# late leaf, 61 ps off the mean at SS after global route. A gated port
+# register more than 35 ps off the mean is moved to the leaf of the same
+# gate's tree whose registers arrive nearest the mean, among the leaves
+# whose driver lies within 25 um of it.
+set registers [port_registers]
+set reach [expr {25 * $dbu}]
+dict for {clock pins} [::clock_arrival::latencies] {
+  set total 0.0
+  set leaves {}
+  set leaf_nets {}
+  dict for {pin corners} $pins {
+    set latency [expr {[dict get $corners slow] * 1e12}]
+    set total [expr {$total + $latency}]
+    set net [get_nets -of_objects $pin]
+    dict lappend leaves [get_full_name $net] $latency
+    dict set leaf_nets [get_full_name $net] [sta::sta_to_db_net $net]
+  }
+  set mean [expr {$total / [dict size $pins]}]
+  dict for {pin corners} $pins {
+    set off [expr {[dict get $corners slow] * 1e12 - $mean}]
+    set name [get_name [$pin instance]]
+    set leaf [get_full_name [get_nets -of_objects $pin]]
+    if {abs($off) <= 35 || ![dict exists $registers $name] || ![regexp {^clknet_leaf_\d+_(.+)$} $leaf -> tree]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lassign [$inst getLocation] x y
+    set best $leaf
+    set best_off $off
+    dict for {candidate latencies} $leaves {
+      if {![regexp {^clknet_leaf_\d+_(.+)$} $candidate -> candidate_tree] || $candidate_tree ne $tree} {
+        continue
+      }
+      set driver [[dict get $leaf_nets $candidate] getFirstOutput]
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} {
+        continue
+      }
+      set candidate_off [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $mean}]
+      if {abs($candidate_off) < abs($best_off)} {
+        set best $candidate
+        set best_off $candidate_off
+      }
+    }
+    if {$best ne $leaf} {
+      set iterm [$inst findITerm CLK]
+      $iterm disconnect
+      $iterm connect [dict get $leaf_nets $best]
+      puts [format "port register %s from %s (%+.1f ps) to %s (%+.1f ps)" $name $leaf $off $best $best_off]
+    } else {
+      puts [format "port register %s stays on %s (%+.1f ps), no leaf nearer the mean within reach" $name $leaf $off]
+    }
+  }
+}
+estimate_parasitics -placement
+
 # TREE REPORT
 report_cts
 report_clock_latency -scenes slow
