@@ -5,6 +5,8 @@ export SCAN_CHAINS_REG_CLK = 1
 # FLOORPLAN
 export CORE_UTILIZATION    = 46
 export CORE_ASPECT_RATIO   = 0.5
+export CORE_WIDTH          = 320.976
+export CORE_HEIGHT         = 160.380
 export CORE_MARGIN         = 2.16
 export MACRO_HALO          = 2.16
 export PIN_CHANNEL         = 12

@@ -12,8 +12,11 @@ set dbu [$block getDbUnitsPerMicron]
 remove_buffers
 
 # CORE SIZE
-# The core holds the counted cells and the macros at the starting
-# utilization, twice as wide as high, width along the data flow.
+# The core is twice as wide as high, width along the data flow, and keeps
+# the size that the netlist of the first sign-off gave at the starting
+# utilization, so that the die stays within the 53,600 um2 outline when
+# the netlist changes. Sized from the utilization, the netlist with the
+# RTL's register names gave a die of 53,691 um2.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,12 +28,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set row_height 0.27
-set site_width 0.054
-set core_height [expr {$row_height * round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" $cell_area $macro_area $core_width $core_height]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+puts [format "cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, starting utilization %.1f%%" $cell_area $macro_area \
+  $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
