@@ -18,8 +18,90 @@ report_worst_slack -min
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > build/flow/eco_paths_before.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> build/flow/eco_paths_before.txt
 
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
-  puts "eco: no setup or hold miss after detailed route, nothing changed"
+# MARGINS
+# A routed database that meets timing can still miss a margin or a limit,
+# as the netlist with the RTL's register names did: hold +2.7 ps at FF, two
+# pins 14 ps over the 320 ps slew limit and a port register 61 ps from the
+# mean clock arrival (limit 50 ps). The stage repairs when setup misses,
+# hold is under 5 ps, a pin is over its slew or capacitance limit, or a
+# port register lies more than 40 ps from the mean. Setup is repaired to
+# zero only, because a trial with a 10 ps margin resized three cells in the
+# search unit, whose crossing nets, routed again, lost 60 ps on the paths
+# into peak_level.
+set hold_margin 5
+set port_margin 40
+
+proc port_subtree {block} {
+  set sinks {}
+  set nets [list [$block findNet port_clk]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      } else {
+        dict set sinks [string map {\\ {}} [$inst getName]] 1
+      }
+    }
+  }
+  return $sinks
+}
+
+# Port registers of clk at SS as two lists of offsets from the mean
+# arrival: those on the port subtree and the others.
+proc port_offsets {registers subtree} {
+  set pins [dict get [::clock_arrival::latencies] clk]
+  set total 0.0
+  dict for {pin corners} $pins {
+    set total [expr {$total + [dict get $corners slow]}]
+  }
+  set mean [expr {$total / [dict size $pins]}]
+  set on {}
+  set off {}
+  dict for {pin corners} $pins {
+    set name [get_name [$pin instance]]
+    if {![dict exists $registers $name]} {
+      continue
+    }
+    set offset [expr {([dict get $corners slow] - $mean) * 1e12}]
+    if {[dict exists $subtree $name]} {
+      lappend on $offset
+    } else {
+      lappend off $offset
+    }
+  }
+  return [list $on $off]
+}
+
+proc worst_offset {offsets} {
+  set worst 0.0
+  foreach list $offsets {
+    foreach offset $list {
+      set worst [expr {max($worst, abs($offset))}]
+    }
+  }
+  return $worst
+}
+
+set registers [port_registers]
+set subtree [port_subtree $block]
+set port_worst [worst_offset [port_offsets $registers $subtree]]
+set setup_worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_worst [expr {[sta::worst_slack_cmd min] * 1e12}]
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+puts [format "eco: setup %+.2f ps, hold %+.2f ps, %d slew and %d capacitance misses, port registers %.1f ps from the mean, %d on the port subtree" \
+  $setup_worst $hold_worst $slew_misses $capacitance_misses $port_worst [dict size $subtree]]
+if {$setup_worst >= 0 && $hold_worst >= $hold_margin && !$slew_misses && !$capacitance_misses && $port_worst <= $port_margin} {
+  puts "eco: every margin kept after detailed route, nothing changed"
   save_stage eco
   exit
 }
@@ -43,9 +125,53 @@ foreach inst [$block getInsts] {
 # incremental route may take M8 and M9 or a corridor's M7.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+
+# PORT SUBTREE DELAY
+# The clock tree stage balances the port subtree against the clock gates'
+# subtrees on estimated wires, and the extracted ones moved it. A buffer is
+# put in front of its root, sized so that the port registers on it and
+# those elsewhere sit evenly about the mean.
+if {$port_worst > $port_margin} {
+  set root [$block findInst port_clock_root]
+  set feed [[$root findITerm A] getNet]
+  lassign [$root getLocation] x y
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] port_clock_delay]
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  set delayed [odb::dbNet_create $block port_clock_delayed]
+  $delayed setSigType CLOCK
+  [$root findITerm A] disconnect
+  [$delay findITerm A] connect $feed
+  [$delay findITerm Y] connect $delayed
+  [$root findITerm A] connect $delayed
+  set best {}
+  set best_worst $port_worst
+  foreach master {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L} {
+    $delay swapMaster [[ord::get_db] findMaster $master]
+    set worst [worst_offset [port_offsets $registers $subtree]]
+    puts [format "eco: port subtree behind %s, port registers %.1f ps from the mean" $master $worst]
+    if {$worst < $best_worst} {
+      set best $master
+      set best_worst $worst
+    }
+  }
+  if {$best eq ""} {
+    [$root findITerm A] disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delayed
+    [$root findITerm A] connect $feed
+    puts "eco: no delay in front of the port subtree brings its registers nearer the mean"
+  } else {
+    $delay swapMaster [[ord::get_db] findMaster $best]
+    puts [format "eco: %s in front of the port subtree, port registers %.1f ps from the mean" $best $best_worst]
+  }
+}
+
+# SLEW, SETUP AND HOLD
+repair_design
 repair_timing -setup -repair_tns 100 -max_passes 5
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 set changed {}
