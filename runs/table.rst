@@ -296,3 +296,27 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0
      - 252 to 0 router markers in the clearing; sign-off routing and DRC pass
      - cell area 15,965
+   * - rtl_match, trial of the synthesis fix (b364078), base to placement
+     - placement; rtl check only (pass, 0 unmatched, 72 points on random cycles)
+     - +4.5 (placement, ideal clocks)
+     - 0
+     - not run
+     - not run
+     - not run
+     - cell area 24,461 (synthesis report)
+   * - rebuild_rtl_names: make signoff from an empty build folder (69e9c3f), base
+     - sign-off of bse (SIGNOFF FAIL, 25 passed; failed: clocks, electrical, goals)
+     - +1.1 (sign-off)
+     - 0
+     - +2.7 at FF (sign-off)
+     - 0
+     - 0 router markers; DRC passes
+     - cell area 16,065
+   * - rebuild_rtl_names, ECO stage of a67c9ce on a copy of that routed database
+     - ECO stage and finish; no sign-off
+     - +1.12 (OpenROAD, extracted)
+     - 0
+     - +4.11 (OpenROAD, extracted)
+     - 0
+     - 10 nets routed again, no marker in the scratch route
+     - not read
