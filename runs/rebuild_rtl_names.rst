@@ -124,6 +124,67 @@ Causes, as far as we read them:
   60 ps. We have not looked into that leaf yet.
 - Wire length rose by 13%. We have not looked into its cause.
 
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``bse_eco1``, release 1.0
+     - ``bse_eco1``, this build
+     - ``bse_eco2``, release 1.0
+     - ``bse_eco2``, this build
+   * - verdict
+     - SIGNOFF OPEN, 27 passed, ``rtl`` open
+     - SIGNOFF FAIL, 21 passed
+     - SIGNOFF PASS, 28 passed
+     - not finished
+   * - ``rtl``: points on random cycles, unmatched
+     - stopped, 8 unmatched
+     - pass, 72, none
+     - pass, 72, none
+     - not finished
+   * - round: cells added / moved / removed
+     - 459 / 0 / 215
+     - 385 / 0 / 189
+     - 238 / 0 / 142
+     - not finished
+   * - router markers after the clearing step
+     - 104 to 0 in 9 passes
+     - 121 to 12 in 12 passes and a full check
+     - 252 to 0 in 9 passes
+     - not finished
+   * - setup at SS / hold at FF (ps)
+     - +18.5 / +4.4
+     - -3.3 / -0.07
+     - +6.1 / +4.4
+     - not finished
+   * - accumulate slack at SS (ps)
+     - +61.3
+     - +140.3
+     - +60.2
+     - not finished
+   * - port registers from the mean at SS (ps)
+     - 44.0
+     - 61.5
+     - 44.0
+     - not finished
+   * - wire (um), power at TT (mW)
+     - 545,577, 131.7
+     - 615,103, 132.1
+     - 549,949, 131.7
+     - not finished
+
+``bse_eco1``'s other failures: ``frozen``, because the ``[frozen]`` list
+names the 215 cells that release 1.0's round removed, and this round
+removed 189 others (125 listed names match no change, 99 changes are not
+listed); ``routing`` and ``lvs`` on the one short that the clearing step
+left (``eco1_n538`` to ``eco1_n558`` on M2); ``electrical``, ``clocks``
+and ``goals`` as in the base. Its round's cone comparison found the same
+48 changed end points in ``u_average`` as in release 1.0 and planned 381
+gates (456 in release 1.0).
+
 Clock tree stage
 ----------------
 

@@ -10,12 +10,62 @@ envelope's spectral line. The host reads up to 256 candidates over a
 request-and-acknowledge register port. The block is one flat level, `bse`, in
 ASAP7 at a 1.0 GHz sample clock, with 18 SRAM macros.
 
-![placed cells by unit, macros, M7 corridors and M7 supply straps of the closure run, without fill](doc/units.png)
+![placed cells by unit with each FFT stage in its own shade, labelled macros, M7 corridors and M7 supply straps of the build of 69e9c3f, without fill](doc/units.png)
 
-The picture is drawn from the closure run's final DEF by `make
-unit_picture`: macros in dark blue, cells coloured by unit, the nine M7
-corridors hatched and the M7 supply straps between them. Closure run 2 has
-the same floorplan, grid and clock trees, and 14 more hold buffers.
+The picture is drawn by `make unit_picture` from the final DEF of the build
+of commit 69e9c3f, which is not signed off. Cells are coloured by unit, and
+the eleven FFT stages (S1 to S11) alternate light and dark shades from cyan
+to violet, each with the rotator or the multiplier that follows it. Samples
+enter at the west edge, run through stages 1 to 5 along the south edge
+beside their delay-line macros, come back through stages 6 to 11 in the
+middle of the die and reach the averager and the search to the east. Every
+macro is labelled, a delay-line macro by its stage and framed in the stage's
+shade. The nine M7 corridors are hatched, with the M7 supply straps between
+them.
+
+## Since release 1.0
+
+Release 1.0 (commit 5e32c95) is the latest release, and it can still be
+rebuilt from that commit with `make signoff THREADS=10`. Release 1.1 is
+not declared: the flow of the current commit has not yet given a build in
+which the three revisions are signed off.
+
+In release 1.0 the `rtl` check matched no flip-flop to 8 RTL registers,
+the top bits of FFT multiplier A's aligned sum, and stopped on them in
+`bse_eco1`. Synthesis read the RTL's unpacked register arrays as memories,
+widened them and named their flip-flops by the flat bit of a widened word,
+so the check could not pair the multiplier's top piece sums, and the FFT
+never runs in the check's random cycles to tell them apart
+(`runs/rtl_match.rst`). The flow now maps those arrays to one register per
+word before synthesis, every flip-flop keeps its RTL name, the
+`[[retimed]]` lists are gone, and `bse_eco1`'s `rtl` row is out of
+`signoff/pending`.
+
+The changed netlist was laid out again from an empty build folder (commit
+69e9c3f, `runs/rebuild_rtl_names.rst`):
+
+| revision | verdict of that build | `rtl` check |
+|---|---|---|
+| `bse` | SIGNOFF FAIL, 25 passed; failed: `clocks`, `electrical`, `goals` | **pass, every RTL register matched**, 72 of 50,146 points on random cycles (352 and 8 unmatched in release 1.0) |
+| `bse_eco1` | SIGNOFF FAIL, 21 passed; failed: `frozen`, `routing`, `lvs`, `slack`, `clocks`, `electrical`, `goals` | **pass, every RTL register matched**, 72 of 50,146 points on random cycles (stopped on 8 unmatched registers in release 1.0) |
+| `bse_eco2` | its round and sign-off had not finished when this was written | not run yet |
+
+The base's misses are a port register 61.0 ps from the mean clock arrival
+(limit 50 ps), one clock pin at 60.05 ps of slew at TT (limit 60 ps), two
+data pins 14 ps over the slew limit, and a die of 53,691 um2 over the
+53,600 um2 outline. Its setup margin at SS fell from +18.3 to +1.1 ps, on
+search-unit paths that synthesis of the renamed arrays made slower, and
+hold at FF from +4.4 to +2.7 ps. Later commits hold the core at release
+1.0's size (69f6b82) and let the ECO stage repair hold under 5 ps, slew
+misses and the port subtree's delay (a67c9ce). On a copy of that build's
+routed database the ECO stage brought the port registers to 46.0 ps and
+cleared the slew misses, but these commits have not yet run in a full
+build.
+
+Other changes since release 1.0: the clock tree stage moves a gated port
+register more than 35 ps from the mean to a nearer leaf of its own gate's
+tree, the ECO rounds run on 7 threads beside sign-offs on 6 jobs, and the
+unit picture gives each FFT stage its own shade.
 
 ## Release 1.0
 
@@ -48,7 +98,8 @@ ECOs are declined.
 
 ## Base: targets and results
 
-Figures are from the sign-off of the release build (`runs/clean_build.rst`),
+These are release 1.0's figures (commit 5e32c95). They are from the
+sign-off of the release build (`runs/clean_build.rst`),
 with extracted parasitics, unless the row names another source. The clean
 build of commit 4fd8cf7, the second clean build and closure run 2 gave the
 same figures.
@@ -74,7 +125,7 @@ same figures.
 
 ## Revisions
 
-All three layouts come from the release build, and each revision was signed
+Release 1.0's figures. All three layouts come from the release build, and each revision was signed
 off in its patched copy of the tree (`runs/eco1_round.rst`,
 `runs/eco2_round.rst`, `runs/eco_signoff.rst`, `runs/clean_build.rst`).
 
@@ -124,6 +175,11 @@ Closed:
   (SIGNOFF PASS, 28 passed), after its round's clearing step took 252
   router markers to 0;
 - release 1.0, declared above, with `bse_eco1` listed as not signed off;
+- the cause of the `rtl` check's 8 unmatched registers, recorded with the
+  tools' lines (`runs/rtl_match.rst`), and its fix in synthesis: in the
+  base of the build of 69e9c3f every RTL register has a flip-flop of its
+  name, no `[[retimed]]` list is needed and 72 compare points rest on
+  random cycles, all of them pad bits that stay zero;
 - the hand-off views of all three revisions (`make views`: GDS, LEF
   abstract, netlist, SPEF, Liberty at SS, TT and FF for each mode, each
   written in a session of its own, and a standalone SDC for each mode), and
@@ -137,21 +193,32 @@ Closed:
 
 Open:
 
-- `bse_eco1` is not signed off. Its sign-off passes 27 checks, `routing`
-  and `drc` among them, after the clearing step took 104 markers to 0. The
-  `rtl` check stops on 8 compare points that never toggle; it was retried
-  in the release build and stopped the same way. That row has a `tool:`
-  reason and a stand-in (`runs/eco_signoff.rst`);
-- the release build is not one commit from end to end: the clone moved from
-  cb36319 to 35318d9 while it ran (`runs/clean_build.rst`).
-  `bse_eco1`'s clearing ran with the script of dce4827, before the name
-  lookup of 71b3e65. A `make signoff` of the current commit from an empty
-  folder has not run;
+- release 1.1. The flow with the RTL's register names has given one build
+  from an empty folder (69e9c3f), in which no revision is signed off
+  (above and `runs/rebuild_rtl_names.rst`). The fixes since then, the
+  held core and the ECO stage's repairs, were tried on that build's
+  databases only, and a `make signoff` of the current commit from an
+  empty folder has not run;
+- the base's setup margin with the new netlist, +1.1 ps at SS on the
+  search unit's paths into `peak_level` (+60.1 ps at placement with release
+  1.0's netlist, +4.5 ps with the new one);
+- the clock-pin slew of 60.05 ps at TT on the leaf
+  `clknet_3_7__leaf_clk_regs`, whose cause we have not looked into, and
+  the 13% longer wire of the new layout;
+- the revisions' `[frozen]` lists name the cells that release 1.0's rounds
+  removed, so they match no round on the new base, and `frozen` fails
+  until they are taken from the new rounds' `round_changes.txt`;
+- `bse_eco1` in that build: its round added 385 cells (limit 500) and its
+  clearing step left 12 router markers, one of them a short on M2 between
+  two of the round's nets; setup misses by 3.3 ps at SS on the base's
+  search paths and hold by 0.07 ps at FF, on top of the base's misses;
+- in release 1.0, `bse_eco1` is not signed off, on its `rtl` row (cause
+  above), and the release build moved from cb36319 to 35318d9 while it
+  ran (`runs/clean_build.rst`);
 - the port registers of `clk` sit 44.0 to 44.4 ps from the mean arrival at
-  SS, within the 50 ps limit but above the 40 ps aimed at;
-- `bse_eco2`'s worst setup path, ECO 1's half step into the low sum, has
-  +6.1 ps at SS, a thin margin;
-- hold at FF has +4.4 ps in all three revisions, a thin margin.
+  SS in release 1.0, within the 50 ps limit but above the 40 ps aimed at,
+  and `bse_eco2`'s setup (+6.1 ps) and hold at FF (+4.4 ps) are thin
+  margins there.
 
 Only a SIGNOFF PASS of `signoff run signoff/NAME.toml` counts as signed off.
 
@@ -193,7 +260,10 @@ round ran on 4 threads beside the sign-off of the revision before it: the
 ECO 1 round 51.0 min (clearing 18.3), and the ECO 2 round about 35 min
 before its clearing (30.7). Each revision's sign-off with its checks and
 views took 30 to 35 min. Without the stop and restart of ECO 2's clearing,
-the whole command comes to about 3.9 h from an empty folder.
+the whole command comes to about 3.9 h from an empty folder. In the build
+of 69e9c3f the base took 84.4 min (detailed route 50.4) and the ECO 1
+round 60.8 min on 7 threads (clearing 31.5)
+(`runs/rebuild_rtl_names.rst`).
 
 Tools that the project needs: the `signoff` command (sign-off of every check;
 only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with
@@ -215,7 +285,9 @@ test runs.
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes |
 | `runs/` | run table and a record of each run that decided something |
 
-The figures above come from the release build (commits cb36319 to
-35318d9, `runs/clean_build.rst`). Its base figures equal those of the
+The figures of "Since release 1.0" come from the build of commit 69e9c3f
+(`runs/rebuild_rtl_names.rst`) and the trials after it. The other figures
+come from the release build of release 1.0 (commits cb36319 to 35318d9,
+`runs/clean_build.rst`). Its base figures equal those of the
 earlier clean builds and of closure run 2 (commit 4831cb5). The records,
 this file and `runs/signoff.csv` were committed after it.
