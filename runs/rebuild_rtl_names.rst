@@ -13,7 +13,9 @@ scan chain's last flip-flop 61.1 ps from the mean clock arrival.
 None of the three revisions is signed off by this build. The ``rtl``
 check passes in ``bse`` with every RTL register matched, and the other
 misses come from the changed netlist meeting a layout that was tuned on
-the old one. Release 1.0 (commit 5e32c95) stays the latest release.
+the old one. Release 1.0 (commit 5e32c95) stays the latest release, and
+``runs/signoff.csv`` keeps its rows, since the ``--record`` of this build
+wrote only the clone's copy.
 
 RTL comparison
 --------------
@@ -139,42 +141,42 @@ Revisions
      - SIGNOFF OPEN, 27 passed, ``rtl`` open
      - SIGNOFF FAIL, 21 passed
      - SIGNOFF PASS, 28 passed
-     - not finished
+     - SIGNOFF FAIL, 23 passed
    * - ``rtl``: points on random cycles, unmatched
      - stopped, 8 unmatched
      - pass, 72, none
      - pass, 72, none
-     - not finished
+     - pass, 72, none
    * - round: cells added / moved / removed
      - 459 / 0 / 215
      - 385 / 0 / 189
      - 238 / 0 / 142
-     - not finished
+     - 244 / 0 / 142
    * - router markers after the clearing step
      - 104 to 0 in 9 passes
      - 121 to 12 in 12 passes and a full check
      - 252 to 0 in 9 passes
-     - not finished
+     - 242 to 0 in 12 passes and a full check
    * - setup at SS / hold at FF (ps)
      - +18.5 / +4.4
      - -3.3 / -0.07
      - +6.1 / +4.4
-     - not finished
+     - -4.0 / -16.1
    * - accumulate slack at SS (ps)
      - +61.3
      - +140.3
      - +60.2
-     - not finished
+     - +136.3
    * - port registers from the mean at SS (ps)
      - 44.0
      - 61.5
      - 44.0
-     - not finished
+     - 61.4
    * - wire (um), power at TT (mW)
      - 545,577, 131.7
      - 615,103, 132.1
      - 549,949, 131.7
-     - not finished
+     - 618,926, 132.1
 
 ``bse_eco1``'s other failures: ``frozen``, because the ``[frozen]`` list
 names the 215 cells that release 1.0's round removed, and this round
@@ -184,6 +186,14 @@ left (``eco1_n538`` to ``eco1_n558`` on M2); ``electrical``, ``clocks``
 and ``goals`` as in the base. Its round's cone comparison found the same
 48 changed end points in ``u_average`` as in release 1.0 and planned 381
 gates (456 in release 1.0).
+
+``bse_eco2``'s round added 244 cells and removed 142, and its clearing
+step took 242 markers to none. Its timing after the round misses hold at
+FF by up to 16.1 ps on 14 end points in the control sequencer, which ECO 2
+changes (``ch_tune_valid`` and ``tune_accepted`` into ``timer``,
+``state`` and ``tune_current``), and setup at SS by 4.0 ps on the base's
+search paths. Its ``[frozen]`` list, like ``bse_eco1``'s, names release
+1.0's cells.
 
 Clock tree stage
 ----------------

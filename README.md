@@ -25,8 +25,9 @@ them.
 
 ## Since release 1.0
 
-Release 1.0 (commit 5e32c95) is the latest release, and it can still be
-rebuilt from that commit with `make signoff THREADS=10`. Release 1.1 is
+Release 1.0 (commit 5e32c95) is the latest release. To rebuild it, check
+out that commit and run `make signoff THREADS=10` from an empty build
+folder. Release 1.1 is
 not declared: the flow of the current commit has not yet given a build in
 which the three revisions are signed off.
 
@@ -48,7 +49,7 @@ The changed netlist was laid out again from an empty build folder (commit
 |---|---|---|
 | `bse` | SIGNOFF FAIL, 25 passed; failed: `clocks`, `electrical`, `goals` | **pass, every RTL register matched**, 72 of 50,146 points on random cycles (352 and 8 unmatched in release 1.0) |
 | `bse_eco1` | SIGNOFF FAIL, 21 passed; failed: `frozen`, `routing`, `lvs`, `slack`, `clocks`, `electrical`, `goals` | **pass, every RTL register matched**, 72 of 50,146 points on random cycles (stopped on 8 unmatched registers in release 1.0) |
-| `bse_eco2` | its round and sign-off had not finished when this was written | not run yet |
+| `bse_eco2` | SIGNOFF FAIL, 23 passed; failed: `frozen`, `slack`, `clocks`, `electrical`, `goals` | **pass, every RTL register matched**, 72 of 50,206 points on random cycles (72 in release 1.0) |
 
 The base's misses are a port register 61.0 ps from the mean clock arrival
 (limit 50 ps), one clock pin at 60.05 ps of slew at TT (limit 60 ps), two
@@ -262,8 +263,8 @@ before its clearing (30.7). Each revision's sign-off with its checks and
 views took 30 to 35 min. Without the stop and restart of ECO 2's clearing,
 the whole command comes to about 3.9 h from an empty folder. In the build
 of 69e9c3f the base took 84.4 min (detailed route 50.4) and the ECO 1
-round 60.8 min on 7 threads (clearing 31.5)
-(`runs/rebuild_rtl_names.rst`).
+round 60.8 min on 7 threads (clearing 31.5), and the ECO 2 round 73.1 min
+(clearing 40.3) (`runs/rebuild_rtl_names.rst`).
 
 Tools that the project needs: the `signoff` command (sign-off of every check;
 only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with
