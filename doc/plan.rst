@@ -1173,12 +1173,24 @@ their own subtrees, which the builder balances against the ungated ones.
   ungated tree, the channelizer pin registers at the south-west corner came
   out about 60 ps late. Registers more than 30 um from their driver on that
   subtree are grouped within 20 um, and each group gets a ``BUFx4``.
+- The tree builder can hang a register on a net that also drives leaf
+  buffers, whose wire spans a quarter of the core; ``u_power.offset[4]``
+  so took 60.05 ps of clock slew at TT (limit 60). Each such register moves
+  to the leaf below that net whose driver lies nearest to it.
+- A port register more than 35 ps from the mean after the tree moves to a
+  leaf of the same gate's tree within 25 um whose registers arrive nearer
+  the mean; an ungated one on the port subtree may move to a leaf of the
+  free ``clk`` tree, since a register alone behind a cluster buffer came out
+  50 ps late.
 
 After the tree the constraints are read again, so that the port budgets take
-the mean arrival. Setup is repaired at SS, then hold at SS, TT and FF
-together, with 15 ps of margin above the 8 ps of hold uncertainty after the
-tree and again after global route, which leaves room for the change from
-estimated to extracted wires. The first pass repaired hold at FF alone and
+the mean arrival. Setup is repaired at SS to a margin of 15 ps after the
+tree and 10 ps after global route, then hold at SS, TT and FF together,
+with 15 ps of margin above the 8 ps of hold uncertainty after the tree and
+again after global route, which leaves room for the change from estimated
+to extracted wires. Repaired to zero, the netlist with the RTL's register
+names kept +1.1 ps of setup at sign-off, and both ECO rounds then missed by
+3 to 4 ps. The first pass repaired hold at FF alone and
 missed by 16.3 ps at SS on a scan input.
 
 Skew at SS is 106 ps on the placement estimate (first pass 130 ps), on a
@@ -1204,7 +1216,12 @@ again on the global route parasitics. Detailed routing then has no overflow
 to resolve, and the antenna count (the kit states no antenna rule) and the
 count of M7 wires inside a corridor must both be zero.
 
-The ECO stage extracts the routed database and repairs what setup and hold
-still miss at SS and FF, with only new and resized cells free to move, and
-routes their nets again. Fill follows, then the final database, DEF and
+The ECO stage extracts the routed database and repairs where setup misses,
+hold is under 5 ps at any corner, a pin misses its slew or capacitance
+limit, or a port register lies more than 40 ps from the mean (then a delay
+cell goes in front of the port subtree), with only new and resized cells
+free to move, and routes their nets again with every other wire held. Each
+ECO round runs the same stage on its cleared layout before its finish,
+since a round's own repair works on placement estimates and the nets that
+it routes again can take hold from paths that the base had kept. Fill follows, then the final database, DEF and
 netlist, the GDS and one timing view for each mode and corner.

@@ -58,6 +58,10 @@ ECO_CLEAR_SCRIPTS = flow/scripts/eco_clear.sh flow/scripts/eco_clear.tcl flow/sc
   flow/scripts/eco_route.tcl flow/scripts/eco_patch.py flow/scripts/eco_splice.py
 ECO_CLEAR_PREVIOUS_2 = $(ECO_BUILD)/eco1/counted_nets.txt
 ECO_CLEAR_THREADS ?= 8
+ECO_SCOPE_1 = u_average.
+ECO_SCOPE_2 = u_control. u_average.
+ECO_REPAIR_SCRIPTS = flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_nets.tcl \
+  flow/scripts/eco_route.tcl flow/scripts/eco_splice.py
 
 # As the flow's stage keys: a hash of the inputs and of the step before
 # (whose .done file holds its own key), rewritten only when it changes, and
@@ -77,10 +81,11 @@ $(eval $(call eco_key,$(1),cones,plan.tcl,sha256sum $(ECO_PREVIOUS_$(1))/final.v
 $(eval $(call eco_key,$(1),round,patched.odb,sha256sum $(ECO_PREVIOUS_$(1))/final.odb $(ECO_PREVIOUS_$(1))/final_scan_order.txt $(ECO_BUILD)/eco$(1)/plan.tcl $(ECO_COMMON) flow/scripts/eco_round.tcl flow/scripts/eco_nets.tcl,$(ECO_BUILD)/eco$(1)/cones.done))
 $(eval $(call eco_key,$(1),route,routed.def,sha256sum $(BACKEND) flow/scripts/eco_route.tcl flow/scripts/eco_splice.py,$(ECO_BUILD)/eco$(1)/round.done))
 $(eval $(call eco_key,$(1),clear,cleared.def,sha256sum $(BACKEND) $(ECO_CLEAR_SCRIPTS) $(ECO_CLEAR_PREVIOUS_$(1)),$(ECO_BUILD)/eco$(1)/route.done))
-$(eval $(call eco_key,$(1),finish,final.odb,sha256sum $(ECO_COMMON) flow/scripts/eco_finish.tcl,$(ECO_BUILD)/eco$(1)/clear.done))
+$(eval $(call eco_key,$(1),repair,repaired.def,sha256sum $(ECO_COMMON) $(ECO_REPAIR_SCRIPTS),$(ECO_BUILD)/eco$(1)/clear.done))
+$(eval $(call eco_key,$(1),finish,final.odb,sha256sum $(ECO_COMMON) flow/scripts/eco_finish.tcl,$(ECO_BUILD)/eco$(1)/repair.done))
 $(eval $(call eco_key,$(1),gds,final.gds,sha256sum $(BACKEND),$(ECO_BUILD)/eco$(1)/finish.done))
 
-.PHONY: eco$(1)_synth eco$(1)_cones eco$(1)_round eco$(1)_route eco$(1)_clear eco$(1)_layout eco$(1)_views eco$(1)_checks eco$(1)_signoff signoff_eco$(1)
+.PHONY: eco$(1)_synth eco$(1)_cones eco$(1)_round eco$(1)_route eco$(1)_clear eco$(1)_repair eco$(1)_layout eco$(1)_views eco$(1)_checks eco$(1)_signoff signoff_eco$(1)
 
 # SYNTHESIS
 # The make file of the copy runs the base's synthesis recipe there. The
@@ -137,6 +142,43 @@ $(ECO_BUILD)/eco$(1)/clear.done: $(ECO_BUILD)/eco$(1)/clear.key
 	@date +"%s end $$@" >> $(ECO_BUILD)/eco$(1)/times.log
 	cp $$< $$@
 
+# REPAIR
+# The base's ECO stage on the cleared layout: extracted, and repaired where
+# setup misses, hold is under 5 ps at any corner, or a pin misses its slew
+# or capacitance limit. The rounds' own repair works on placement
+# estimates, and the 911 nets that ECO 2's round routed again took 16 ps of
+# hold at FF from the control unit's sequencer, which the base had kept.
+# The changed nets are routed with every other wire held and spliced into
+# repaired.def, and repair/changes.txt records what the repair added,
+# resized, moved or removed. A scratch route that leaves markers drops the
+# repair, says so, and the cleared layout goes on unrepaired.
+$(ECO_BUILD)/eco$(1)/repair.done: $(ECO_BUILD)/eco$(1)/repair.key
+	@date +"%s start $$@" >> $(ECO_BUILD)/eco$(1)/times.log
+	EXTRACT_DEF=$(ECO_BUILD)/eco$(1)/cleared.def EXTRACT_SPEF=$(ECO_BUILD)/eco$(1)/cleared.spef ECO_LEFS="$(GDS_LEFS)" \
+	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(ECO_BUILD)/eco$(1)/extract.log; test $$$${PIPESTATUS[0]} -eq 0
+	ECO_REPAIR_DEF=$(ECO_BUILD)/eco$(1)/cleared.def ECO_REPAIR_SPEF=$(ECO_BUILD)/eco$(1)/cleared.spef \
+	  ECO_REPAIR_OUT=$(ECO_BUILD)/eco$(1)/repair ECO_LEFS="$(GDS_LEFS)" \
+	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_BUILD)/eco$(1)/repair.log; test $$$${PIPESTATUS[0]} -eq 0
+	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' $(ECO_BUILD)/eco$(1)/repair.log
+	if test -f $(ECO_BUILD)/eco$(1)/repair/patched.def && ! grep -q . $(ECO_BUILD)/eco$(1)/repair/round_nets.txt; then \
+	  cp $(ECO_BUILD)/eco$(1)/repair/patched.def $(ECO_BUILD)/eco$(1)/repaired.def; \
+	elif test -f $(ECO_BUILD)/eco$(1)/repair/patched.def; then \
+	  ECO_OUT=$(ECO_BUILD)/eco$(1)/repair ECO_LEFS="$(GDS_LEFS)" $(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | \
+	    tee $(ECO_BUILD)/eco$(1)/repair_route.log; test $$$${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  if test -s $(ECO_BUILD)/eco$(1)/repair/route_drc.rpt; then \
+	    echo "repair: markers left in $(ECO_BUILD)/eco$(1)/repair/route_drc.rpt, the repair is dropped"; \
+	    mv $(ECO_BUILD)/eco$(1)/repair/changes.txt $(ECO_BUILD)/eco$(1)/repair/changes_dropped.txt; \
+	    cp $(ECO_BUILD)/eco$(1)/cleared.def $(ECO_BUILD)/eco$(1)/repaired.def; \
+	  else \
+	    $(CHECKS_PYTHON) flow/scripts/eco_splice.py $(ECO_BUILD)/eco$(1)/repair/patched.def \
+	      $(ECO_BUILD)/eco$(1)/repair/routed_nets.def $(ECO_BUILD)/eco$(1)/repaired.def || exit 1; \
+	  fi; \
+	else \
+	  cp $(ECO_BUILD)/eco$(1)/cleared.def $(ECO_BUILD)/eco$(1)/repaired.def; \
+	fi
+	@date +"%s end $$@" >> $(ECO_BUILD)/eco$(1)/times.log
+	cp $$< $$@
+
 # FINISH
 $(ECO_BUILD)/eco$(1)/finish.done: $(ECO_BUILD)/eco$(1)/finish.key
 	@date +"%s start $$@" >> $(ECO_BUILD)/eco$(1)/times.log
@@ -167,6 +209,7 @@ eco$(1)_cones: $(ECO_BUILD)/eco$(1)/cones.done
 eco$(1)_round: $(ECO_BUILD)/eco$(1)/round.done
 eco$(1)_route: $(ECO_BUILD)/eco$(1)/route.done
 eco$(1)_clear: $(ECO_BUILD)/eco$(1)/clear.done
+eco$(1)_repair: $(ECO_BUILD)/eco$(1)/repair.done
 eco$(1)_layout: $(ECO_BUILD)/eco$(1)/gds.done
 
 eco$(1)_views: eco$(1)_layout
@@ -188,6 +231,17 @@ eco$(1)_checks: eco$(1)_layout
 	done; \
 	exit $$$$status
 
+# FROZEN EXCEPTIONS
+# The names of the cells that the round removed and that its repair moved
+# or removed are written into the copy's [frozen] except list from the
+# round's records; the round may remove cells only in the units that the
+# revision's patch changes (ECO_SCOPE_N).
+.PHONY: eco$(1)_except
+eco$(1)_except:
+	$(CHECKS_PYTHON) flow/scripts/eco_except.py --config $(ECO_BUILD)/eco$(1)/tree/signoff/bse_eco$(1).toml \
+	  --round $(ECO_BUILD)/eco$(1)/round_changes.txt --repair $(ECO_BUILD)/eco$(1)/repair/changes.txt \
+	  --scope $(ECO_SCOPE_$(1))
+
 # SIGN-OFF
 # The copy is made again after the layout, so that it holds the committed
 # configuration, and the run writes into a folder of its own. In make
@@ -195,12 +249,14 @@ eco$(1)_checks: eco$(1)_layout
 # of the revision replace those of runs/signoff.csv.
 eco$(1)_signoff: eco$(1)_layout
 	$(MAKE) --no-print-directory eco$(1)_tree
+	$(MAKE) --no-print-directory eco$(1)_except
 	cd $(ECO_BUILD)/eco$(1)/tree && signoff run signoff/bse_eco$(1).toml \
 	  --out $(abspath $(ECO_BUILD))/signoff-eco$(1) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS)
 
 signoff_eco$(1):
 	@status=0; \
-	$(MAKE) --no-print-directory eco$(1)_tree > build/signoff_bse_eco$(1).log 2>&1 || status=1; \
+	{ $(MAKE) --no-print-directory eco$(1)_tree && $(MAKE) --no-print-directory eco$(1)_except; } \
+	  > build/signoff_bse_eco$(1).log 2>&1 || status=1; \
 	(cd $(ECO_BUILD)/eco$(1)/tree && signoff run signoff/bse_eco$(1).toml --out $(abspath $(ECO_BUILD))/signoff-eco$(1) \
 	  -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS)) >> build/signoff_bse_eco$(1).log 2>&1 & \
 	job=$$$$!; \

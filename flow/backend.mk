@@ -43,11 +43,15 @@ $(BUILD)/eco.done: $(BUILD)/eco.key
 	$(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(BUILD)/extract.log; test $${PIPESTATUS[0]} -eq 0
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
 	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' $(BUILD)/eco.log
-	if test -f $(BUILD)/eco/patched.def; then \
+	if test -f $(BUILD)/eco/patched.def && ! grep -q . $(BUILD)/eco/round_nets.txt; then \
+	  cp $(BUILD)/eco/patched.def $(BUILD)/eco/routed.def; \
+	elif test -f $(BUILD)/eco/patched.def; then \
 	  ECO_OUT=$(BUILD)/eco ECO_LEFS="$(GDS_LEFS)" $(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(BUILD)/eco_route.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	  test ! -s $(BUILD)/eco/route_drc.rpt || { echo "eco: markers left in $(BUILD)/eco/route_drc.rpt"; exit 1; }; \
 	  $(CHECKS_PYTHON) flow/scripts/eco_splice.py $(BUILD)/eco/patched.def $(BUILD)/eco/routed_nets.def $(BUILD)/eco/routed.def || exit 1; \
+	fi; \
+	if test -f $(BUILD)/eco/routed.def; then \
 	  ECO_LEFS="$(GDS_LEFS)" $(OPENROAD) flow/scripts/eco_load.tcl 2>&1 | tee $(BUILD)/eco_load.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	fi

@@ -85,52 +85,25 @@ reason = "held by the clk half while core_ack is high, and loaded by the bus hal
 # revision back in the build. The new and changed cones are placed in free
 # sites around locked cells, so no start cell may move, and the clock tree,
 # ports, pins and outline stay as they were. The cells of the old cones that
-# the round removed count under placement, and are listed with the names
-# that build/eco2/round_changes.txt gives them.
+# the round removed count under placement, as do cells that the repair step
+# after the round resized and legalization moved. Their names come from the
+# layout of the revision before, which changes with each build of it, so
+# the list below holds only what is known before the round runs, and
+# flow/scripts/eco_except.py adds the names from build/eco2/round_changes.txt
+# and build/eco2/repair/changes.txt in the patched copy before sign-off
+# (make eco2_signoff and make signoff). It fails if the round removed a
+# cell outside the units that the revision's patch changes.
 # The 17 new registers join existing leaf nets of the clk tree, so they count
 # under clock_tree as new sinks.
 [frozen]
 start = "../../eco1/final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
-  "u_control.clip_work*", "u_control.clip_count*", "u_control.average_saturated*", "place5387",
-  "place5388", "place5389", "place5390", "place5391", "place5392", "place5393", "place5394",
-  "place5819", "place6697", "u_average._2107_", "u_average._3559_", "u_control._4774_",
-  "u_control._4775_", "u_control._4776_", "u_control._4777_", "u_control._4778_",
-  "u_control._4779_", "u_control._4780_", "u_control._4781_", "u_control._4782_",
-  "u_control._4783_", "u_control._4784_", "u_control._4785_", "u_control._4789_",
-  "u_control._4790_", "u_control._4791_", "u_control._4795_", "u_control._4796_",
-  "u_control._4797_", "u_control._4798_", "u_control._4799_", "u_control._4800_",
-  "u_control._4801_", "u_control._4802_", "u_control._4803_", "u_control._4804_",
-  "u_control._4805_", "u_control._4807_", "u_control._4808_", "u_control._4809_",
-  "u_control._4810_", "u_control._4811_", "u_control._4812_", "u_control._4813_",
-  "u_control._4814_", "u_control._4818_", "u_control._4819_", "u_control._4820_",
-  "u_control._4821_", "u_control._4822_", "u_control._4823_", "u_control._4824_",
-  "u_control._4825_", "u_control._4826_", "u_control._4828_", "u_control._4829_",
-  "u_control._4830_", "u_control._4831_", "u_control._4832_", "u_control._4836_",
-  "u_control._4837_", "u_control._4838_", "u_control._4839_", "u_control._4841_",
-  "u_control._4842_", "u_control._4844_", "u_control._4845_", "u_control._4846_",
-  "u_control._4847_", "u_control._4848_", "u_control._4852_", "u_control._4853_",
-  "u_control._4854_", "u_control._4855_", "u_control._4856_", "u_control._4858_",
-  "u_control._4859_", "u_control._4860_", "u_control._4861_", "u_control._4863_",
-  "u_control._4865_", "u_control._4866_", "u_control._4867_", "u_control._4871_",
-  "u_control._4872_", "u_control._4873_", "u_control._4874_", "u_control._4875_",
-  "u_control._4876_", "u_control._4877_", "u_control._4878_", "u_control._4879_",
-  "u_control._4880_", "u_control._4881_", "u_control._4882_", "u_control._4883_",
-  "u_control._4884_", "u_control._4885_", "u_control._4886_", "u_control._4887_",
-  "u_control._4888_", "u_control._4892_", "u_control._4893_", "u_control._4894_",
-  "u_control._4895_", "u_control._4896_", "u_control._4898_", "u_control._4899_",
-  "u_control._4900_", "u_control._4901_", "u_control._4902_", "u_control._4903_",
-  "u_control._4904_", "u_control._4905_", "u_control._4906_", "u_control._4907_",
-  "u_control._4908_", "u_control._4909_", "u_control._4911_", "u_control._4912_",
-  "u_control._4916_", "u_control._4917_", "u_control._4918_", "u_control._4919_",
-  "u_control._4920_", "u_control._4921_", "u_control._4922_", "u_control._4923_",
-  "u_control._4924_", "u_control._4925_", "u_control._4926_", "u_control._4927_",
-  "u_control._4928_", "u_control._4929_", "u_control._4930_", "u_control._4931_",
-  "u_control._4932_", "u_control._4933_", "u_control._4934_", "u_control._4935_",
-  "u_control._4941_"
+  "u_control.clip_work*",
+  "u_control.clip_count*",
+  "u_control.average_saturated*",
 ]
-reason = "the round adds the 17 registers of the saturation count, each on a leaf of the free clk tree beside it, and removes the cells of the old read multiplexer and clip cones that nothing reads any more: 130 gates of u_control, 2 of u_average and 10 buffers that placement had put in them"
+reason = "the round adds the 17 registers of the saturation count, each on a leaf of the free clk tree beside it, and removes the cells of the old read multiplexer and clip cones that nothing reads any more, gates of u_control and u_average and buffers that placement had put in them; the repair step after it may move a resized cell; the removed and moved cells' names come from the round's records of the build"
 
 # ROUND SIZE
 [[goal]]

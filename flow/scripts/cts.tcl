@@ -241,6 +241,63 @@ foreach net [leaf_nets [$block findNet port_clk]] {
   }
 }
 
+# REGISTERS ON TRUNK NETS
+# The tree builder can hang a register on a net that also drives leaf
+# buffers: u_power.offset[4] sat 52 um from a BUFx12 on a net that spans
+# the north-east quarter, and its clock pin took 60.05 ps of slew at TT
+# (limit 60) from that net's wire. Such a register is moved to the leaf
+# below the same net whose driver lies nearest to it, which also puts it at
+# the leaves' depth in the latency.
+proc tree_buffer {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [regexp {^(BUF|CKINV|INV)} [$master getName]]}]
+}
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaves {}
+  set registers_here {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[tree_buffer $inst]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [regexp {^clknet_leaf_} [[$output getNet] getName]]} {
+        lappend leaves [$output getNet]
+      }
+    } elseif {![$master isBlock] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend registers_here $iterm
+    }
+  }
+  if {![llength $leaves] || ![llength $registers_here]} {
+    continue
+  }
+  foreach iterm $registers_here {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance inf
+    foreach leaf $leaves {
+      lassign [[[$leaf getFirstOutput] getInst] getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    puts [format "register %s from %s to %s, %.1f um from its driver" [[$iterm getInst] getName] [$net getName] \
+      [$best getName] [expr {$best_distance / double($dbu)}]]
+  }
+}
+puts "$moved registers moved from trunk nets to leaves"
+
 # LEGALIZE
 detailed_placement
 estimate_parasitics -placement
@@ -261,7 +318,12 @@ estimate_parasitics -placement
 # late leaf, 61 ps off the mean at SS after global route. A gated port
 # register more than 35 ps off the mean is moved to the leaf of the same
 # gate's tree whose registers arrive nearest the mean, among the leaves
-# whose driver lies within 25 um of it.
+# whose driver lies within 25 um of it. An ungated port register on the
+# port subtree may likewise move to a leaf of the free clk tree: one that
+# sat alone behind a cluster buffer (u_bridge.u_core.state[3]) came out
+# 50 ps late after the tree and 55 ps after global route, and the delay
+# that the ECO stage can put in front of the whole subtree moves it the
+# wrong way when the others are early.
 set registers [port_registers]
 set reach [expr {25 * $dbu}]
 dict for {clock pins} [::clock_arrival::latencies] {
@@ -280,7 +342,12 @@ dict for {clock pins} [::clock_arrival::latencies] {
     set off [expr {[dict get $corners slow] * 1e12 - $mean}]
     set name [get_name [$pin instance]]
     set leaf [get_full_name [get_nets -of_objects $pin]]
-    if {abs($off) <= 35 || ![dict exists $registers $name] || ![regexp {^clknet_leaf_\d+_(.+)$} $leaf -> tree]} {
+    if {abs($off) <= 35 || ![dict exists $registers $name]} {
+      continue
+    }
+    if {[regexp {^(port_clock_\d+|clknet_.*_port_clk)$} $leaf]} {
+      set tree clk_regs
+    } elseif {![regexp {^clknet_leaf_\d+_(.+)$} $leaf -> tree]} {
       continue
     }
     set inst [sta::sta_to_db_inst [$pin instance]]
@@ -327,8 +394,12 @@ report_worst_slack -min
 # TIMING REPAIR
 # Setup at SS, then hold at SS, TT and FF together with a margin above the
 # 8 ps of hold uncertainty, which leaves room for the change from estimated
-# to extracted wires.
-repair_timing -setup -repair_tns 100 -max_passes 10
+# to extracted wires. Setup is repaired to a margin of 15 ps: the netlist
+# with the RTL's register names left the search unit's tag to peak_level
+# paths at +3.0 ps after global route and +1.1 ps at sign-off when they were
+# repaired to zero, which left the ECO rounds nothing to lose (-3.3 and
+# -4.0 ps at SS after them).
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 10
 
 # The delay cells are barred from synthesis with the other *xp* cells. Hold
 # repair may use them, which takes far fewer cells than plain buffers.

@@ -1,35 +1,80 @@
 source flow/scripts/corners.tcl
 source flow/scripts/eco_nets.tcl
 set ::clock_tree_built 1
-load_corners droute
+
+# INPUTS
+# The base's ECO stage repairs the routed database with its extracted
+# parasitics and writes into build/flow/eco. An ECO round's repair step
+# sets ECO_REPAIR_DEF to its cleared DEF, ECO_REPAIR_SPEF to that layout's
+# parasitics and ECO_REPAIR_OUT to its folder, with the LEFs in ECO_LEFS;
+# it writes no database when nothing is to be repaired.
+set round [info exists ::env(ECO_REPAIR_DEF)]
+if {$round} {
+  suppress_message STA 1212
+  suppress_message STA 1140
+  suppress_message STA 1111
+  define_corners slow typical fast
+  foreach lib $::env(BSE_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+    read_liberty -corner typical [string map {_SS_ _TT_} $lib]
+    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+  }
+  foreach lef $::env(ECO_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(ECO_REPAIR_DEF)
+  read_sdc constraints/bse_func.sdc
+  free_test_pins
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_dont_use $::env(BSE_DONT_USE)
+  set spef $::env(ECO_REPAIR_SPEF)
+  set out $::env(ECO_REPAIR_OUT)
+  set paths_before $out/paths_before.txt
+} else {
+  load_corners droute
+  set spef build/flow/droute.spef
+  set out build/flow/eco
+  set paths_before build/flow/eco_paths_before.txt
+}
 set_propagated_clock [all_clocks]
-read_spef -corner slow build/flow/droute.spef
-read_spef -corner typical build/flow/droute.spef
-read_spef -corner fast build/flow/droute.spef
+read_spef -corner slow $spef
+read_spef -corner typical $spef
+read_spef -corner fast $spef
 
 set block [ord::get_db_block]
-file delete -force build/flow/eco
+file delete -force $out
+file mkdir $out
+
+# Ends the stage without a change: the base keeps its routed database as
+# the stage's, a round its cleared layout.
+proc keep_layout {} {
+  if {!$::round} {
+    save_stage eco
+  }
+  exit
+}
 
 # TIMING AFTER DETAILED ROUTE
 report_tns -max
 report_tns -min
 report_worst_slack -max
 report_worst_slack -min
-report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > build/flow/eco_paths_before.txt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> build/flow/eco_paths_before.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > $paths_before
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $paths_before
 
 # MARGINS
 # A routed database that meets timing can still miss a margin or a limit,
 # as the netlist with the RTL's register names did: hold +2.7 ps at FF, two
 # pins 14 ps over the 320 ps slew limit and a port register 61 ps from the
-# mean clock arrival (limit 50 ps). The stage repairs when setup misses,
-# hold is under 5 ps, a pin is over its slew or capacitance limit, or a
-# port register lies more than 40 ps from the mean. Setup is repaired to
-# zero only, because a trial with a 10 ps margin resized three cells in the
-# search unit, whose crossing nets, routed again, lost 60 ps on the paths
-# into peak_level.
+# mean clock arrival (limit 50 ps). The stage repairs when setup is under
+# 10 ps, hold is under 5 ps, a pin is over its slew or capacitance limit,
+# or a port register lies more than 40 ps from the mean. Setup is repaired
+# by threshold voltage swaps alone (see REPAIR): a trial that sized cells
+# to a 10 ps margin resized three cells in the search unit, whose crossing
+# nets, routed again, lost 60 ps on the paths into peak_level.
 set hold_margin 5
 set port_margin 40
+set setup_margin 10
 
 proc port_subtree {block} {
   set sinks {}
@@ -100,18 +145,16 @@ set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
 puts [format "eco: setup %+.2f ps, hold %+.2f ps, %d slew and %d capacitance misses, port registers %.1f ps from the mean, %d on the port subtree" \
   $setup_worst $hold_worst $slew_misses $capacitance_misses $port_worst [dict size $subtree]]
-if {$setup_worst >= 0 && $hold_worst >= $hold_margin && !$slew_misses && !$capacitance_misses && $port_worst <= $port_margin} {
+if {$setup_worst >= $setup_margin && $hold_worst >= $hold_margin && !$slew_misses && !$capacitance_misses && $port_worst <= $port_margin} {
   puts "eco: every margin kept after detailed route, nothing changed"
-  save_stage eco
-  exit
+  keep_layout
 }
 
 # ECO_REPAIR=0 keeps the routed database unchanged and leaves the misses
 # to sign-off.
 if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
   puts "eco: repair left out (ECO_REPAIR=0), the routed database is kept"
-  save_stage eco
-  exit
+  keep_layout
 }
 
 # REPAIR
@@ -169,18 +212,38 @@ if {$port_worst > $port_margin} {
 
 # SLEW, SETUP AND HOLD
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 5
+# Setup is repaired by threshold voltage swaps alone. A swap keeps the
+# cell's outline and pins, so the cell stays in place and its wires stay as
+# they are. Sized or buffered cells move, and their nets and those that
+# cross them are routed again: on ECO 2's cleared layout an inverter sized
+# up on the search unit's tag to peak_level paths took setup from -4.0 to
+# -42.8 ps at SS, through a 34-pin net that came out of the scratch route
+# longer.
+repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 -max_passes 5
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
+# A cell whose master differs only in its threshold voltage flavour (the
+# suffix _L, _R or _SL) counts as unchanged: it keeps its place and wires.
+proc cell_family {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} family
+  return $family
+}
 set changed {}
 set locked {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name] || [cell_family [lindex [dict get $before $name] 0]] ne [cell_family $master]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    continue
+  }
+  if {[lindex [dict get $before $name] 0] ne $master} {
+    incr swapped
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -214,10 +277,34 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+puts "eco: [llength $changed] new or resized cells, $swapped threshold voltage swaps, [dict size $nets] nets routed again"
 check_placement -verbose
-file mkdir build/flow/eco
-set file [open build/flow/eco/round_nets.txt w]
+set file [open $out/round_nets.txt w]
 puts $file [join [lsort [dict keys $nets]] \n]
 close $file
-write_def build/flow/eco/patched.def
+
+# CHANGES
+# The repair's own record of the start cells that it removed, moved or
+# resized and the cells that it added, one per line, as the rounds write
+# theirs.
+set file [open $out/changes.txt w]
+dict for {name old} $before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts $file "removed $name [lindex $old 0]"
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {[$inst getLocation] ne [lrange $old 1 2]} {
+    puts $file "moved $name $master"
+  } elseif {$master ne [lindex $old 0]} {
+    puts $file "resized $name $master"
+  }
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    puts $file "added [$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $file
+write_def $out/patched.def

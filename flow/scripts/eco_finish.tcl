@@ -15,7 +15,7 @@ foreach lib $::env(BSE_SLOW_LIBS) {
 foreach lef $::env(ECO_LEFS) {
   read_lef $lef
 }
-read_def $out/cleared.def
+read_def $out/repaired.def
 read_sdc constraints/bse_func.sdc
 free_test_pins
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

@@ -50,8 +50,10 @@ report_worst_slack -min
 # and a few passes of setup repair recover it. Hold keeps the tree stage's
 # margin: with 20 ps, every path that the tree stage had left at 15 ps was
 # repaired again (6,342 endpoints), which took more than 20 minutes.
+# Setup keeps a margin of 10 ps here, for the ECO rounds as in the tree
+# stage.
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 5
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/groute_congestion_repair.rpt
