@@ -56,12 +56,12 @@ ECO_SYNTH_FILES = rtl flow/config.mk flow/scripts/flatten.tcl flow/scripts/synth
   flow/scripts/synth_canonicalize.tcl Makefile
 ECO_CLEAR_SCRIPTS = flow/scripts/eco_clear.sh flow/scripts/eco_clear.tcl flow/scripts/eco_clear_route.tcl \
   flow/scripts/eco_route.tcl flow/scripts/eco_patch.py flow/scripts/eco_splice.py
-ECO_CLEAR_PREVIOUS_2 = $(ECO_BUILD)/eco1/counted_nets.txt
+ECO_CLEAR_PREVIOUS_2 = $(ECO_BUILD)/eco1/repair_counted_nets.txt
 ECO_CLEAR_THREADS ?= 8
 ECO_SCOPE_1 = u_average.
 ECO_SCOPE_2 = u_control. u_average.
 ECO_REPAIR_SCRIPTS = flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_nets.tcl \
-  flow/scripts/eco_route.tcl flow/scripts/eco_splice.py
+  flow/scripts/eco_route.tcl flow/scripts/eco_splice.py $(ECO_CLEAR_SCRIPTS)
 
 # As the flow's stage keys: a hash of the inputs and of the step before
 # (whose .done file holds its own key), rewritten only when it changes, and
@@ -151,7 +151,12 @@ $(ECO_BUILD)/eco$(1)/clear.done: $(ECO_BUILD)/eco$(1)/clear.key
 # The changed nets are routed with every other wire held and spliced into
 # repaired.def, and repair/changes.txt records what the repair added,
 # resized, moved or removed. A scratch route that leaves markers drops the
-# repair, says so, and the cleared layout goes on unrepaired.
+# repair, says so, and the cleared layout goes on unrepaired. The spliced
+# layout is cleared as the round's (eco_clear.sh), counting the round's
+# nets too, since the scratch route leaves corner spacing and end-of-line
+# markers against the held nets (64 on ECO 2 of 69e9c3f after 129 nets).
+# repair_counted_nets.txt lists every net that the revision routed or
+# patched, for the next revision's clearing.
 $(ECO_BUILD)/eco$(1)/repair.done: $(ECO_BUILD)/eco$(1)/repair.key
 	@date +"%s start $$@" >> $(ECO_BUILD)/eco$(1)/times.log
 	EXTRACT_DEF=$(ECO_BUILD)/eco$(1)/cleared.def EXTRACT_SPEF=$(ECO_BUILD)/eco$(1)/cleared.spef ECO_LEFS="$(GDS_LEFS)" \
@@ -160,6 +165,7 @@ $(ECO_BUILD)/eco$(1)/repair.done: $(ECO_BUILD)/eco$(1)/repair.key
 	  ECO_REPAIR_OUT=$(ECO_BUILD)/eco$(1)/repair ECO_LEFS="$(GDS_LEFS)" \
 	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_BUILD)/eco$(1)/repair.log; test $$$${PIPESTATUS[0]} -eq 0
 	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' $(ECO_BUILD)/eco$(1)/repair.log
+	cp $(ECO_BUILD)/eco$(1)/counted_nets.txt $(ECO_BUILD)/eco$(1)/repair_counted_nets.txt
 	if test -f $(ECO_BUILD)/eco$(1)/repair/patched.def && ! grep -q . $(ECO_BUILD)/eco$(1)/repair/round_nets.txt; then \
 	  cp $(ECO_BUILD)/eco$(1)/repair/patched.def $(ECO_BUILD)/eco$(1)/repaired.def; \
 	elif test -f $(ECO_BUILD)/eco$(1)/repair/patched.def; then \
@@ -171,7 +177,12 @@ $(ECO_BUILD)/eco$(1)/repair.done: $(ECO_BUILD)/eco$(1)/repair.key
 	    cp $(ECO_BUILD)/eco$(1)/cleared.def $(ECO_BUILD)/eco$(1)/repaired.def; \
 	  else \
 	    $(CHECKS_PYTHON) flow/scripts/eco_splice.py $(ECO_BUILD)/eco$(1)/repair/patched.def \
-	      $(ECO_BUILD)/eco$(1)/repair/routed_nets.def $(ECO_BUILD)/eco$(1)/repaired.def || exit 1; \
+	      $(ECO_BUILD)/eco$(1)/repair/routed_nets.def $(ECO_BUILD)/eco$(1)/repair/routed.def || exit 1; \
+	    ECO_LEFS="$(GDS_LEFS)" flow/scripts/eco_clear.sh $(ECO_BUILD)/eco$(1)/repair \
+	      "openroad -no_init -no_splash -exit -threads $(ECO_CLEAR_THREADS)" $(CHECKS_PYTHON) \
+	      $(ECO_BUILD)/eco$(1)/counted_nets.txt || exit 1; \
+	    cp $(ECO_BUILD)/eco$(1)/repair/cleared.def $(ECO_BUILD)/eco$(1)/repaired.def; \
+	    cp $(ECO_BUILD)/eco$(1)/repair/counted_nets.txt $(ECO_BUILD)/eco$(1)/repair_counted_nets.txt; \
 	  fi; \
 	else \
 	  cp $(ECO_BUILD)/eco$(1)/cleared.def $(ECO_BUILD)/eco$(1)/repaired.def; \

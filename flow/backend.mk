@@ -14,7 +14,7 @@ $(eval $(call stage_key,scan_stitch,$(COMMON) $(BACKEND) flow/scripts/scan_stitc
 $(eval $(call stage_key,cts,$(COMMON) $(BACKEND) flow/scripts/cts.tcl,$(BUILD)/scan_stitch.done))
 $(eval $(call stage_key,groute,$(COMMON) $(BACKEND) flow/scripts/groute.tcl,$(BUILD)/cts.done))
 $(eval $(call stage_key,droute,$(COMMON) $(BACKEND) flow/scripts/droute.tcl,$(BUILD)/groute.done))
-$(eval $(call stage_key,eco,$(COMMON) $(BACKEND) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_nets.tcl flow/scripts/eco_route.tcl flow/scripts/eco_splice.py flow/scripts/eco_load.tcl,$(BUILD)/droute.done))
+$(eval $(call stage_key,eco,$(COMMON) $(BACKEND) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_nets.tcl flow/scripts/eco_route.tcl flow/scripts/eco_splice.py flow/scripts/eco_load.tcl flow/scripts/eco_clear.sh flow/scripts/eco_clear.tcl flow/scripts/eco_clear_route.tcl flow/scripts/eco_patch.py,$(BUILD)/droute.done))
 $(eval $(call output_key,finish,$(BUILD)/final.odb,$(COMMON) $(BACKEND) flow/scripts/finish.tcl flow/scripts/scan_trace.tcl,$(BUILD)/eco.done))
 $(eval $(call output_key,gds,$(BUILD)/final.gds,$(BACKEND) flow/scripts/picture.py,$(BUILD)/finish.done))
 
@@ -36,7 +36,10 @@ $(BUILD)/groute.done: $(BUILD)/groute.key
 # the routed database. Extraction runs in a session of its own, whose
 # database is not kept. A repair leaves its changed nets unrouted in
 # eco/patched.def, and they are routed with every other wire held, as in the
-# ECO rounds.
+# ECO rounds, then cleared of the markers that the scratch route leaves
+# against the held nets (eco_clear.sh, as in the rounds): on ECO 2 of
+# 69e9c3f, 129 nets so routed left 64 corner spacing and end-of-line
+# markers that the router's own report of the scratch route did not show.
 $(BUILD)/eco.done: $(BUILD)/eco.key
 	@date +"%s start $@" >> $(BUILD)/times.log
 	awk 'NF != 2 || $$2 != 0 {print "routing check failed: " $$0; bad = 1} END {exit bad || NR != 2}' $(BUILD)/droute_checks.txt
@@ -44,14 +47,16 @@ $(BUILD)/eco.done: $(BUILD)/eco.key
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
 	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' $(BUILD)/eco.log
 	if test -f $(BUILD)/eco/patched.def && ! grep -q . $(BUILD)/eco/round_nets.txt; then \
-	  cp $(BUILD)/eco/patched.def $(BUILD)/eco/routed.def; \
+	  cp $(BUILD)/eco/patched.def $(BUILD)/eco/cleared.def; \
 	elif test -f $(BUILD)/eco/patched.def; then \
 	  ECO_OUT=$(BUILD)/eco ECO_LEFS="$(GDS_LEFS)" $(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(BUILD)/eco_route.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	  test ! -s $(BUILD)/eco/route_drc.rpt || { echo "eco: markers left in $(BUILD)/eco/route_drc.rpt"; exit 1; }; \
 	  $(CHECKS_PYTHON) flow/scripts/eco_splice.py $(BUILD)/eco/patched.def $(BUILD)/eco/routed_nets.def $(BUILD)/eco/routed.def || exit 1; \
+	  ECO_LEFS="$(GDS_LEFS)" flow/scripts/eco_clear.sh $(BUILD)/eco \
+	    "openroad -no_init -no_splash -exit -threads $(ECO_CLEAR_THREADS)" $(CHECKS_PYTHON) || exit 1; \
 	fi; \
-	if test -f $(BUILD)/eco/routed.def; then \
+	if test -f $(BUILD)/eco/cleared.def; then \
 	  ECO_LEFS="$(GDS_LEFS)" $(OPENROAD) flow/scripts/eco_load.tcl 2>&1 | tee $(BUILD)/eco_load.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	fi

@@ -51,17 +51,42 @@ The changed netlist was laid out again from an empty build folder (commit
 | `bse_eco1` | SIGNOFF FAIL, 21 passed; failed: `frozen`, `routing`, `lvs`, `slack`, `clocks`, `electrical`, `goals` | **pass, every RTL register matched**, 72 of 50,146 points on random cycles (stopped on 8 unmatched registers in release 1.0) |
 | `bse_eco2` | SIGNOFF FAIL, 23 passed; failed: `frozen`, `slack`, `clocks`, `electrical`, `goals` | **pass, every RTL register matched**, 72 of 50,206 points on random cycles (72 in release 1.0) |
 
-The base's misses are a port register 61.0 ps from the mean clock arrival
-(limit 50 ps), one clock pin at 60.05 ps of slew at TT (limit 60 ps), two
-data pins 14 ps over the slew limit, and a die of 53,691 um2 over the
-53,600 um2 outline. Its setup margin at SS fell from +18.3 to +1.1 ps, on
-search-unit paths that synthesis of the renamed arrays made slower, and
-hold at FF from +4.4 to +2.7 ps. Later commits hold the core at release
-1.0's size (69f6b82) and let the ECO stage repair hold under 5 ps, slew
-misses and the port subtree's delay (a67c9ce). On a copy of that build's
-routed database the ECO stage brought the port registers to 46.0 ps and
-cleared the slew misses, but these commits have not yet run in a full
-build.
+The base's misses were a port register 61.0 ps from the mean clock
+arrival (limit 50 ps), one clock pin at 60.05 ps of slew at TT (limit
+60 ps), two data pins 14 ps over the slew limit, and a die of 53,691 um2
+over the 53,600 um2 outline. Its setup margin at SS fell from +18.3 to
++1.1 ps, on search-unit paths that synthesis of the renamed arrays made
+slower, and hold at FF from +4.4 to +2.7 ps. The rounds lost a few ps more
+and their `[frozen]` lists named release 1.0's cells.
+
+Changes since that build, each tried on a copy of its databases or on a
+trial flow to global route (`runs/release_1_1_fixes.rst`):
+
+- the core is held at release 1.0's 320.976 x 160.380 um (die 53,576 um2);
+- the clock tree stage moves registers off trunk nets onto the nearest
+  leaf (the 60.05 ps slew sat on such a net), and lets a port register
+  alone behind a cluster buffer on the port subtree move to the free tree;
+- setup is repaired to a 15 ps margin after the tree and 10 ps after global
+  route: the trial reached +6.86 ps after global route, where 69e9c3f had
+  -26.87 ps;
+- the ECO stage repairs hold under 5 ps, slew and capacitance misses,
+  setup under 10 ps by threshold voltage swaps alone (a sized cell and its
+  rerouted neighbours cost 38 ps on the search paths), and the base's port
+  subtree by a delay cell; its routes are cleared of markers as the rounds'
+  are. Each ECO round now runs the same stage on its cleared layout: on
+  ECO 2 of 69e9c3f it took setup from -4.04 to +1.55 ps and hold from
+  -16.15 to +3.96 ps, and `slack`, `electrical` and `lvs` then passed; its
+  route without clearing left 64 marker rules that `routing` failed on, and
+  the delay cell in front of the port subtree broke `frozen`, so rounds now
+  clear that route and leave the port subtree alone;
+- the revisions' `[frozen]` except lists are written in each revision's
+  copy from the round's own change records by `flow/scripts/eco_except.py`,
+  which fails if a round removed cells outside the changed units; with its
+  lists `frozen` passed on both revisions of 69e9c3f.
+
+A `make signoff THREADS=10` of commit 33e4c02 (before the clearing of the
+repair routes) was started from an empty folder in a fresh clone to judge
+these changes on a full layout; CANDIDATE_RESULT
 
 Other changes since release 1.0: the clock tree stage moves a gated port
 register more than 35 ps from the mean to a nearer leaf of its own gate's
@@ -194,25 +219,25 @@ Closed:
 
 Open:
 
-- release 1.1. The flow with the RTL's register names has given one build
-  from an empty folder (69e9c3f), in which no revision is signed off
-  (above and `runs/rebuild_rtl_names.rst`). The fixes since then, the
-  held core and the ECO stage's repairs, were tried on that build's
-  databases only, and a `make signoff` of the current commit from an
-  empty folder has not run;
-- the base's setup margin with the new netlist, +1.1 ps at SS on the
-  search unit's paths into `peak_level` (+60.1 ps at placement with release
-  1.0's netlist, +4.5 ps with the new one);
-- the clock-pin slew of 60.05 ps at TT on the leaf
-  `clknet_3_7__leaf_clk_regs`, whose cause we have not looked into, and
-  the 13% longer wire of the new layout;
-- the revisions' `[frozen]` lists name the cells that release 1.0's rounds
-  removed, so they match no round on the new base, and `frozen` fails
-  until they are taken from the new rounds' `round_changes.txt`;
-- `bse_eco1` in that build: its round added 385 cells (limit 500) and its
-  clearing step left 12 router markers, one of them a short on M2 between
-  two of the round's nets; setup misses by 3.3 ps at SS on the base's
-  search paths and hold by 0.07 ps at FF, on top of the base's misses;
+- release 1.1. The flow with the RTL's register names has given one full
+  build from an empty folder (69e9c3f), in which no revision is signed off
+  (above and `runs/rebuild_rtl_names.rst`). The fixes since then were tried
+  on that build's databases and on a trial to global route; a `make
+  signoff` of the current commit from an empty folder has not run to its
+  end;
+- the base's setup margin with the new netlist: +1.1 ps at SS in 69e9c3f
+  (+18.3 ps in release 1.0), now repaired to margins that gave +6.86 ps
+  after global route, not yet read at sign-off;
+- the clock-pin slew at TT: its cause (a register on a trunk net) is
+  removed at the tree stage, not yet read at sign-off; the 13% longer wire
+  of the new layout, whose cause we have not looked into;
+- the ECO 1 clearing step of 69e9c3f left 12 router markers, one a short on
+  M2 between two of the round's nets; its passes alternate without
+  converging (3, 14, 12, 3, 12 markers) and end after 12; unchanged;
+- in the 69e9c3f build the port registers of the port subtree came out
+  24 to 61 ps early on extracted wires while the tree stage's estimate put
+  a few of them 48 ps late; only the ECO stage's delay cell, in the base,
+  corrects the subtree as a whole;
 - in release 1.0, `bse_eco1` is not signed off, on its `rtl` row (cause
   above), and the release build moved from cb36319 to 35318d9 while it
   ran (`runs/clean_build.rst`);
