@@ -94,7 +94,19 @@ ECO stage now also runs on each round's cleared layout.
   ``port_clock_root`` on its output are clock tree changes. A round
   therefore no longer puts a delay in front of the port subtree; it reports
   the port registers and leaves them to sign-off (commit after 33e4c02).
-  The base's ECO stage keeps the delay cell. CLOCKS_ROUTING_RESULT
+  The base's ECO stage keeps the delay cell. ``clocks`` failed on the
+  clock-pin slew of 60.83 ps at TT on ``u_power.offset[4]``, the trunk
+  register of 69e9c3f's tree (see above), and ``routing`` failed on 64
+  markers that the repair's scratch route left against held nets: corner
+  spacing on M2 (19), M3 (32) and M4 (3), end-of-line keep-out and spacing
+  on M2 and M3 (7). The router's own report of the scratch route had shown
+  none.
+- Clearing that route with the rounds' ``eco_clear.sh`` (4 threads,
+  counting the round's nets as well): 78, 40, 9, 2, 3 and 0 markers on
+  counted nets in six passes (65 patches, 2 routes), and the full check
+  found none, in 35 minutes. Every repair route, the base's ECO stage's
+  too, is now cleared so (commit 962cd9e). Sign-off's ``routing`` check
+  has not been run on the cleared layout.
 - Since then, setup under 10 ps also triggers the stage, and the swaps go
   to a 10 ps margin.
 - The base mode of the changed script on 69e9c3f's routed database: setup
@@ -128,3 +140,17 @@ Not looked into
   found; the clearing passes oscillated (3, 14, 12, 3, 12 markers) and
   stop after 12 passes. Unchanged.
 - The 13% longer wire of 69e9c3f against release 1.0.
+
+Full build of 33e4c02
+---------------------
+
+A ``make signoff THREADS=10 SIGNOFF_ARGS=--record`` of 33e4c02 was started
+from an empty folder in a fresh clone. Synthesis to global route took
+19.9 minutes and gave the trial's figures exactly (setup +6.86 ps, hold
++15.00 ps, skew 92.9 ps after global route). Its detailed route was killed
+by the kernel for memory 5 minutes in (28 GB resident, with 25 GB at 20%
+of the first iteration), while sign-off checks of the ECO 2 trial and its
+clearing ran beside it: the detailed route of the base needs the machine
+to itself, as the Makefile's sign-off target already orders. It was run
+again from the detailed route (``make eco THREADS=10``, the stage keys
+keeping synthesis to global route); DROUTE_RESULT
