@@ -153,4 +153,19 @@ of the first iteration), while sign-off checks of the ECO 2 trial and its
 clearing ran beside it: the detailed route of the base needs the machine
 to itself, as the Makefile's sign-off target already orders. It was run
 again from the detailed route (``make eco THREADS=10``, the stage keys
-keeping synthesis to global route); DROUTE_RESULT
+keeping synthesis to global route), with nothing beside it:
+
+- detailed route 44.0 minutes on 10 threads (37.8 GB), 0 antenna
+  violations, 0 M7 wires in a corridor;
+- the ECO stage on its extracted parasitics (7.8 minutes): setup +27.24 ps
+  at SS (69e9c3f: +1.12), hold +1.45 ps (+2.70), no slew or capacitance
+  miss (2), port registers 42.4 ps from the mean (61.1); a ``BUFx4`` in
+  front of the port subtree took them to 35.7 ps, 2 hold buffers took the
+  hold endpoints to +6.39 ps on the estimate of the repair, and 12 nets
+  were routed again (2.4 minutes, no marker in the router's report). In
+  33e4c02 that route is not cleared yet.
+
+The finish, the GDS, sign-off and both rounds of that build were not run:
+the session's time ended first. Clock-pin slew at TT, the final port
+register offsets and everything else that sign-off reads are therefore
+still unread on a layout of this flow.

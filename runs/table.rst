@@ -320,3 +320,19 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0
      - 10 nets routed again, no marker in the scratch route
      - not read
+   * - release_1_1_fixes, ECO 2 repair step on 69e9c3f's cleared layout (vt swaps only)
+     - repair, scratch route and finish; sign-off frozen, slack, clocks, electrical, routing, lvs
+     - +1.55 (OpenROAD, extracted)
+     - 0
+     - +3.96 (OpenROAD, extracted)
+     - 0
+     - 64 rule markers at sign-off before clearing; 0 on counted nets after the clearing passes
+     - not read
+   * - release_1_1_fixes, make signoff of 33e4c02 from an empty folder (stopped after the ECO stage)
+     - ECO stage after detailed route; no finish, no sign-off
+     - +27.24 (OpenROAD, extracted, before the ECO stage)
+     - 0
+     - +1.45 (OpenROAD, extracted, before the ECO stage)
+     - 0
+     - detailed route 0 violations; 12 nets routed again by the ECO stage
+     - not read

@@ -86,7 +86,12 @@ trial flow to global route (`runs/release_1_1_fixes.rst`):
 
 A `make signoff THREADS=10` of commit 33e4c02 (before the clearing of the
 repair routes) was started from an empty folder in a fresh clone to judge
-these changes on a full layout; CANDIDATE_RESULT
+these changes on a full layout. Its detailed route was killed for memory
+while trials ran beside it, and ran again alone: after detailed route the
+ECO stage read setup +27.24 ps at SS (69e9c3f: +1.12 ps), hold +1.45 ps,
+no slew miss and port registers 42.4 ps from the mean (61.1 ps), which a
+`BUFx4` in front of the port subtree took to 35.7 ps. Its finish, sign-off
+and rounds did not run (`runs/release_1_1_fixes.rst`).
 
 Other changes since release 1.0: the clock tree stage moves a gated port
 register more than 35 ps from the mean to a nearer leaf of its own gate's
@@ -227,7 +232,8 @@ Open:
   end;
 - the base's setup margin with the new netlist: +1.1 ps at SS in 69e9c3f
   (+18.3 ps in release 1.0), now repaired to margins that gave +6.86 ps
-  after global route, not yet read at sign-off;
+  after global route and +27.24 ps after detailed route in the partial
+  build of 33e4c02, not yet read at sign-off;
 - the clock-pin slew at TT: its cause (a register on a trunk net) is
   removed at the tree stage, not yet read at sign-off; the 13% longer wire
   of the new layout, whose cause we have not looked into;
@@ -312,7 +318,10 @@ test runs.
 | `runs/` | run table and a record of each run that decided something |
 
 The figures of "Since release 1.0" come from the build of commit 69e9c3f
-(`runs/rebuild_rtl_names.rst`) and the trials after it. The other figures
+(`runs/rebuild_rtl_names.rst`), the trials on its databases and the
+partial build of commit 33e4c02 (`runs/release_1_1_fixes.rst`). CI (`make
+ci THREADS=4` in a fresh clone of c8cc70a with an empty HOME) passed every
+part in 726 s. The other figures
 come from the release build of release 1.0 (commits cb36319 to 35318d9,
 `runs/clean_build.rst`). Its base figures equal those of the
 earlier clean builds and of closure run 2 (commit 4831cb5). The records,
