@@ -336,3 +336,11 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0
      - detailed route 0 violations; 12 nets routed again by the ECO stage
      - not read
+   * - wire_length, 5e32c95 (release 1.0) from an empty folder to global route, 3 threads
+     - global route; no detailed route
+     - -10.47 (OpenROAD, estimated wires)
+     - not read
+     - +15.02 (OpenROAD, estimated wires)
+     - 0
+     - not run
+     - not read
