@@ -219,9 +219,10 @@ if {$port_worst > $port_margin && $round} {
 # SLEW, SETUP AND HOLD
 repair_design
 # Setup is repaired by threshold voltage swaps alone. A swap keeps the
-# cell's outline and pins, so the cell stays in place and its wires stay as
-# they are. Sized or buffered cells move, and their nets and those that
-# cross them are routed again: on ECO 2's cleared layout an inverter sized
+# cell's outline and pins, so the cell stays in place; repair_timing still
+# removes the detailed wires of the swapped cell's nets (see NETS WITHOUT
+# WIRES), and only those nets are routed again. Sized or buffered cells
+# move, and their nets and those that cross them are routed again: on ECO 2's cleared layout an inverter sized
 # up on the search unit's tag to peak_level paths took setup from -4.0 to
 # -42.8 ps at SS, through a 34-pin net that came out of the scratch route
 # longer.
@@ -277,6 +278,23 @@ foreach inst $changed {
 foreach net [eco_crossing_nets $block $changed $nets] {
   dict set nets [$net getName] $net
 }
+# NETS WITHOUT WIRES
+# repair_timing's threshold voltage swap removes the detailed wires of the
+# swapped cell's nets: on ECO 1's repair of 0a5d689 one swapped buffer left
+# its input and output nets without wires, which sign-off's lvs found open,
+# since nothing else was routed. Every signal net with two or more
+# connections and no wire is routed again.
+set unwired {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $nets [$net getName]]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    dict set nets [$net getName] $net
+    lappend unwired [$net getName]
+  }
+}
+puts "eco: [llength $unwired] nets without wires after the repair, routed again: [lsort $unwired]"
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
