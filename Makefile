@@ -259,3 +259,30 @@ signoff_bse:
 	wait $$job || status=1; \
 	echo $$status > build/signoff_bse.status; \
 	exit $$status
+
+# RELEASE BARS
+# After a make signoff with SIGNOFF_ARGS=--record, when no layout is being
+# built any more: each revision's sign-off again with the release bars,
+# whose record check compares its figures with the rows that its sign-off
+# wrote. The base runs in the project's tree, each revision in its patched
+# copy (build/ecoN/tree), the three side by side on RELEASE_JOBS cores each.
+# A release run beside a round's route took the machine's memory in the
+# build of 0a5d689: the route was killed.
+RELEASE_JOBS ?= 5
+.PHONY: release
+release:
+	@test -f build/eco1/tree/signoff/bse_eco1.toml && test -f build/eco2/tree/signoff/bse_eco2.toml || \
+	  { echo "release: no revision copies; run make signoff first"; exit 1; }
+	@signoff run signoff/bse.toml --release --out build/signoff-release-bse -j $(RELEASE_JOBS) \
+	  > build/release_bse.log 2>&1 & \
+	for n in 1 2; do \
+	  (cd build/eco$$n/tree && signoff run signoff/bse_eco$$n.toml --release \
+	    --out $(abspath build)/signoff-release-eco$$n -j $(RELEASE_JOBS)) > build/release_bse_eco$$n.log 2>&1 & \
+	done; \
+	wait; \
+	status=0; \
+	for revision in bse bse_eco1 bse_eco2; do \
+	  grep -hE '^SIGNOFF ' build/release_$$revision.log || echo "$$revision: no verdict in build/release_$$revision.log"; \
+	  grep -qE '^SIGNOFF PASS ' build/release_$$revision.log || status=1; \
+	done; \
+	exit $$status

@@ -344,3 +344,19 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0
      - not run
      - not read
+   * - release_1_1_build, make signoff of 0a5d689 from an empty folder: base
+     - sign-off, SIGNOFF PASS (28), release bars passed (29)
+     - +27.2 (sign-off)
+     - 0
+     - +6.3 at FF (sign-off)
+     - 0
+     - 0 router markers; DRC passes
+     - cell area 15,990
+   * - release_1_1_build, same build: ECO 1 round
+     - sign-off, SIGNOFF FAIL (routing, lvs, parasitics: 2 nets open after the repair step's swap)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 markers on counted nets after clearing; 2 opens
+     - not read

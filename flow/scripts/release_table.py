@@ -20,7 +20,8 @@ import re
 import sys
 from pathlib import Path
 
-REVISIONS = ["bse", "bse_eco1", "bse_eco2"]
+ALL = ("bse", "bse_eco1", "bse_eco2")
+REVISIONS = list(ALL)
 
 # Release 1.0 (commit 5e32c95, release build from cb36319 to 35318d9).
 NR = "not recorded"
@@ -37,7 +38,7 @@ RELEASE_1_0 = {
         "power at TT (mW)": "131.6",
         "wire (um)": "542,068",
         "accumulate slack at SS (ps)": "+433.2",
-        "cells added / moved / removed (round and repair)": "ECO stage: none",
+        "cells added / moved / removed (round and repair)": "ECO stage: nothing to repair",
         "router markers: clearing / sign-off": "none / 0",
     },
     "bse_eco1": {
@@ -218,7 +219,10 @@ def revision(build, name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--build", default="build", type=Path)
+    parser.add_argument("--revisions", nargs="+", default=list(ALL), choices=ALL,
+                        help="the revisions to show (default: all three)")
     args = parser.parse_args()
+    REVISIONS[:] = args.revisions
     try:
         rows = {name: revision(args.build, name) for name in REVISIONS}
     except (Missing, KeyError, ValueError) as error:
@@ -235,7 +239,8 @@ def main():
     print()
     print("| stage | minutes |")
     print("|---|---|")
-    for log in [args.build / "flow" / "times.log", args.build / "eco1" / "times.log", args.build / "eco2" / "times.log"]:
+    logs = [args.build / "flow" / "times.log"] + [args.build / f"eco{n[-1]}" / "times.log" for n in REVISIONS if n != "bse"]
+    for log in logs:
         prefix = "" if log.parent.name == "flow" else log.parent.name + " "
         for what, minutes in times(log):
             print(f"| {prefix}{what} | {minutes:.1f} |")

@@ -10,10 +10,11 @@ envelope's spectral line. The host reads up to 256 candidates over a
 request-and-acknowledge register port. The block is one flat level, `bse`, in
 ASAP7 at a 1.0 GHz sample clock, with 18 SRAM macros.
 
-![placed cells by unit with each FFT stage in its own shade, labelled macros, M7 corridors and M7 supply straps of the build of 69e9c3f, without fill](doc/units.png)
+![placed cells by unit with each FFT stage in its own shade, labelled macros, M7 corridors and M7 supply straps of the base of the build of 0a5d689, without fill](doc/units.png)
 
-The picture is drawn by `make unit_picture` from the final DEF of the build
-of commit 69e9c3f, which is not signed off. Cells are coloured by unit, and
+The picture is drawn by `flow/scripts/unit_picture.py` (`make
+unit_picture`) from the base's final DEF of the build of commit 0a5d689,
+whose base is signed off. Cells are coloured by unit, and
 the eleven FFT stages (S1 to S11) alternate light and dark shades from cyan
 to violet, each with the rotator or the multiplier that follows it. Samples
 enter at the west edge, run through stages 1 to 5 along the south edge
@@ -27,76 +28,71 @@ them.
 
 Release 1.0 (commit 5e32c95) is the latest release. To rebuild it, check
 out that commit and run `make signoff THREADS=10` from an empty build
-folder. Release 1.1 is
-not declared: the flow of the current commit has not yet given a build in
-which the three revisions are signed off.
+folder. Release 1.1 is not declared: no build of one commit has yet signed
+off all three revisions.
 
 In release 1.0 the `rtl` check matched no flip-flop to 8 RTL registers,
 the top bits of FFT multiplier A's aligned sum, and stopped on them in
 `bse_eco1`. Synthesis read the RTL's unpacked register arrays as memories,
-widened them and named their flip-flops by the flat bit of a widened word,
-so the check could not pair the multiplier's top piece sums, and the FFT
-never runs in the check's random cycles to tell them apart
+widened them and named their flip-flops by the flat bit of a widened word
 (`runs/rtl_match.rst`). The flow now maps those arrays to one register per
 word before synthesis, every flip-flop keeps its RTL name, the
 `[[retimed]]` lists are gone, and `bse_eco1`'s `rtl` row is out of
-`signoff/pending`.
+`signoff/pending`. That netlist's first layout (commit 69e9c3f) signed off
+no revision (`runs/rebuild_rtl_names.rst`); the fixes that followed are in
+`runs/release_1_1_fixes.rst`.
 
-The changed netlist was laid out again from an empty build folder (commit
-69e9c3f, `runs/rebuild_rtl_names.rst`):
+### The build of 0a5d689
 
-| revision | verdict of that build | `rtl` check |
+`make signoff THREADS=10 SIGNOFF_ARGS=--record` of commit 0a5d689 ran from
+an empty build folder in a fresh clone (`runs/release_1_1_build.rst`):
+
+| revision | verdict | release bars |
 |---|---|---|
-| `bse` | SIGNOFF FAIL, 25 passed; failed: `clocks`, `electrical`, `goals` | **pass, every RTL register matched**, 72 of 50,146 points on random cycles (352 and 8 unmatched in release 1.0) |
-| `bse_eco1` | SIGNOFF FAIL, 21 passed; failed: `frozen`, `routing`, `lvs`, `slack`, `clocks`, `electrical`, `goals` | **pass, every RTL register matched**, 72 of 50,146 points on random cycles (stopped on 8 unmatched registers in release 1.0) |
-| `bse_eco2` | SIGNOFF FAIL, 23 passed; failed: `frozen`, `slack`, `clocks`, `electrical`, `goals` | **pass, every RTL register matched**, 72 of 50,206 points on random cycles (72 in release 1.0) |
+| `bse` | **SIGNOFF PASS**, 28 passed; every project check passed | **passed**: `--release`, 29 passed |
+| `bse_eco1` | SIGNOFF FAIL, 25 passed; failed: `routing`, `lvs`, `parasitics` (2 nets open) | not run |
+| `bse_eco2` | not run: its round's route was killed for memory | not run |
 
-The base's misses were a port register 61.0 ps from the mean clock
-arrival (limit 50 ps), one clock pin at 60.05 ps of slew at TT (limit
-60 ps), two data pins 14 ps over the slew limit, and a die of 53,691 um2
-over the 53,600 um2 outline. Its setup margin at SS fell from +18.3 to
-+1.1 ps, on search-unit paths that synthesis of the renamed arrays made
-slower, and hold at FF from +4.4 to +2.7 ps. The rounds lost a few ps more
-and their `[frozen]` lists named release 1.0's cells.
+The base of that commit is signed off and passes the release bars; it is
+not released, since its revisions are not. Against release 1.0 (sign-off
+figures of both builds; the generator is `flow/scripts/release_table.py`):
 
-Changes since that build, each tried on a copy of its databases or on a
-trial flow to global route (`runs/release_1_1_fixes.rst`):
+| figure | `bse` 1.0 | `bse` 1.1 |
+|---|---|---|
+| verdict | PASS, 28 passed; release bars 29 | PASS, 28 passed |
+| synthesis cells / placed cells | 105,811 / 112,593 | 106,278 / 113,088 |
+| setup at SS / TT / FF (ps) | +18.3 / +234.7 / +282.2 | +27.2 / +235.7 / +282.9 |
+| hold at SS / TT / FF (ps) | +11.9 / +10.9 / +4.4 | +19.1 / +16.2 / +6.3 |
+| clock skew at SS, mean latency (ps) | 102.2, 406.8 | 81.8, 403.2 |
+| port registers from the mean at SS (ps) | 44.4 | 44.3 |
+| worst clock-pin slew at TT (ps) | 28.4 | 30.6 |
+| IR drop VDD / VSS | 0.98% / 1.07% | 0.98% / 1.09% |
+| power at TT (mW) | 131.6 | 131.7 |
+| wire (um) | 542,068 | 549,413 |
+| accumulate slack at SS (ps) | +433.2 | +352.1 |
+| cells added / moved / removed (round and repair) | ECO stage: nothing to repair | ECO stage: 3 / 0 / 0, 0 Vt swaps |
+| router markers: clearing / sign-off | none / 0 | 6 to 0 in 3 passes / 0 |
 
-- the core is held at release 1.0's 320.976 x 160.380 um (die 53,576 um2);
-- the clock tree stage moves registers off trunk nets onto the nearest
-  leaf (the 60.05 ps slew sat on such a net), and lets a port register
-  alone behind a cluster buffer on the port subtree move to the free tree;
-- setup is repaired to a 15 ps margin after the tree and 10 ps after global
-  route: the trial reached +6.86 ps after global route, where 69e9c3f had
-  -26.87 ps;
-- the ECO stage repairs hold under 5 ps, slew and capacitance misses,
-  setup under 10 ps by threshold voltage swaps alone (a sized cell and its
-  rerouted neighbours cost 38 ps on the search paths), and the base's port
-  subtree by a delay cell; its routes are cleared of markers as the rounds'
-  are. Each ECO round now runs the same stage on its cleared layout: on
-  ECO 2 of 69e9c3f it took setup from -4.04 to +1.55 ps and hold from
-  -16.15 to +3.96 ps, and `slack`, `electrical` and `lvs` then passed; its
-  route without clearing left 64 marker rules that `routing` failed on, and
-  the delay cell in front of the port subtree broke `frozen`, so rounds now
-  clear that route and leave the port subtree alone;
-- the revisions' `[frozen]` except lists are written in each revision's
-  copy from the round's own change records by `flow/scripts/eco_except.py`,
-  which fails if a round removed cells outside the changed units; with its
-  lists `frozen` passed on both revisions of 69e9c3f.
+Setup gained 8.9 ps at SS and hold 1.9 ps at FF over release 1.0, from the
+repair margins of the tree and global route stages; skew fell by 20 ps
+after the tree stage moved registers off trunk nets. The accumulate's
+slack fell by 81 ps, to +352.1 ps against its 150 ps reserve, with the
+netlist of the RTL's register names (69e9c3f: +356.0 ps); we have not
+traced that path's change. Wire is 1.4% longer than release 1.0's; the
+13% of 69e9c3f came in at that build's tree and global route stages, not
+from the netlist (`runs/wire_length.rst`). The port registers are still
+44.3 ps from the mean, within the 50 ps limit and above the 40 ps aimed at.
 
-A `make signoff THREADS=10` of commit 33e4c02 (before the clearing of the
-repair routes) was started from an empty folder in a fresh clone to judge
-these changes on a full layout. Its detailed route was killed for memory
-while trials ran beside it, and ran again alone: after detailed route the
-ECO stage read setup +27.24 ps at SS (69e9c3f: +1.12 ps), hold +1.45 ps,
-no slew miss and port registers 42.4 ps from the mean (61.1 ps), which a
-`BUFx4` in front of the port subtree took to 35.7 ps. Its finish, sign-off
-and rounds did not run (`runs/release_1_1_fixes.rst`).
-
-Other changes since release 1.0: the clock tree stage moves a gated port
-register more than 35 ps from the mean to a nearer leaf of its own gate's
-tree, the ECO rounds run on 7 threads beside sign-offs on 6 jobs, and the
-unit picture gives each FFT stage its own shade.
+`bse_eco1` failed because its round's repair step swapped one buffer's
+threshold voltage, `repair_timing` removed the wires of the buffer's two
+nets, and the step, taking a swap to keep its wires, routed nothing.
+Commit 4423df8 routes every signal net left without wires after the
+repair. `bse_eco2`'s route (14.8 GB) was killed when the base's release
+run ran beside it and `bse_eco1`'s sign-off; `make release` now runs the
+release bars after `make signoff` has ended. With 4423df8's repair script
+in the same clone, ECO 1's repair routed the two nets and its clearing
+took 2 markers to 0; that trial's sign-offs are in
+`runs/release_1_1_build.rst`.
 
 ## Release 1.0
 
@@ -208,9 +204,18 @@ Closed:
 - release 1.0, declared above, with `bse_eco1` listed as not signed off;
 - the cause of the `rtl` check's 8 unmatched registers, recorded with the
   tools' lines (`runs/rtl_match.rst`), and its fix in synthesis: in the
-  base of the build of 69e9c3f every RTL register has a flip-flop of its
+  base of the build of 0a5d689 every RTL register has a flip-flop of its
   name, no `[[retimed]]` list is needed and 72 compare points rest on
-  random cycles, all of them pad bits that stay zero;
+  random cycles, all of them bits of the delay lines' `write_data` in FFT
+  stages 1 to 5 (32, 16, 8, 8 and 8 bits; `rtl/points.txt` of the base's
+  sign-off); whether the random cycles move each of them was not read;
+- the base of the netlist with the RTL's register names: SIGNOFF PASS
+  and the release bars passed in the build of 0a5d689 from an empty
+  folder, with setup +27.2 ps at SS, hold +6.3 ps at FF, skew 81.8 ps and
+  clock-pin slew 30.6 ps (above; `runs/release_1_1_build.rst`);
+- the 13% longer wire of 69e9c3f: not from the netlist, which places
+  within 0.3% of release 1.0's; in 0a5d689 the routed wire is 1.4% over
+  release 1.0's (`runs/wire_length.rst`);
 - the hand-off views of all three revisions (`make views`: GDS, LEF
   abstract, netlist, SPEF, Liberty at SS, TT and FF for each mode, each
   written in a session of its own, and a standalone SDC for each mode), and
@@ -224,33 +229,30 @@ Closed:
 
 Open:
 
-- release 1.1. The flow with the RTL's register names has given one full
-  build from an empty folder (69e9c3f), in which no revision is signed off
-  (above and `runs/rebuild_rtl_names.rst`). The fixes since then were tried
-  on that build's databases and on a trial to global route; a `make
-  signoff` of the current commit from an empty folder has not run to its
-  end;
-- the base's setup margin with the new netlist: +1.1 ps at SS in 69e9c3f
-  (+18.3 ps in release 1.0), now repaired to margins that gave +6.86 ps
-  after global route and +27.24 ps after detailed route in the partial
-  build of 33e4c02, not yet read at sign-off;
-- the clock-pin slew at TT: its cause (a register on a trunk net) is
-  removed at the tree stage, not yet read at sign-off; the 13% longer wire
-  of the new layout, whose cause we have not looked into;
-- the ECO 1 clearing step of 69e9c3f left 12 router markers, one a short on
-  M2 between two of the round's nets; its passes alternate without
-  converging (3, 14, 12, 3, 12 markers) and end after 12; unchanged;
-- in the 69e9c3f build the port registers of the port subtree came out
-  24 to 61 ps early on extracted wires while the tree stage's estimate put
-  a few of them 48 ps late; only the ECO stage's delay cell, in the base,
-  corrects the subtree as a whole;
+- release 1.1: no build of one commit has signed off all three revisions
+  with the current flow. The next step is `make signoff THREADS=10
+  SIGNOFF_ARGS=--record` of the current commit from an empty folder with
+  nothing beside it, then `make release`;
+- `bse_eco1` and `bse_eco2` with the RTL's register names: in the build of
+  0a5d689 `bse_eco1` failed on two nets that its repair step left open,
+  and `bse_eco2` was not built (above). The fix (4423df8) was tried on that
+  build's ECO 1 only (`runs/release_1_1_build.rst`); it has not run in a
+  build from an empty folder;
+- the accumulate's slack fell from +433.2 to +352.1 ps in the base with
+  the new netlist, above its 150 ps reserve; the path's change is not
+  traced;
+- the ECO 1 clearing step of 69e9c3f left 12 router markers and did not
+  converge; in 0a5d689 the same step reached 0 markers in 4 passes, which
+  shows that the step can converge, not that the oscillation is gone;
+- the port registers of `clk` sit 44.3 ps from the mean arrival at SS in
+  the base of 0a5d689 (44.4 in release 1.0), within the 50 ps limit but
+  above the 40 ps aimed at; the ECO stage's estimate after its port
+  subtree buffer was 35.7 ps, so the estimate and sign-off differ by
+  about 9 ps there;
 - in release 1.0, `bse_eco1` is not signed off, on its `rtl` row (cause
   above), and the release build moved from cb36319 to 35318d9 while it
-  ran (`runs/clean_build.rst`);
-- the port registers of `clk` sit 44.0 to 44.4 ps from the mean arrival at
-  SS in release 1.0, within the 50 ps limit but above the 40 ps aimed at,
-  and `bse_eco2`'s setup (+6.1 ps) and hold at FF (+4.4 ps) are thin
-  margins there.
+  ran (`runs/clean_build.rst`); `bse_eco2`'s setup (+6.1 ps) and hold at
+  FF (+4.4 ps) are thin margins there.
 
 Only a SIGNOFF PASS of `signoff run signoff/NAME.toml` counts as signed off.
 
@@ -269,6 +271,7 @@ through the patches in `eco/`, applied to a copy of the tree.
 | `make place` | synthesis, scan swap, floorplan, power grid, global and detailed placement into `build/flow/` |
 | `make droute` | scan stitching, clock trees, global and detailed route after `make place` |
 | `make signoff` | the base's flow to GDS, then `signoff run` with the project's checks and hand-off views for each of `bse`, `bse_eco1` and `bse_eco2`, each revision's round building beside the sign-off of the one before; a summary at the end fails on any part that failed or did not run. `ECO_THREADS` (7) sets the rounds' threads and `SIDE_JOBS` (6) the jobs of the sign-off beside a round, `ECO_REPAIR=0` keeps the routed database in the ECO stage, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make release` | after `make signoff` with `--record`: each revision's sign-off again with the release bars (`--release`), the three side by side on `RELEASE_JOBS` (5) cores each; fails unless all three give SIGNOFF PASS |
 | `make views` | the hand-off views of all three revisions into `build/handoff/` |
 | `make checks`, `make check` | the project's own checks on the latest database, and the floorplan check |
 | `make proofs` | the SymbiYosys proofs that two mutants are equivalent |
@@ -285,17 +288,15 @@ database before routing, from the instance powers of a sign-off power run
 `runs/ir_grid.rst`).
 
 A stage runs again only when the content of its inputs changes, and
-`build/flow/times.log` records each stage. In the release build at 10
-threads (`runs/clean_build.rst`) the base took 68.1 min from synthesis to
-GDS, of which 38.6 was detailed route (38 GB at its peak). Then each ECO
-round ran on 4 threads beside the sign-off of the revision before it: the
-ECO 1 round 51.0 min (clearing 18.3), and the ECO 2 round about 35 min
-before its clearing (30.7). Each revision's sign-off with its checks and
-views took 30 to 35 min. Without the stop and restart of ECO 2's clearing,
-the whole command comes to about 3.9 h from an empty folder. In the build
-of 69e9c3f the base took 84.4 min (detailed route 50.4) and the ECO 1
-round 60.8 min on 7 threads (clearing 31.5), and the ECO 2 round 73.1 min
-(clearing 40.3) (`runs/rebuild_rtl_names.rst`).
+`build/flow/times.log` records each stage. In the build of 0a5d689 at 10
+threads (`runs/release_1_1_build.rst`) the base took 96.9 min from
+synthesis to GDS, of which 44.4 was detailed route (37.8 GB at its peak in
+the partial build of 33e4c02) and 15.5 the ECO stage with its clearing;
+the ECO 1 round took 48.3 min on 7 threads beside the base's sign-off
+(48.3 min). The ECO 2 round's route needs about 15 GB: no release run or
+other heavy job may run beside the rounds. In release 1.0's build
+(`runs/clean_build.rst`) the base took 68.1 min and the whole command
+about 3.9 h.
 
 Tools that the project needs: the `signoff` command (sign-off of every check;
 only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with
@@ -317,12 +318,14 @@ test runs.
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes |
 | `runs/` | run table and a record of each run that decided something |
 
-The figures of "Since release 1.0" come from the build of commit 69e9c3f
-(`runs/rebuild_rtl_names.rst`), the trials on its databases and the
-partial build of commit 33e4c02 (`runs/release_1_1_fixes.rst`). CI (`make
-ci THREADS=4` in a fresh clone of c8cc70a with an empty HOME) passed every
-part in 726 s. The other figures
-come from the release build of release 1.0 (commits cb36319 to 35318d9,
-`runs/clean_build.rst`). Its base figures equal those of the
-earlier clean builds and of closure run 2 (commit 4831cb5). The records,
-this file and `runs/signoff.csv` were committed after it.
+The figures of "Since release 1.0" come from the build of commit 0a5d689
+from an empty folder and the trial of commit 4423df8's repair script on it
+(`runs/release_1_1_build.rst`), from the build of 69e9c3f
+(`runs/rebuild_rtl_names.rst`) and from the runs of
+`runs/release_1_1_fixes.rst` and `runs/wire_length.rst`. CI (`make ci
+THREADS=4` in a fresh clone of c8cc70a with an empty HOME) passed every
+part in 726 s; later commits change the ECO stage, the make file's
+`release` target, scripts that CI does not run, records and this file.
+The other figures come from the release build of release 1.0 (commits
+cb36319 to 35318d9, `runs/clean_build.rst`). Its base figures equal those
+of the earlier clean builds and of closure run 2 (commit 4831cb5).
