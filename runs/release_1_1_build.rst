@@ -117,7 +117,32 @@ without wires and routed them in the scratch session (72 s), the clearing
 took 2 markers to 0 in 2 passes, and the finish and GDS followed (repair
 12.2, finish 4.0 minutes). Then ``bse_eco1``'s sign-off ran on 6 jobs
 beside ``make eco2_layout THREADS=7``, and ``bse_eco2``'s sign-off after
-it. Their results are in the section below.
+it.
+
+``bse_eco1`` with the fix (sign-off on 6 jobs, 53 minutes, beside ECO 2's
+round)::
+
+   SIGNOFF PASS bse_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Every project check of the revision passed (four-state reset, scan shift
+through 17 chains, accumulate slack, SLVT 16.6%, M7, port skew 44.0 ps at
+SS) and so did the hand-off constraint checks. ``rtl`` passed with every
+register matched and the base's 72 points on random cycles; ``frozen``
+passed with the 189 removed cells of the round's record in its except
+list; ``goals`` counted 387 cells added or moved (at most 500).
+
+Its setup margin is thin: +0.8 ps at SS, on
+``u_average.shift[2]`` to ``u_average.write_low[5]``, a path of ECO 1's
+new logic (release 1.0's ``bse_eco1``: +18.5 ps). The repair step's
+estimate was +4.04 ps before its one swap; a 10 ps margin is what it aims
+at, and it did not reach it. Hold is +6.5 ps at FF, skew 81.8 ps, wire
+552,282 um, power 131.7 mW.
+
+ECO 2's round on the fixed ECO 1: synthesis 4.2, cones 1.9, edits 7.1 and
+route 19.8 minutes, then its clearing (242 markers on counted nets at the
+first pass, 99 at the second, 28 at the third at 22:45). The clearing, the
+repair, the finish and ``bse_eco2``'s sign-off had not ended when this
+record was written.
 
 This is not a release build: the base and ECO 1's round before its repair
 were made with 0a5d689's flow, the repair onward with 4423df8's, in a

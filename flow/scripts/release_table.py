@@ -221,6 +221,7 @@ def main():
     parser.add_argument("--build", default="build", type=Path)
     parser.add_argument("--revisions", nargs="+", default=list(ALL), choices=ALL,
                         help="the revisions to show (default: all three)")
+    parser.add_argument("--label", default="1.1", help="the heading of the build's columns (default: 1.1)")
     args = parser.parse_args()
     REVISIONS[:] = args.revisions
     try:
@@ -228,7 +229,7 @@ def main():
     except (Missing, KeyError, ValueError) as error:
         print(f"release_table: cannot read {error}", file=sys.stderr)
         return 1
-    header = "| figure | " + " | ".join(f"`{n}` 1.0 | `{n}` 1.1" for n in REVISIONS) + " |"
+    header = "| figure | " + " | ".join(f"`{n}` 1.0 | `{n}` {args.label}" for n in REVISIONS) + " |"
     print(header)
     print("|---" * (1 + 2 * len(REVISIONS)) + "|")
     for key in RELEASE_1_0["bse"]:

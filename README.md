@@ -50,28 +50,29 @@ an empty build folder in a fresh clone (`runs/release_1_1_build.rst`):
 | revision | verdict | release bars |
 |---|---|---|
 | `bse` | **SIGNOFF PASS**, 28 passed; every project check passed | **passed**: `--release`, 29 passed |
-| `bse_eco1` | SIGNOFF FAIL, 25 passed; failed: `routing`, `lvs`, `parasitics` (2 nets open) | not run |
+| `bse_eco1` | SIGNOFF FAIL, 25 passed; failed: `routing`, `lvs`, `parasitics` (2 nets open); with 4423df8's repair script on the same build, SIGNOFF PASS, 28 passed | not run |
 | `bse_eco2` | not run: its round's route was killed for memory | not run |
 
 The base of that commit is signed off and passes the release bars; it is
 not released, since its revisions are not. Against release 1.0 (sign-off
-figures of both builds; the generator is `flow/scripts/release_table.py`):
+figures of both builds; written by `flow/scripts/release_table.py
+--revisions bse bse_eco1` on the build's folder):
 
-| figure | `bse` 1.0 | `bse` 1.1 |
-|---|---|---|
-| verdict | PASS, 28 passed; release bars 29 | PASS, 28 passed |
-| synthesis cells / placed cells | 105,811 / 112,593 | 106,278 / 113,088 |
-| setup at SS / TT / FF (ps) | +18.3 / +234.7 / +282.2 | +27.2 / +235.7 / +282.9 |
-| hold at SS / TT / FF (ps) | +11.9 / +10.9 / +4.4 | +19.1 / +16.2 / +6.3 |
-| clock skew at SS, mean latency (ps) | 102.2, 406.8 | 81.8, 403.2 |
-| port registers from the mean at SS (ps) | 44.4 | 44.3 |
-| worst clock-pin slew at TT (ps) | 28.4 | 30.6 |
-| IR drop VDD / VSS | 0.98% / 1.07% | 0.98% / 1.09% |
-| power at TT (mW) | 131.6 | 131.7 |
-| wire (um) | 542,068 | 549,413 |
-| accumulate slack at SS (ps) | +433.2 | +352.1 |
-| cells added / moved / removed (round and repair) | ECO stage: nothing to repair | ECO stage: 3 / 0 / 0, 0 Vt swaps |
-| router markers: clearing / sign-off | none / 0 | 6 to 0 in 3 passes / 0 |
+| figure | `bse` 1.0 | `bse` 0a5d689 | `bse_eco1` 1.0 | `bse_eco1` 0a5d689 with 4423df8's repair |
+|---|---|---|---|---|
+| verdict | PASS, 28 passed; release bars 29 | PASS, 28 passed | OPEN, 27 passed (rtl); no release run | PASS, 28 passed |
+| synthesis cells / placed cells | 105,811 / 112,593 | 106,278 / 113,088 | 105,751 / not recorded | 106,353 / 113,286 |
+| setup at SS / TT / FF (ps) | +18.3 / +234.7 / +282.2 | +27.2 / +235.7 / +282.9 | +18.5 / not recorded | +0.8 / +234.6 / +283.1 |
+| hold at SS / TT / FF (ps) | +11.9 / +10.9 / +4.4 | +19.1 / +16.2 / +6.3 | not recorded / +4.4 at FF | +20.4 / +16.5 / +6.5 |
+| clock skew at SS, mean latency (ps) | 102.2, 406.8 | 81.8, 403.2 | not recorded | 81.8, 403.4 |
+| port registers from the mean at SS (ps) | 44.4 | 44.3 | 44.0 to 44.4 | 44.0 |
+| worst clock-pin slew at TT (ps) | 28.4 | 30.6 | not recorded | 30.6 |
+| IR drop VDD / VSS | 0.98% / 1.07% | 0.98% / 1.09% | not recorded | 0.98% / 1.09% |
+| power at TT (mW) | 131.6 | 131.7 | 131.7 | 131.7 |
+| wire (um) | 542,068 | 549,413 | 545,577 | 552,282 |
+| accumulate slack at SS (ps) | +433.2 | +352.1 | +61.3 | +100.3 |
+| cells added / moved / removed (round and repair) | ECO stage: nothing to repair | ECO stage: 3 / 0 / 0, 0 Vt swaps | 459 / 0 / 215 (sign-off's added or moved: 459) | 387 / 0 / 189; repair 0 / 0 / 0, 1 Vt swaps; sign-off's added or moved: 387 |
+| router markers: clearing / sign-off | none / 0 | 6 to 0 in 3 passes / 0 | 104 to 0 / 0 | 111 to 0 in 4 passes; repair 2 to 0 in 2 passes / 0 |
 
 Setup gained 8.9 ps at SS and hold 1.9 ps at FF over release 1.0, from the
 repair margins of the tree and global route stages; skew fell by 20 ps
@@ -91,8 +92,13 @@ repair. `bse_eco2`'s route (14.8 GB) was killed when the base's release
 run ran beside it and `bse_eco1`'s sign-off; `make release` now runs the
 release bars after `make signoff` has ended. With 4423df8's repair script
 in the same clone, ECO 1's repair routed the two nets and its clearing
-took 2 markers to 0; that trial's sign-offs are in
-`runs/release_1_1_build.rst`.
+took 2 markers to 0, and `bse_eco1`'s sign-off then gave **SIGNOFF PASS**,
+28 passed, with `rtl` passing and every register matched (table above,
+`bse_eco1` column). Its setup margin is +0.8 ps at SS, on a path of
+ECO 1's new accumulate logic (release 1.0: +18.5 ps). That is a trial in
+a clone whose working tree held 4423df8's script on 0a5d689, not a
+release build. ECO 2's round on it had reached its clearing when this
+was written; its sign-off has not run.
 
 ## Release 1.0
 
@@ -235,9 +241,14 @@ Open:
   nothing beside it, then `make release`;
 - `bse_eco1` and `bse_eco2` with the RTL's register names: in the build of
   0a5d689 `bse_eco1` failed on two nets that its repair step left open,
-  and `bse_eco2` was not built (above). The fix (4423df8) was tried on that
-  build's ECO 1 only (`runs/release_1_1_build.rst`); it has not run in a
-  build from an empty folder;
+  and `bse_eco2` was not built (above). With the fix (4423df8) on that
+  build, `bse_eco1` signed off; `bse_eco2` did not reach sign-off in the
+  session (`runs/release_1_1_build.rst`). Neither has run in a build from
+  an empty folder with the fix;
+- `bse_eco1`'s setup margin: +0.8 ps at SS on ECO 1's accumulate logic
+  (`u_average.shift[2]` to `write_low[5]`), where its repair step aims at
+  10 ps with threshold voltage swaps alone and made one; release 1.0 had
+  +18.5 ps. Not yet looked into;
 - the accumulate's slack fell from +433.2 to +352.1 ps in the base with
   the new netlist, above its 150 ps reserve; the path's change is not
   traced;
