@@ -135,7 +135,13 @@ Its setup margin is thin: +0.8 ps at SS, on
 ``u_average.shift[2]`` to ``u_average.write_low[5]``, a path of ECO 1's
 new logic (release 1.0's ``bse_eco1``: +18.5 ps). The repair step's
 estimate was +4.04 ps before its one swap; a 10 ps margin is what it aims
-at, and it did not reach it. Hold is +6.5 ps at FF, skew 81.8 ps, wire
+at, and it did not reach it. Sign-off's path (``timing/func/SS/setup.rpt``
+of the revision's run) has 14 cells after the register: the averager's
+RVT inverter, then 13 cells of ECO 1's logic, 12 of them LVT (``_L``) and
+one SLVT. The launch clock reaches ``shift[2]`` at 445.2 ps through the
+ungated tree, and the capture clock reaches ``write_low[5]`` at 381.6 ps
+through the averager's gated tree, 63.6 ps earlier. Why the repair's swap
+pass changed one cell only was not read. Hold is +6.5 ps at FF, skew 81.8 ps, wire
 552,282 um, power 131.7 mW.
 
 ECO 2's round on the fixed ECO 1: synthesis 4.2, cones 1.9, edits 7.1 and
