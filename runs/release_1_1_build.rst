@@ -146,9 +146,18 @@ pass changed one cell only was not read. Hold is +6.5 ps at FF, skew 81.8 ps, wi
 
 ECO 2's round on the fixed ECO 1: synthesis 4.2, cones 1.9, edits 7.1 and
 route 19.8 minutes, then its clearing (242 markers on counted nets at the
-first pass, 99 at the second, 28 at the third at 22:45). The clearing, the
-repair, the finish and ``bse_eco2``'s sign-off had not ended when this
-record was written.
+first pass, 0 after 8 passes), then its repair step: setup -22.03 ps and
+11 slew misses on the estimate, repaired by 57 threshold voltage swaps, 3
+new cells and 23 nets routed again, whose clearing took 7 markers to 0.
+``bse_eco2``'s sign-off on 10 jobs (30 minutes)::
+
+   SIGNOFF PASS bse_eco2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Setup +10.4 / +234.7 / +282.7 ps at SS / TT / FF, hold +20.3 / +16.4 /
++5.1 ps, skew 82.0 ps, port registers 43.7 ps, IR 0.98% / 1.09%, power
+131.7 mW, wire 556,859 um, 254 cells added or moved (at most 500),
+accumulate +97.4 ps from the read registers; every project check passed.
+No release run was made of either revision.
 
 This is not a release build: the base and ECO 1's round before its repair
 were made with 0a5d689's flow, the repair onward with 4423df8's, in a

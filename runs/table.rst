@@ -360,3 +360,11 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0
      - 0 markers on counted nets after clearing; 2 opens
      - not read
+   * - release_1_1_build, same build with 4423df8's repair step: bse_eco1 and bse_eco2
+     - sign-off, SIGNOFF PASS (28) for both; no release run
+     - +0.8 (bse_eco1), +10.4 (bse_eco2) (sign-off)
+     - 0
+     - +6.5 and +5.1 at FF (sign-off)
+     - 0
+     - 0 router markers; DRC passes
+     - not read

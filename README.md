@@ -51,28 +51,27 @@ an empty build folder in a fresh clone (`runs/release_1_1_build.rst`):
 |---|---|---|
 | `bse` | **SIGNOFF PASS**, 28 passed; every project check passed | **passed**: `--release`, 29 passed |
 | `bse_eco1` | SIGNOFF FAIL, 25 passed; failed: `routing`, `lvs`, `parasitics` (2 nets open); with 4423df8's repair script on the same build, SIGNOFF PASS, 28 passed | not run |
-| `bse_eco2` | not run: its round's route was killed for memory | not run |
+| `bse_eco2` | not run: its round's route was killed for memory; with 4423df8's repair script on the same build, SIGNOFF PASS, 28 passed | not run |
 
 The base of that commit is signed off and passes the release bars; it is
 not released, since its revisions are not. Against release 1.0 (sign-off
-figures of both builds; written by `flow/scripts/release_table.py
---revisions bse bse_eco1` on the build's folder):
+figures of both builds; written by `flow/scripts/release_table.py` on the build's folder):
 
-| figure | `bse` 1.0 | `bse` 0a5d689 | `bse_eco1` 1.0 | `bse_eco1` 0a5d689 with 4423df8's repair |
-|---|---|---|---|---|
-| verdict | PASS, 28 passed; release bars 29 | PASS, 28 passed | OPEN, 27 passed (rtl); no release run | PASS, 28 passed |
-| synthesis cells / placed cells | 105,811 / 112,593 | 106,278 / 113,088 | 105,751 / not recorded | 106,353 / 113,286 |
-| setup at SS / TT / FF (ps) | +18.3 / +234.7 / +282.2 | +27.2 / +235.7 / +282.9 | +18.5 / not recorded | +0.8 / +234.6 / +283.1 |
-| hold at SS / TT / FF (ps) | +11.9 / +10.9 / +4.4 | +19.1 / +16.2 / +6.3 | not recorded / +4.4 at FF | +20.4 / +16.5 / +6.5 |
-| clock skew at SS, mean latency (ps) | 102.2, 406.8 | 81.8, 403.2 | not recorded | 81.8, 403.4 |
-| port registers from the mean at SS (ps) | 44.4 | 44.3 | 44.0 to 44.4 | 44.0 |
-| worst clock-pin slew at TT (ps) | 28.4 | 30.6 | not recorded | 30.6 |
-| IR drop VDD / VSS | 0.98% / 1.07% | 0.98% / 1.09% | not recorded | 0.98% / 1.09% |
-| power at TT (mW) | 131.6 | 131.7 | 131.7 | 131.7 |
-| wire (um) | 542,068 | 549,413 | 545,577 | 552,282 |
-| accumulate slack at SS (ps) | +433.2 | +352.1 | +61.3 | +100.3 |
-| cells added / moved / removed (round and repair) | ECO stage: nothing to repair | ECO stage: 3 / 0 / 0, 0 Vt swaps | 459 / 0 / 215 (sign-off's added or moved: 459) | 387 / 0 / 189; repair 0 / 0 / 0, 1 Vt swaps; sign-off's added or moved: 387 |
-| router markers: clearing / sign-off | none / 0 | 6 to 0 in 3 passes / 0 | 104 to 0 / 0 | 111 to 0 in 4 passes; repair 2 to 0 in 2 passes / 0 |
+| figure (build of 0a5d689; revisions with 4423df8's repair step) | `bse` 1.0 | `bse` 0a5d689 + 4423df8 repair | `bse_eco1` 1.0 | `bse_eco1` 0a5d689 + 4423df8 repair | `bse_eco2` 1.0 | `bse_eco2` 0a5d689 + 4423df8 repair |
+|---|---|---|---|---|---|---|
+| verdict | PASS, 28 passed; release bars 29 | PASS, 28 passed | OPEN, 27 passed (rtl); no release run | PASS, 28 passed | PASS, 28 passed; release bars 29 | PASS, 28 passed |
+| synthesis cells / placed cells | 105,811 / 112,593 | 106,278 / 113,088 | 105,751 / not recorded | 106,353 / 113,286 | 105,591 / not recorded | 106,656 / 113,392 |
+| setup at SS / TT / FF (ps) | +18.3 / +234.7 / +282.2 | +27.2 / +235.7 / +282.9 | +18.5 / not recorded | +0.8 / +234.6 / +283.1 | +6.1 / not recorded | +10.4 / +234.7 / +282.7 |
+| hold at SS / TT / FF (ps) | +11.9 / +10.9 / +4.4 | +19.1 / +16.2 / +6.3 | not recorded / +4.4 at FF | +20.4 / +16.5 / +6.5 | not recorded / +4.4 at FF | +20.3 / +16.4 / +5.1 |
+| clock skew at SS, mean latency (ps) | 102.2, 406.8 | 81.8, 403.2 | not recorded | 81.8, 403.4 | not recorded | 82.0, 403.8 |
+| port registers from the mean at SS (ps) | 44.4 | 44.3 | 44.0 to 44.4 | 44.0 | 44.0 to 44.4 | 43.7 |
+| worst clock-pin slew at TT (ps) | 28.4 | 30.6 | not recorded | 30.6 | not recorded | 31.7 |
+| IR drop VDD / VSS | 0.98% / 1.07% | 0.98% / 1.09% | not recorded | 0.98% / 1.09% | not recorded | 0.98% / 1.09% |
+| power at TT (mW) | 131.6 | 131.7 | 131.7 | 131.7 | 131.7 | 131.7 |
+| wire (um) | 542,068 | 549,413 | 545,577 | 552,282 | 549,949 | 556,859 |
+| accumulate slack at SS (ps) | +433.2 | +352.1 | +61.3 | +100.3 | +60.2 | +97.4 |
+| cells added / moved / removed (round and repair) | ECO stage: nothing to repair | ECO stage: 3 / 0 / 0, 0 Vt swaps | 459 / 0 / 215 (sign-off's added or moved: 459) | 387 / 0 / 189; repair 0 / 0 / 0, 1 Vt swaps; sign-off's added or moved: 387 | 238 / 0 / 142 (sign-off's added or moved: 238) | 251 / 0 / 148; repair 3 / 0 / 0, 57 Vt swaps; sign-off's added or moved: 254 |
+| router markers: clearing / sign-off | none / 0 | 6 to 0 in 3 passes / 0 | 104 to 0 / 0 | 111 to 0 in 4 passes; repair 2 to 0 in 2 passes / 0 | 252 to 0 / 0 | 242 to 0 in 8 passes; repair 7 to 0 in 2 passes / 0 |
 
 Setup gained 8.9 ps at SS and hold 1.9 ps at FF over release 1.0, from the
 repair margins of the tree and global route stages; skew fell by 20 ps
@@ -97,8 +96,13 @@ took 2 markers to 0, and `bse_eco1`'s sign-off then gave **SIGNOFF PASS**,
 `bse_eco1` column). Its setup margin is +0.8 ps at SS, on a path of
 ECO 1's new accumulate logic (release 1.0: +18.5 ps). That is a trial in
 a clone whose working tree held 4423df8's script on 0a5d689, not a
-release build. ECO 2's round on it had reached its clearing when this
-was written; its sign-off has not run.
+release build. ECO 2's round then ran on that ECO 1 in the same clone
+(clearing 242 markers to 0 in 8 passes; repair from setup -22.03 ps by 57
+threshold voltage swaps and 3 hold buffers, 23 nets routed, 7 markers
+cleared) and `bse_eco2` gave **SIGNOFF PASS**, 28 passed, setup +10.4 ps
+at SS, hold +5.1 ps at FF. So all three revisions signed off on one
+layout chain, but not in one build of one commit: that build is the next
+step, with `make release` after it.
 
 ## Release 1.0
 
@@ -242,9 +246,9 @@ Open:
 - `bse_eco1` and `bse_eco2` with the RTL's register names: in the build of
   0a5d689 `bse_eco1` failed on two nets that its repair step left open,
   and `bse_eco2` was not built (above). With the fix (4423df8) on that
-  build, `bse_eco1` signed off; `bse_eco2` did not reach sign-off in the
-  session (`runs/release_1_1_build.rst`). Neither has run in a build from
-  an empty folder with the fix;
+  build, `bse_eco1` and `bse_eco2` both signed off
+  (`runs/release_1_1_build.rst`); neither has run in a build from an empty
+  folder with the fix, and neither had a release run;
 - `bse_eco1`'s setup margin: +0.8 ps at SS on ECO 1's accumulate logic
   (`u_average.shift[2]` to `write_low[5]`), where its repair step aims at
   10 ps with threshold voltage swaps alone and made one; release 1.0 had
@@ -334,9 +338,8 @@ from an empty folder and the trial of commit 4423df8's repair script on it
 (`runs/release_1_1_build.rst`), from the build of 69e9c3f
 (`runs/rebuild_rtl_names.rst`) and from the runs of
 `runs/release_1_1_fixes.rst` and `runs/wire_length.rst`. CI (`make ci
-THREADS=4` in a fresh clone of c8cc70a with an empty HOME) passed every
-part in 726 s; later commits change the ECO stage, the make file's
-`release` target, scripts that CI does not run, records and this file.
+THREADS=6` in a fresh clone of 7dc51aa with an empty HOME) passed every
+part in 818 s; later commits change only records and this file.
 The other figures come from the release build of release 1.0 (commits
 cb36319 to 35318d9, `runs/clean_build.rst`). Its base figures equal those
 of the earlier clean builds and of closure run 2 (commit 4831cb5).
