@@ -9,22 +9,27 @@ full-height M7 corridors are left free for the chip's buses. The chip
 connects the block at pins on the west, south and north edges, feeds it from
 M8, and times it with the Liberty models of the hand-off.
 
-Every figure below names the run that produced it. Two runs are cited.
-The closure run is a ``make signoff`` on an empty build folder with the
+Every figure below names the run that produced it. Release 1.1 delivers
+the views of its release build, a ``make signoff`` of commit 5aca4a6 from
+an empty build folder (run record "Release build of release 1.1"), and
+the figures of the clock trees, port budgets, scan chains, hand-off test
+and revisions below are that build's. Its floorplan, pins, corridors and
+straps are release 1.0's. Earlier runs are cited where a figure was read
+on them alone. The closure run is a ``make signoff`` on an empty build folder with the
 flow of commit 7275f61 and the RTL of commit dd4d381 (run record "Closure
 run to GDS and sign-off"). It missed hold on one scan input. Closure run 2
 is the ``make signoff`` of commit 4831cb5 on the same RTL (run record
 "Closure run 2"), which took the closure run's floorplan, grid and clock
 trees, routed the block again with more hold margin on the scan inputs and
 gave SIGNOFF PASS for ``bse``, and a release run of its build passed the
-release bars. Release 1.0 delivers the views of the release build below. A ``make
+release bars. Release 1.0 delivered the views of its own release build. A ``make
 signoff`` of commit 4fd8cf7 from an empty build folder later rebuilt the
 base with the same sign-off figures, passed the release bars too and wrote
 the same views but for their time stamps (run record "Base from an empty
 build folder"). The release build, a third ``make signoff`` from an empty
 build folder (same run record, "Third build from an empty folder: release
 1.0"), gave the base the same figures and the release bars again, and
-built both revisions whose figures are given under Revisions below.
+built both revisions of release 1.0.
 Pins, corridors, straps and clock trees are the same in both runs, and a
 figure read on the closure run alone says so. Power and IR figures are
 estimates, because the macros have typical-only Liberty views.
@@ -329,8 +334,9 @@ uncertainty and 5% of on-chip variation early and late (10% on the macros).
 
 Each clock has one tree inside the block. Its insertion delay, from the
 clock pin to the registers that the port budgets count from, is the
-following in ``func`` (closure run 2, hand-off sessions with one corner
-each, extracted wires and the driving cell):
+following in ``func`` (release 1.1's build, hand-off sessions with one
+corner each, extracted wires and the driving cell;
+``reports/clocks_func_*.txt`` of the hand-off folder):
 
 .. list-table::
    :header-rows: 1
@@ -341,20 +347,20 @@ each, extracted wires and the driving cell):
      - ``reg_clk`` registers
      - ``reg_clk`` mean
    * - SS
-     - 364.5 to 466.7 ps
-     - 406.8 ps
-     - 77.2 to 81.5 ps
-     - 79.1 ps
+     - 372.1 to 453.9 ps
+     - 403.2 ps
+     - 76.8 to 80.0 ps
+     - 78.2 ps
    * - TT
-     - 277.3 to 349.3 ps
-     - 306.5 ps
-     - 56.1 to 59.9 ps
-     - 57.7 ps
+     - 281.1 to 342.1 ps
+     - 303.5 ps
+     - 55.5 to 58.5 ps
+     - 56.9 ps
    * - FF
-     - 224.9 to 283.8 ps
-     - 250.0 ps
-     - 44.3 to 48.1 ps
-     - 45.8 ps
+     - 229.3 to 282.3 ps
+     - 247.4 ps
+     - 43.7 to 46.8 ps
+     - 45.2 ps
 
 The Liberty models carry this delay in their arcs, so the chip's timing
 needs no latency figure for the block. The chip's clock tree must take the
@@ -412,17 +418,18 @@ to the first stages of its reset synchronizers, with no hold check.
 The hand-off SDC gives the same budgets against the clock pins, with the
 clock arrival at the reference register added in. Its ``-max`` delays take
 the late arrival at SS and its ``-min`` delays the early arrival at FF, the
-corners where setup and hold are signed off. For ``func`` in closure run 2
-the reference arrivals are 435.8 ps (late, SS) and 232.8 ps (early, FF) on
-``clk``, and 85.5 ps and 42.4 ps on ``reg_clk``. ``fe0_i`` thus reads
-``-max 785.8`` and ``-min 232.8``, and ``reg_rdata`` reads ``-max 1514.5``
-and ``-min -42.4``.
+corners where setup and hold are signed off. For ``func`` in release
+1.1's build the reference arrivals are 433.2 ps (late, SS) and 230.1 ps
+(early, FF) on ``clk``, and 84.4 ps and 41.7 ps on ``reg_clk``. ``fe0_i``
+thus reads ``-max 783.2`` and ``-min 230.1``, and ``reg_rdata`` reads
+``-max 1515.6`` and ``-min -41.7``.
 
 Timed flat at a corner where a bound was not resolved, the hand-off SDC
 moves that bound by the difference in the reference arrival between the
-corners. At SS, for example, the hold bounds of ``bse_func.sdc`` lie
-145.0 ps earlier than the block's own, and the worst hold slack reads
--74.9 ps where the block's own constraints give +11.9 ps (closure run 2). The per-corner files in
+corners. At SS, for example, the hold bounds of ``bse_func.sdc`` on
+``clk`` lie 143.0 ps earlier than the block's own, and the worst hold
+slack reads -123.9 ps where the block's own constraints give +19.1 ps
+(release 1.1's build). The per-corner files in
 ``reports/`` of the hand-off folder (``bse_func_ss.sdc`` and the others)
 hold the exact bounds of each corner.
 
@@ -441,27 +448,31 @@ has an inverted output, so a chain with an odd number of stages inverts.
      - clock
      - length
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 15
      - ``clk``
      - 997
      - inverted
-   * - 3, 6, 9, 12, 15
+   * - 0, 3, 6, 9, 12
      - ``clk``
-     - 998
+     - 996
      - true
    * - 16
      - ``reg_clk``
      - 94
      - true
 
-The lengths and polarities are those of closure run 2's final database,
-whose chain list and order file stand in the build folder
+The lengths and polarities are those of release 1.1's base, whose chain
+list and order file stand in the build folder
 (``build/flow/final_scan_chains.txt`` and ``final_scan_order.txt``).
 Stitching runs again in every pass, so each layout writes its own. The
-project's shift simulation of closure run 2's netlist passed through all
-17 chains (16,051 flip-flops), every bit coming out as shifted in.
+project's shift simulation of that netlist passed through all 17 chains
+(16,041 flip-flops), every bit coming out as shifted in; ``bse_eco2``'s
+chains hold 16,058 (lengths 94 to 1,004), and its shift simulation passed
+too.
 
-Every scan input meets hold in closure run 2. The first flip-flop of
+Every scan input meets hold in release 1.1's sign-off of all three
+revisions, at every corner of both modes. The text below is closure run
+2's, where the hold repair of the scan inputs was set. The first flip-flop of
 chain 1 (``u_fft.u_twiddle_a.bank_write_data[30]``) sits behind the twiddle
 A clock gate, and its clock arrives at SS about 65 ps after that of the
 reference register from which the budget of ``scan_in[1]`` counts. In the
@@ -686,8 +697,8 @@ at 12 of the 17 scan inputs and at 16 of the scan outputs (first full pass).
 For the model alone, ``scan_en`` is therefore held at 1 at the scan
 flip-flops and left free at the clock gates, and every scan pin keeps its
 arcs. The shift SDC keeps the mode as written, so its reference is the mean
-over the 1,054 ungated ``clk`` registers (415.9 ps at SS in the closure run,
-against 406.9 ps over all of them in ``func``), and OpenSTA leaves the gated
+over the 1,054 ungated ``clk`` registers (417.0 ps at SS in release 1.1's
+build, against 403.2 ps over all of them in ``func``), and OpenSTA leaves the gated
 registers untimed when it reads it. The sign-off times them.
 
 Every hand-off SDC is checked in a fresh OpenSTA session, without the
@@ -703,10 +714,11 @@ bound is resolved there.
 Hand-off test
 ~~~~~~~~~~~~~
 
-Closure run 2's ``make signoff`` wrote the base revision's views with
-10 threads from its final database, SPEF, netlist and GDS, while its
-sign-off ran beside them. It wrote every file in 9 minutes, and every
-check passed. A second ``make handoff`` only hashes the inputs.
+Release 1.1's ``make signoff`` wrote the base revision's views from its
+final database, SPEF, netlist and GDS, while its sign-off and the ECO 1
+round ran beside them. It wrote every file in 11.6 minutes, and every
+check passed (``reports/times.txt`` and the check logs of the hand-off
+folder). A second ``make handoff`` only hashes the inputs.
 
 .. list-table::
    :header-rows: 1
@@ -718,25 +730,25 @@ check passed. A second ``make handoff`` only hashes the inputs.
      - under 1
      -
    * - ``bse.lef``
-     - 24
+     - 25
      - nine corridors open, 1,941 free M7 tracks
    * - ``bse_func_ss.lib``, ``_tt``, ``_ff``
-     - 77, 66, 65
+     - 87, 94, 75
      - every port of the netlist a pin, bus bits included
    * - ``bse_shift_ss.lib``, ``_tt``, ``_ff``
-     - 67, 71, 70
+     - 90, 74, 87
      - every scan pin with its arcs
    * - ``bse_func.sdc`` in OpenSTA at SS and FF
-     - 31, 33
-     - 466 port delays, all numbers, setup +18.27 ps at SS and hold
-       +4.39 ps at FF
+     - 43, 39
+     - 466 port delays, all numbers, setup +27.23 ps at SS and hold
+       +6.31 ps at FF
    * - ``bse_shift.sdc`` in OpenSTA at SS and FF
-     - 28, 27
-     - 466 port delays, all numbers, setup +790.20 ps at SS and hold
-       +13.24 ps at FF, the gated registers untimed
+     - 41, 39
+     - 466 port delays, all numbers, setup +787.51 ps at SS and hold
+       +10.64 ps at FF, the gated registers untimed
 
 In each of the four OpenSTA sessions all 235 data ports took the slack of
-the original constraints within 0.0001 ps, and no warning was printed.
+the original constraints within 0.0005 ps, and no warning was printed.
 
 The checks were also run once on bad inputs, before the closure run, and
 each failed. The constraint checks then read the views of the first full
@@ -805,12 +817,10 @@ The ECO revisions change logic in the averager and the control unit and the
 wiring around it, and keep the base's pins, clock trees, placement and
 outline. Each has its own timing models, abstract and parasitics from its
 own layout, written by the same scripts as the base's, and every hand-off
-constraint check passed on them. ``bse_eco2`` is signed off. ``bse_eco1``
-is not: its ``rtl`` check stops on 8 compare points that never toggle,
-listed with a ``tool:`` reason and a stand-in (run record "Sign-off of the
-ECO revisions"), and every other check, ``routing`` and ``drc`` among them,
-passes. Each round's clearing step left no router marker on the nets it
-routed. The figures of the release build:
+constraint check passed on them. All three are signed off in release 1.1
+(in release 1.0 ``bse_eco1`` was not, on its ``rtl`` row). Each round's
+clearing step left no router marker on the nets it routed. The figures of
+release 1.1's build:
 
 .. list-table::
    :header-rows: 1
@@ -821,18 +831,18 @@ routed. The figures of the release build:
      - ``bse_eco2``
    * - sign-off
      - SIGNOFF PASS
-     - SIGNOFF OPEN (``rtl``, tool row)
+     - SIGNOFF PASS
      - SIGNOFF PASS
    * - setup at SS / hold at FF, ``func`` (ps)
-     - +18.3 / +4.4
-     - +18.5 / +4.4
-     - +6.1 / +4.4
+     - +27.2 / +6.3
+     - +0.8 / +6.5
+     - +10.4 / +5.1
    * - ``clk`` mean arrival at SS (ps)
-     - 406.8
-     - 407.2
-     - 407.5
+     - 403.2
+     - 403.4
+     - 403.8
    * - power at TT on the workload (mW)
-     - 131.6
+     - 131.7
      - 131.7
      - 131.7
    * - free M7 tracks in the corridors
@@ -840,6 +850,6 @@ routed. The figures of the release build:
      - 1,941
      - 1,941
    * - scan chains (flip-flops)
-     - 94 to 998
-     - 94 to 998
-     - 94 to 1,006
+     - 94 to 997
+     - 94 to 997
+     - 94 to 1,004

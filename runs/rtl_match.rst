@@ -167,6 +167,13 @@ random cycles never move these 72 points, which are zero in both designs
 once written, and that the check does not ask them to, because no
 ``[[retimed]]`` list is left.
 
+Correction, from the release build of release 1.1 (run record "Release
+build of release 1.1"): there the 72 points are spread over the delay lines
+of stages 1 to 5, 32, 16, 8, 8 and 8 bits, in all three revisions
+(``rtl/points.txt`` of each sign-off). The trial's own ``points.txt`` was
+not kept, so the statement above that they all lie in stage 1 and that
+stages 2 to 5 are proved is not borne out by any list kept.
+
 The flip-flops only in the netlist are the read side of the same pad bits
 (``read_data``, ``slot`` and ``head`` of the five lines), which the check's
 reading of the RTL removes because nothing reads them, the lines'

@@ -196,7 +196,7 @@ def revision(build, name):
     if name == "bse":
         stage = changes(build / "flow" / "eco" / "changes.txt")
         row["cells added / moved / removed (round and repair)"] = (
-            "ECO stage: " + (f"{stage['added']} / {stage['moved']} / {stage['removed']}, {stage['resized']} Vt swaps"
+            "ECO stage: " + (f"{stage['added']} / {stage['moved']} / {stage['removed']}, {stage['resized']} resized"
                              if stage else "no repair"))
         clear = clearing(build / "flow" / "eco" / "clear.log")
     else:
@@ -205,7 +205,7 @@ def revision(build, name):
         rep = changes(build / f"eco{n}" / "repair" / "changes.txt")
         text = f"{rnd['added']} / {rnd['moved']} / {rnd['removed']}"
         if rep:
-            text += f"; repair {rep['added']} / {rep['moved']} / {rep['removed']}, {rep['resized']} Vt swaps"
+            text += f"; repair {rep['added']} / {rep['moved']} / {rep['removed']}, {rep['resized']} resized"
         else:
             text += "; no repair"
         text += f"; sign-off's added or moved: {int(f('eco_cells_added_moved'))}"
