@@ -9,11 +9,13 @@ full-height M7 corridors are left free for the chip's buses. The chip
 connects the block at pins on the west, south and north edges, feeds it from
 M8, and times it with the Liberty models of the hand-off.
 
-Every figure below names the run that produced it. Release 1.1 delivers
-the views of its release build, a ``make signoff`` of commit 5aca4a6 from
-an empty build folder (run record "Release build of release 1.1"), and
-the figures of the clock trees, port budgets, scan chains, hand-off test
-and revisions below are that build's. Its floorplan, pins, corridors and
+Every figure below names the run that produced it. The figures of the
+clock trees, port budgets, scan chains, hand-off test and revisions below
+are those of the build of commit 5aca4a6 from an empty build folder (run
+record "Build of 5aca4a6 for release 1.1"), in which all three revisions
+gave SIGNOFF PASS and the base passed the release bars. Release 1.1 is not
+declared, since the release runs of the two ECO revisions failed, and
+release 1.0's views remain the latest released. Its floorplan, pins, corridors and
 straps are release 1.0's. Earlier runs are cited where a figure was read
 on them alone. The closure run is a ``make signoff`` on an empty build folder with the
 flow of commit 7275f61 and the RTL of commit dd4d381 (run record "Closure
@@ -334,7 +336,7 @@ uncertainty and 5% of on-chip variation early and late (10% on the macros).
 
 Each clock has one tree inside the block. Its insertion delay, from the
 clock pin to the registers that the port budgets count from, is the
-following in ``func`` (release 1.1's build, hand-off sessions with one
+following in ``func`` (the build of 5aca4a6, hand-off sessions with one
 corner each, extracted wires and the driving cell;
 ``reports/clocks_func_*.txt`` of the hand-off folder):
 
@@ -429,7 +431,7 @@ moves that bound by the difference in the reference arrival between the
 corners. At SS, for example, the hold bounds of ``bse_func.sdc`` on
 ``clk`` lie 143.0 ps earlier than the block's own, and the worst hold
 slack reads -123.9 ps where the block's own constraints give +19.1 ps
-(release 1.1's build). The per-corner files in
+(the build of 5aca4a6). The per-corner files in
 ``reports/`` of the hand-off folder (``bse_func_ss.sdc`` and the others)
 hold the exact bounds of each corner.
 
@@ -461,7 +463,7 @@ has an inverted output, so a chain with an odd number of stages inverts.
      - 94
      - true
 
-The lengths and polarities are those of release 1.1's base, whose chain
+The lengths and polarities are those of the base of the build of 5aca4a6, whose chain
 list and order file stand in the build folder
 (``build/flow/final_scan_chains.txt`` and ``final_scan_order.txt``).
 Stitching runs again in every pass, so each layout writes its own. The
@@ -470,8 +472,8 @@ project's shift simulation of that netlist passed through all 17 chains
 chains hold 16,058 (lengths 94 to 1,004), and its shift simulation passed
 too.
 
-Every scan input meets hold in release 1.1's sign-off of all three
-revisions, at every corner of both modes. The text below is closure run
+Every scan input meets hold in the sign-off of all three
+revisions of the build of 5aca4a6, at every corner of both modes. The text below is closure run
 2's, where the hold repair of the scan inputs was set. The first flip-flop of
 chain 1 (``u_fft.u_twiddle_a.bank_write_data[30]``) sits behind the twiddle
 A clock gate, and its clock arrives at SS about 65 ps after that of the
@@ -697,8 +699,8 @@ at 12 of the 17 scan inputs and at 16 of the scan outputs (first full pass).
 For the model alone, ``scan_en`` is therefore held at 1 at the scan
 flip-flops and left free at the clock gates, and every scan pin keeps its
 arcs. The shift SDC keeps the mode as written, so its reference is the mean
-over the 1,054 ungated ``clk`` registers (417.0 ps at SS in release 1.1's
-build, against 403.2 ps over all of them in ``func``), and OpenSTA leaves the gated
+over the 1,054 ungated ``clk`` registers (417.0 ps at SS in the build of
+5aca4a6, against 403.2 ps over all of them in ``func``), and OpenSTA leaves the gated
 registers untimed when it reads it. The sign-off times them.
 
 Every hand-off SDC is checked in a fresh OpenSTA session, without the
@@ -714,7 +716,7 @@ bound is resolved there.
 Hand-off test
 ~~~~~~~~~~~~~
 
-Release 1.1's ``make signoff`` wrote the base revision's views from its
+The ``make signoff`` of 5aca4a6 wrote the base revision's views from its
 final database, SPEF, netlist and GDS, while its sign-off and the ECO 1
 round ran beside them. It wrote every file in 11.6 minutes, and every
 check passed (``reports/times.txt`` and the check logs of the hand-off
@@ -817,10 +819,11 @@ The ECO revisions change logic in the averager and the control unit and the
 wiring around it, and keep the base's pins, clock trees, placement and
 outline. Each has its own timing models, abstract and parasitics from its
 own layout, written by the same scripts as the base's, and every hand-off
-constraint check passed on them. All three are signed off in release 1.1
-(in release 1.0 ``bse_eco1`` was not, on its ``rtl`` row). Each round's
+constraint check passed on them. All three gave SIGNOFF PASS in the build
+of 5aca4a6 (in release 1.0 ``bse_eco1`` was not signed off, on its ``rtl``
+row); the release runs of the two ECO revisions failed there on ``rtl``. Each round's
 clearing step left no router marker on the nets it routed. The figures of
-release 1.1's build:
+the build of 5aca4a6:
 
 .. list-table::
    :header-rows: 1

@@ -368,3 +368,27 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0
      - 0 router markers; DRC passes
      - not read
+   * - release_1_1, make signoff of 5aca4a6 from an empty folder (build for release 1.1): base
+     - sign-off, SIGNOFF PASS (28), release bars passed (29)
+     - +27.2 (sign-off)
+     - 0
+     - +6.3 at FF (sign-off)
+     - 0
+     - 0 router markers; DRC passes
+     - cell area 15,990
+   * - release_1_1, same build: bse_eco1
+     - sign-off, SIGNOFF PASS (28), release bars failed (rtl)
+     - +0.8 (sign-off)
+     - 0
+     - +6.5 at FF (sign-off)
+     - 0
+     - 0 router markers; DRC passes
+     - cell area 16,010
+   * - release_1_1, same build: bse_eco2
+     - sign-off, SIGNOFF PASS (28), release bars failed (rtl)
+     - +10.4 (sign-off)
+     - 0
+     - +5.1 at FF (sign-off)
+     - 0
+     - 0 router markers; DRC passes
+     - cell area 16,025

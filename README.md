@@ -13,8 +13,9 @@ ASAP7 at a 1.0 GHz sample clock, with 18 SRAM macros.
 ![placed cells by unit with each FFT stage in its own shade, labelled macros, M7 corridors and M7 supply straps of the base of the build of 0a5d689, without fill](doc/units.png)
 
 The picture is drawn by `flow/scripts/unit_picture.py` (`make
-unit_picture`) from the base's final DEF of the build of commit 0a5d689,
-whose base is signed off. Cells are coloured by unit, and
+unit_picture`) from the base's final DEF of the build of commit 0a5d689;
+drawn from the base of the build of 5aca4a6, it is the same file byte
+for byte. Cells are coloured by unit, and
 the eleven FFT stages (S1 to S11) alternate light and dark shades from cyan
 to violet, each with the rotator or the multiplier that follows it. Samples
 enter at the west edge, run through stages 1 to 5 along the south edge
@@ -24,40 +25,43 @@ macro is labelled, a delay-line macro by its stage and framed in the stage's
 shade. The nine M7 corridors are hatched, with the M7 supply straps between
 them.
 
-## Since release 1.0
+## Since release 1.0: the build of 5aca4a6
 
-Release 1.0 (commit 5e32c95) is the latest release. To rebuild it, check
-out that commit and run `make signoff THREADS=10` from an empty build
-folder. Release 1.1 is not declared: no build of one commit has yet signed
-off all three revisions.
+Release 1.0 (commit 5e32c95) is the latest release. Release 1.1 is not
+declared. One `make signoff THREADS=10 SIGNOFF_ARGS=--record` of commit
+5aca4a6, started at 00:12 in a fresh clone whose `build/` was an empty
+folder and run to its end with the clone unchanged, gave SIGNOFF PASS for
+all three revisions, and the base passed the release bars; the release
+runs of `bse_eco1` and `bse_eco2` failed on `rtl` (`runs/release_1_1.rst`).
+Every figure of this section comes from that build, except the "1.0"
+columns.
 
-In release 1.0 the `rtl` check matched no flip-flop to 8 RTL registers,
-the top bits of FFT multiplier A's aligned sum, and stopped on them in
-`bse_eco1`. Synthesis read the RTL's unpacked register arrays as memories,
-widened them and named their flip-flops by the flat bit of a widened word
-(`runs/rtl_match.rst`). The flow now maps those arrays to one register per
-word before synthesis, every flip-flop keeps its RTL name, the
-`[[retimed]]` lists are gone, and `bse_eco1`'s `rtl` row is out of
-`signoff/pending`. That netlist's first layout (commit 69e9c3f) signed off
-no revision (`runs/rebuild_rtl_names.rst`); the fixes that followed are in
-`runs/release_1_1_fixes.rst`.
+| revision | sign-off | release bars (`--release`) | hand-off views |
+|---|---|---|---|
+| `bse` (base) | **SIGNOFF PASS**, 28 passed; every project check passed | **passed**: SIGNOFF PASS, 29 passed | `build/handoff/bse` |
+| `bse_eco1` (ECO 1) | **SIGNOFF PASS**, 28 passed; every project check passed | **failed**: SIGNOFF FAIL, 28 passed; failed: `rtl` | `build/handoff/bse_eco1` |
+| `bse_eco2` (ECO 1 and ECO 2) | **SIGNOFF PASS**, 28 passed; every project check passed | **failed**: SIGNOFF FAIL, 28 passed; failed: `rtl` | `build/handoff/bse_eco2` |
 
-### The build of 0a5d689
+In the sign-off runs `rtl` passes in all three with every RTL register
+matched to a flip-flop of its name; in each, 72 compare points rest on
+random cycles, all of them bits of the delay lines' `write_data` in FFT
+stages 1 to 5 (32, 16, 8, 8 and 8). In the release runs of the two
+revisions, on the same netlists, layouts and RTL, the check also read the
+RTL a second time with Yosys's coarse optimisation and memory mapping
+(its folder `rtl/read_slang-optimised`, absent from every other run of
+this build), found no partner for 160 and 157 RTL registers (the stage 2
+delay line's `read_row` among them) and 239 and 234 flip-flops, and
+failed 460 and 459 registers' next states and 31 macro inputs. Why it took
+that reading only there has not been found; the two release runs ran
+side by side beside other jobs, and `bse_eco1`'s used a conflict limit of
+100 in its last ABC call where every other run used 3,000. The next step
+is each revision's release run alone. `signoff/pending` is empty.
 
-`make signoff THREADS=10 SIGNOFF_ARGS=--record` of commit 0a5d689 ran from
-an empty build folder in a fresh clone (`runs/release_1_1_build.rst`):
+Against release 1.0 (sign-off figures of release 1.0's release build and
+of this build; the table is written by `python3
+flow/scripts/release_table.py --build build` on this build's folder):
 
-| revision | verdict | release bars |
-|---|---|---|
-| `bse` | **SIGNOFF PASS**, 28 passed; every project check passed | **passed**: `--release`, 29 passed |
-| `bse_eco1` | SIGNOFF FAIL, 25 passed; failed: `routing`, `lvs`, `parasitics` (2 nets open); with 4423df8's repair script on the same build, SIGNOFF PASS, 28 passed | not run |
-| `bse_eco2` | not run: its round's route was killed for memory; with 4423df8's repair script on the same build, SIGNOFF PASS, 28 passed | not run |
-
-The base of that commit is signed off and passes the release bars; it is
-not released, since its revisions are not. Against release 1.0 (sign-off
-figures of both builds; written by `flow/scripts/release_table.py` on the build's folder):
-
-| figure (build of 0a5d689; revisions with 4423df8's repair step) | `bse` 1.0 | `bse` 0a5d689 + 4423df8 repair | `bse_eco1` 1.0 | `bse_eco1` 0a5d689 + 4423df8 repair | `bse_eco2` 1.0 | `bse_eco2` 0a5d689 + 4423df8 repair |
+| figure | `bse` 1.0 | `bse` 1.1 | `bse_eco1` 1.0 | `bse_eco1` 1.1 | `bse_eco2` 1.0 | `bse_eco2` 1.1 |
 |---|---|---|---|---|---|---|
 | verdict | PASS, 28 passed; release bars 29 | PASS, 28 passed | OPEN, 27 passed (rtl); no release run | PASS, 28 passed | PASS, 28 passed; release bars 29 | PASS, 28 passed |
 | synthesis cells / placed cells | 105,811 / 112,593 | 106,278 / 113,088 | 105,751 / not recorded | 106,353 / 113,286 | 105,591 / not recorded | 106,656 / 113,392 |
@@ -70,114 +74,110 @@ figures of both builds; written by `flow/scripts/release_table.py` on the build'
 | power at TT (mW) | 131.6 | 131.7 | 131.7 | 131.7 | 131.7 | 131.7 |
 | wire (um) | 542,068 | 549,413 | 545,577 | 552,282 | 549,949 | 556,859 |
 | accumulate slack at SS (ps) | +433.2 | +352.1 | +61.3 | +100.3 | +60.2 | +97.4 |
-| cells added / moved / removed (round and repair) | ECO stage: nothing to repair | ECO stage: 3 / 0 / 0, 0 Vt swaps | 459 / 0 / 215 (sign-off's added or moved: 459) | 387 / 0 / 189; repair 0 / 0 / 0, 1 Vt swaps; sign-off's added or moved: 387 | 238 / 0 / 142 (sign-off's added or moved: 238) | 251 / 0 / 148; repair 3 / 0 / 0, 57 Vt swaps; sign-off's added or moved: 254 |
+| cells added / moved / removed (round and repair) | ECO stage: nothing to repair | ECO stage: 3 / 0 / 0, 0 resized | 459 / 0 / 215 (sign-off's added or moved: 459) | 387 / 0 / 189; repair 0 / 0 / 0, 1 resized; sign-off's added or moved: 387 | 238 / 0 / 142 (sign-off's added or moved: 238) | 251 / 0 / 148; repair 3 / 0 / 0, 57 resized; sign-off's added or moved: 254 |
 | router markers: clearing / sign-off | none / 0 | 6 to 0 in 3 passes / 0 | 104 to 0 / 0 | 111 to 0 in 4 passes; repair 2 to 0 in 2 passes / 0 | 252 to 0 / 0 | 242 to 0 in 8 passes; repair 7 to 0 in 2 passes / 0 |
 
-Setup gained 8.9 ps at SS and hold 1.9 ps at FF over release 1.0, from the
-repair margins of the tree and global route stages; skew fell by 20 ps
-after the tree stage moved registers off trunk nets. The accumulate's
-slack fell by 81 ps, to +352.1 ps against its 150 ps reserve, with the
-netlist of the RTL's register names (69e9c3f: +356.0 ps); we have not
-traced that path's change. Wire is 1.4% longer than release 1.0's; the
-13% of 69e9c3f came in at that build's tree and global route stages, not
-from the netlist (`runs/wire_length.rst`). The port registers are still
-44.3 ps from the mean, within the 50 ps limit and above the 40 ps aimed at.
+Stage times of the build, in minutes (`build/flow/times.log` and each
+round's `times.log`; the base on 10 threads, each round on 7 beside the
+sign-off of the revision before it on 6 jobs):
 
-`bse_eco1` failed because its round's repair step swapped one buffer's
-threshold voltage, `repair_timing` removed the wires of the buffer's two
-nets, and the step, taking a swap to keep its wires, routed nothing.
-Commit 4423df8 routes every signal net left without wires after the
-repair. `bse_eco2`'s route (14.8 GB) was killed when the base's release
-run ran beside it and `bse_eco1`'s sign-off; `make release` now runs the
-release bars after `make signoff` has ended. With 4423df8's repair script
-in the same clone, ECO 1's repair routed the two nets and its clearing
-took 2 markers to 0, and `bse_eco1`'s sign-off then gave **SIGNOFF PASS**,
-28 passed, with `rtl` passing and every register matched (table above,
-`bse_eco1` column). Its setup margin is +0.8 ps at SS, on a path of
-ECO 1's new accumulate logic (release 1.0: +18.5 ps). That is a trial in
-a clone whose working tree held 4423df8's script on 0a5d689, not a
-release build. ECO 2's round then ran on that ECO 1 in the same clone
-(clearing 242 markers to 0 in 8 passes; repair from setup -22.03 ps by 57
-threshold voltage swaps and 3 hold buffers, 23 nets routed, 7 markers
-cleared) and `bse_eco2` gave **SIGNOFF PASS**, 28 passed, setup +10.4 ps
-at SS, hold +5.1 ps at FF. So all three revisions signed off on one
-layout chain, but not in one build of one commit: that build is the next
-step, with `make release` after it.
+| step | minutes |
+|---|---|
+| base: synthesis, scan, floorplan, grid / placement / scan stitching, tree, global route | 6.5 / 4.0 / 13.2 |
+| base: detailed route / ECO stage / finish and GDS | 39.9 / 14.2 / 4.8 |
+| base: synthesis to GDS | 82.7 |
+| base's sign-off beside the ECO 1 round (synthesis 4.2, cones 1.6, edits 4.7, route 8.8, clearing 13.7, repair 11.8, finish and GDS 4.5) | 49.4 |
+| `bse_eco1`'s sign-off beside the ECO 2 round (synthesis 4.6, cones 2.3, edits 5.3, route 13.4, clearing 34.2, repair 18.6, finish and GDS 4.5) | 83.1 |
+| `bse_eco2`'s sign-off | 34.8 |
+| whole `make signoff` | 250.0 |
+| release runs: `bse` (4 jobs) / `bse_eco1` (4 jobs, second start) / `bse_eco2` (6 jobs) | 60.6 / 68.4 / 53.5 |
+
+### What changed since release 1.0, and why
+
+- Synthesis maps the RTL's unpacked register arrays to one register per
+  word before its coarse pass, so that every flip-flop keeps its RTL
+  name. In release 1.0 the `rtl` check found no flip-flop for 8 registers
+  (the top bits of FFT multiplier A's aligned sum, named by the flat bit
+  of a widened memory word) and stopped on them in `bse_eco1`, which was
+  therefore not signed off (`runs/rtl_match.rst`). The `[[retimed]]`
+  lists are gone.
+- The new netlist's first layout missed port skew, two slews and the die
+  area (`runs/rebuild_rtl_names.rst`). The floorplan now keeps release
+  1.0's core; the clock tree stage moves registers off trunk nets and a
+  lone or gated port register onto the tree nearest the mean, and repairs
+  setup to 15 ps after the tree and 10 ps after global route
+  (`runs/release_1_1_fixes.rst`).
+- The ECO stage repairs a routed database that meets timing but misses a
+  margin or a limit (setup under 10 ps by threshold voltage swaps alone,
+  hold under 5 ps, a slew or capacitance miss, a port register over 40 ps
+  from the mean by a delay in front of the port subtree), clears the
+  router markers of its repair route, and routes again every net that the
+  repair left without wires (in the build of 0a5d689 a swap left two nets
+  of `bse_eco1` open; `runs/release_1_1_build.rst`).
+- `make release` runs the three release runs once `make signoff` has
+  ended.
+
+Setup at SS gained 8.9 ps in the base and 4.3 ps in `bse_eco2`, hold at FF
+1.9 ps in the base, from the tree and global route stages' margins; skew
+fell by 20 ps. Three margins are thinner, each with its cause traced in the
+run record: `bse_eco1`'s setup (+0.8 ps against release 1.0's +18.5; its
+repair step timed its one threshold voltage swap with the swapped buffer's
+two nets unrouted, and the register's output net, as routed again, costs
+the sibling branch about 10 ps), the accumulate's slack in the base
+(+352.1 against +433.2 ps, 202 ps above its reserve: the path's data take
+110 ps longer, on cells that no repair sizes at that slack), and the wire
+(1.4% longer; the two netlists place within 0.3% of each other and route
+globally within 1.2%, `runs/wire_length.rst`).
+The port registers stay at 44.3 ps from the mean (aim 40, limit 50).
+
+Release 1.0 (commit 5e32c95) can be rebuilt: check out that commit and
+run `make signoff THREADS=10` from an empty build folder.
 
 ## Release 1.0
 
-Release 1.0 is declared from the `make signoff THREADS=10
-SIGNOFF_ARGS=--record` that built all three revisions from an empty build
-folder in a fresh clone, started at commit cb36319 and ended at commit
-35318d9 (the clone moved forward three times while it ran, each time
-before the first stage whose inputs changed; `runs/clean_build.rst`,
-section "Third build from an empty folder: release 1.0"). Every figure of
-this file's tables comes from that build unless a row names another.
-
-| revision | verdict | release bars | hand-off views |
-|---|---|---|---|
-| `bse` (base) | **SIGNOFF PASS**, 28 passed | passed: `--release`, 29 passed | `build/handoff/bse` |
-| `bse_eco1` (ECO 1) | SIGNOFF OPEN, 27 passed; **not signed off** | not run | `build/handoff/bse_eco1` |
-| `bse_eco2` (ECO 1 and ECO 2) | **SIGNOFF PASS**, 28 passed | passed: `--release`, 29 passed (`lock` not applicable in the patched copy) | `build/handoff/bse_eco2` |
-
-`bse_eco1` is not signed off. Its one miss, from `signoff/pending`:
-`bse_eco1:rtl:run`, with a `tool:` reason. The `rtl` check stops with
-"nothing behind [[retimed]] changed in the random cycles" because the 8
-compare points that its proof leaves to random cycles (the top bits of an
-FFT multiplier's sum, which no ECO touches) never toggle. It stopped the same
-way in this build, after being retried. The stand-in is
-`flow/scripts/eco_cones.py`. It finds the base's netlist and `bse_eco1`'s
-identical in structure at every end point except the 48 accumulate sums, and
-`equiv` and the gate-level bench cover those (`runs/eco_signoff.rst`). Every
-other check of `bse_eco1` passes, `routing` and `drc` among them.
-`bse_eco2` carries ECO 1 as well and is signed off. The base ships if the
-ECOs are declined.
+Release 1.0 is commit 5e32c95, declared from a `make signoff THREADS=10
+SIGNOFF_ARGS=--record` from an empty build folder in a fresh clone that
+started at commit cb36319 and ended at 35318d9 (`runs/clean_build.rst`,
+section "Third build from an empty folder: release 1.0"). It signed off
+`bse` and `bse_eco2` (SIGNOFF PASS, 28 passed each, and the release bars),
+and left `bse_eco1` SIGNOFF OPEN on its `rtl` row: the check found no
+flip-flop for 8 RTL registers (the top bits of FFT multiplier A's aligned
+sum) and stopped on them (`runs/rtl_match.rst`). Its figures are the
+"1.0" columns of the table above.
 
 ## Base: targets and results
 
-These are release 1.0's figures (commit 5e32c95). They are from the
-sign-off of the release build (`runs/clean_build.rst`),
-with extracted parasitics, unless the row names another source. The clean
-build of commit 4fd8cf7, the second clean build and closure run 2 gave the
-same figures.
+Figures of the build of 5aca4a6, from its sign-off with extracted
+parasitics (`runs/release_1_1.rst`), unless the row names another source.
 
 | target (specification) | measured | source |
 |---|---|---|
-| 1.0 GHz setup at SS, both modes | met: +18.3 ps in `func` (+234.7 at TT, +282.2 at FF) | sign-off `slack` |
-| hold at SS, TT and FF, both modes | met: +11.9 ps at SS, +10.9 at TT, +4.4 at FF | sign-off `slack` |
-| clock-pin slew at most 60 ps | met: 28.4 ps worst | sign-off `clocks` |
-| clock skew (plan's target 110 ps at SS) | 102.2 ps at SS, mean latency 406.8 ps | sign-off `clocks` |
-| port registers within 50 ps of the mean arrival (aim 40 ps) | limit met, aim missed: 44.4 ps at SS, 23.5 ps at FF | sign-off `clocks`, checks/clock_skew |
-| accumulate keeps 150 ps for ECO 1 | met: +433.2 ps at SS | checks/accumulate_slack |
+| 1.0 GHz setup at SS, both modes | met: +27.2 ps in `func` (+235.7 at TT, +282.9 at FF) | sign-off `slack` |
+| hold at SS, TT and FF, both modes | met: +19.1 ps at SS, +16.2 at TT, +6.3 at FF | sign-off `slack` |
+| clock-pin slew at most 60 ps | met: 30.6 ps worst | sign-off `clocks` |
+| clock skew (plan's target 110 ps at SS) | 81.8 ps at SS, mean latency 403.2 ps | sign-off `clocks` |
+| port registers within 50 ps of the mean arrival (aim 40 ps) | limit met, aim missed: 44.3 ps at SS, 38.6 at TT, 35.0 at FF | sign-off `clocks`, checks/clock_skew |
+| accumulate keeps 150 ps for ECO 1 | met: +352.1 ps at SS | checks/accumulate_slack |
 | front-end inputs 350 ps, channelizer 500 ps, tune outputs 450 ps, register port 1.6 ns | met in the port budgets of the SDC | sign-off `sdc` and `slack` |
-| about 50,000 cells; DATA_WIDTH 14 to 16 | 98,763 logic cells at 14, against the check's bar of 1.5 times the specification's 100,000 (150,000); the plan gives the reason for the size | sign-off `size` |
+| about 50,000 cells; DATA_WIDTH 14 to 16 | 99,175 logic cells at 14, against the check's bar of 1.5 times the specification's 100,000 (150,000); the plan gives the reason for the size | sign-off `size` |
 | one spectrum every 2,048 clocks | `bench_spectrum_cycles` 2048, no drops at N = 37 | sign-off `goals`, bench `+test=workload` |
-| outline at most 53,600 um2; about 2:1, starting utilization 46% | 325.296 x 164.700 um = 53,576 um2, core 2.00:1, 46.0% | sign-off `goals`, floorplan check |
+| outline at most 53,600 um2; about 2:1, starting utilization 46% | 325.296 x 164.700 um = 53,576 um2, core 2.00:1, 46.1% | sign-off `goals`, floorplan check |
 | signals on M1 to M7, a third of M7 free | routed on M2 to M7; 1,941 of 5,083 M7 tracks (38.2%) free in nine corridors, no M7 wire in a corridor | checks/m7_free, routing stage |
-| SLVT at most 25% of cells | 16.5% (18,603 of 112,593 cells) | checks/slvt |
-| static IR drop within 3% per rail | met: 0.98% on VDD, 1.07% on VSS | sign-off `ir` |
+| SLVT at most 25% of cells | 16.7% (18,897 of 113,088 cells) | checks/slvt |
+| static IR drop within 3% per rail | met: 0.98% on VDD, 1.09% on VSS | sign-off `ir` |
 | DRC, LVS, antennas | DRC and LVS pass; the kit has no antenna rule and check_antennas finds nothing | sign-off `drc`, `lvs`, `antenna` |
-| routing | no marker from the router's checker run afresh, no open or short; 542,068 um of wire | sign-off `routing` |
-| power on the sustained workload | 131.6 mW at TT (macros 92.3, clock 11.7, leakage 2.6) | sign-off `power` |
+| routing | no marker from the router's checker run afresh, no open or short; 549,413 um of wire | sign-off `routing` |
+| power on the sustained workload | 131.7 mW at TT (macros 92.3, clock 11.8, leakage 2.6) | sign-off `power` |
 
 ## Revisions
 
-Release 1.0's figures. All three layouts come from the release build, and each revision was signed
-off in its patched copy of the tree (`runs/eco1_round.rst`,
-`runs/eco2_round.rst`, `runs/eco_signoff.rst`, `runs/clean_build.rst`).
-
-| figure | `bse` | `bse_eco1` | `bse_eco2` |
-|---|---|---|---|
-| verdict | SIGNOFF PASS, release bars passed | SIGNOFF OPEN: `rtl` (tool row) | SIGNOFF PASS |
-| checks passed | 28 (29 with the record) | 27 | 28 |
-| cells added / moved by the round | | 459 / 0 (215 removed) | 238 / 0 (142 removed) |
-| setup at SS / hold at FF (ps) | +18.3 / +4.4 | +18.5 / +4.4 | +6.1 / +4.4 |
-| accumulate from the read registers at SS (ps) | +433.2 | +61.3 | +60.2 |
-| router markers after the round's clearing step | | 104 to 0 in 9 passes | 252 to 0 in 9 passes |
-| router markers (sign-off `routing`) | 0 | 0 | 0 |
-| wire (um) | 542,068 | 545,577 | 549,949 |
-| power at TT (mW) | 131.6 | 131.7 | 131.7 |
-| scan chains | 17, 94 to 998 | 17, 94 to 998 | 17, 94 to 1,006 |
+Each revision is signed off in its patched copy of the tree
+(`build/ecoN/tree`); its round builds on the routed database of the
+revision before it, within 500 cells added or moved and with no cell
+moved (`runs/eco1_round.rst`, `runs/eco2_round.rst`,
+`runs/eco_signoff.rst`). Scan: 17 chains of 94 to 997 flip-flops in `bse`
+and `bse_eco1`, 94 to 1,004 in `bse_eco2`, each flushed by
+`checks/scan_shift.py`.
 
 Each round routes its changed nets in a scratch session where every other
 net is special wiring, and the router does not apply the LEF58 corner and
@@ -200,74 +200,53 @@ Closed:
   (`make proofs`, `runs/mutant_survivors.rst`);
 - constraints for `func` and `shift`; the flow from synthesis through scan
   stitching, clock trees, global and detailed route, an ECO stage that
-  routes its repairs in a scratch session, fill and GDS;
-- the closure of the base: IR drop, clock-pin slew and skew in the closure
-  run, and hold in closure run 2, which the global route stage reached by
-  repairing the scan inputs with 40 ps more margin
-  (`runs/scan_input_hold.rst`); SIGNOFF PASS for `bse` and every project
-  check passing, from an empty build folder in three builds, the last
-  of them the release build, whose release run also passed the release
-  bars (`runs/clean_build.rst`);
-- `bse_eco2` (ECO 1 and ECO 2 together) signed off in the release build
-  (SIGNOFF PASS, 28 passed), after its round's clearing step took 252
-  router markers to 0;
-- release 1.0, declared above, with `bse_eco1` listed as not signed off;
-- the cause of the `rtl` check's 8 unmatched registers, recorded with the
-  tools' lines (`runs/rtl_match.rst`), and its fix in synthesis: in the
-  base of the build of 0a5d689 every RTL register has a flip-flop of its
-  name, no `[[retimed]]` list is needed and 72 compare points rest on
-  random cycles, all of them bits of the delay lines' `write_data` in FFT
-  stages 1 to 5 (32, 16, 8, 8 and 8 bits; `rtl/points.txt` of the base's
-  sign-off); whether the random cycles move each of them was not read;
-- the base of the netlist with the RTL's register names: SIGNOFF PASS
-  and the release bars passed in the build of 0a5d689 from an empty
-  folder, with setup +27.2 ps at SS, hold +6.3 ps at FF, skew 81.8 ps and
-  clock-pin slew 30.6 ps (above; `runs/release_1_1_build.rst`);
-- the 13% longer wire of 69e9c3f: not from the netlist, which places
-  within 0.3% of release 1.0's; in 0a5d689 the routed wire is 1.4% over
-  release 1.0's (`runs/wire_length.rst`);
+  repairs margins and routes its repairs in a scratch session, fill and
+  GDS;
+- ECO 1 and ECO 2 in the plan, interface and model, their patches in
+  `eco/`, the revision benches, mutants and coverage
+  (`runs/eco_benches.rst`), and the round scripts, run by `make signoff`
+  on the signed-off base;
+- the `rtl` check's unmatched registers: cause recorded with the tools'
+  lines (`runs/rtl_match.rst`) and fixed in synthesis; every RTL register
+  now has a flip-flop of its name in all three revisions;
+- all three revisions SIGNOFF PASS in one build of one commit (5aca4a6)
+  from an empty folder, every project check passing, `rtl` with every
+  register matched; the base's release bars passed in that build;
 - the hand-off views of all three revisions (`make views`: GDS, LEF
   abstract, netlist, SPEF, Liberty at SS, TT and FF for each mode, each
   written in a session of its own, and a standalone SDC for each mode), and
   the integration notes in `doc/integration.rst`;
-- ECO 1 and ECO 2 in the plan, interface and model, their patches in
-  `eco/`, the revision benches, mutants and coverage
-  (`runs/eco_benches.rst`), and the round scripts, run by `make signoff` on
-  the signed-off base: each within 500 cells, no cell moved, every changed
-  net routed, the revision's project checks passing (scan shift with the
-  new chains, four-state reset, accumulate slack, SLVT, M7, port skew).
+- the causes of three thin or lower margins, traced in
+  `runs/release_1_1.rst`: `bse_eco1`'s setup, the accumulate's slack and
+  the port registers; and of the longer wire of 69e9c3f
+  (`runs/wire_length.rst`).
 
 Open:
 
-- release 1.1: no build of one commit has signed off all three revisions
-  with the current flow. The next step is `make signoff THREADS=10
-  SIGNOFF_ARGS=--record` of the current commit from an empty folder with
-  nothing beside it, then `make release`;
-- `bse_eco1` and `bse_eco2` with the RTL's register names: in the build of
-  0a5d689 `bse_eco1` failed on two nets that its repair step left open,
-  and `bse_eco2` was not built (above). With the fix (4423df8) on that
-  build, `bse_eco1` and `bse_eco2` both signed off
-  (`runs/release_1_1_build.rst`); neither has run in a build from an empty
-  folder with the fix, and neither had a release run;
-- `bse_eco1`'s setup margin: +0.8 ps at SS on ECO 1's accumulate logic
-  (`u_average.shift[2]` to `write_low[5]`), where its repair step aims at
-  10 ps with threshold voltage swaps alone and made one; release 1.0 had
-  +18.5 ps. Not yet looked into;
-- the accumulate's slack fell from +433.2 to +352.1 ps in the base with
-  the new netlist, above its 150 ps reserve; the path's change is not
-  traced;
-- the ECO 1 clearing step of 69e9c3f left 12 router markers and did not
-  converge; in 0a5d689 the same step reached 0 markers in 4 passes, which
-  shows that the step can converge, not that the oscillation is gone;
-- the port registers of `clk` sit 44.3 ps from the mean arrival at SS in
-  the base of 0a5d689 (44.4 in release 1.0), within the 50 ps limit but
-  above the 40 ps aimed at; the ECO stage's estimate after its port
-  subtree buffer was 35.7 ps, so the estimate and sign-off differ by
-  about 9 ps there;
-- in release 1.0, `bse_eco1` is not signed off, on its `rtl` row (cause
-  above), and the release build moved from cb36319 to 35318d9 while it
-  ran (`runs/clean_build.rst`); `bse_eco2`'s setup (+6.1 ps) and hold at
-  FF (+4.4 ps) are thin margins there.
+- release 1.1: the release runs of `bse_eco1` and `bse_eco2` in the build
+  of 5aca4a6 failed on `rtl`, after a second, optimised reading of the
+  RTL that their sign-off runs did not make (above); cause not found.
+  Next: each revision's release run alone on that build, then the
+  declaration;
+- `bse_eco1`'s setup margin is +0.8 ps at SS (release 1.0: +18.5). Its
+  repair step timed its one threshold voltage swap with the swapped
+  buffer's two nets unrouted and reads nothing after routing them; a
+  repair step that extracts and times again after its route is the change
+  this calls for, not made;
+- the port registers of `clk` sit 44.3 ps from the mean at SS (aim 40,
+  limit 50): the port subtree spreads 60 ps, and the ECO stage's delay in
+  front of it came out about 9 ps later than its estimate;
+- the accumulate's slack in the base is +352.1 ps (release 1.0: +433.2),
+  202 ps above its reserve; its data path is 110 ps longer, on cells that
+  no repair sizes at that slack; release 1.0's path was not compared cell
+  by cell;
+- the ECO 1 clearing step of 69e9c3f did not converge; in the release
+  build it reached 0 markers in 4 passes and ECO 2's in 8, which shows that
+  the step can converge, not that the oscillation is gone;
+- `make release` runs the three release runs side by side; three sign-off
+  runs at once exceeded this machine's 47 GB (one release run was killed
+  so in the build of 5aca4a6), and three release runs alone at once were
+  not tried.
 
 Only a SIGNOFF PASS of `signoff run signoff/NAME.toml` counts as signed off.
 
@@ -303,15 +282,12 @@ database before routing, from the instance powers of a sign-off power run
 `runs/ir_grid.rst`).
 
 A stage runs again only when the content of its inputs changes, and
-`build/flow/times.log` records each stage. In the build of 0a5d689 at 10
-threads (`runs/release_1_1_build.rst`) the base took 96.9 min from
-synthesis to GDS, of which 44.4 was detailed route (37.8 GB at its peak in
-the partial build of 33e4c02) and 15.5 the ECO stage with its clearing;
-the ECO 1 round took 48.3 min on 7 threads beside the base's sign-off
-(48.3 min). The ECO 2 round's route needs about 15 GB: no release run or
-other heavy job may run beside the rounds. In release 1.0's build
-(`runs/clean_build.rst`) the base took 68.1 min and the whole command
-about 3.9 h.
+`build/flow/times.log` records each stage. In the build of 5aca4a6 at 10
+threads (`runs/release_1_1.rst`) the base took 82.7 min from synthesis to
+GDS, of which 39.9 was detailed route (38.4 GB at its peak), and the whole
+`make signoff` 4.2 h. The ECO 2 round's route needs about 15 GB, and one
+sign-off run up to about 24 GB at its peak: run no release run beside the
+rounds, and at most two sign-off runs at once.
 
 Tools that the project needs: the `signoff` command (sign-off of every check;
 only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with
@@ -333,13 +309,11 @@ test runs.
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes |
 | `runs/` | run table and a record of each run that decided something |
 
-The figures of "Since release 1.0" come from the build of commit 0a5d689
-from an empty folder and the trial of commit 4423df8's repair script on it
-(`runs/release_1_1_build.rst`), from the build of 69e9c3f
-(`runs/rebuild_rtl_names.rst`) and from the runs of
-`runs/release_1_1_fixes.rst` and `runs/wire_length.rst`. CI (`make ci
-THREADS=6` in a fresh clone of 7dc51aa with an empty HOME) passed every
-part in 818 s; later commits change only records and this file.
-The other figures come from the release build of release 1.0 (commits
-cb36319 to 35318d9, `runs/clean_build.rst`). Its base figures equal those
-of the earlier clean builds and of closure run 2 (commit 4831cb5).
+The figures of "Since release 1.0", "Base: targets and results",
+"Revisions" and "Status" come from the build of commit 5aca4a6 from an
+empty folder and the release runs on it (`runs/release_1_1.rst`), unless a
+row names another run; the "1.0" columns come from release 1.0's build
+(commits cb36319 to 35318d9, `runs/clean_build.rst`). CI (`make ci
+THREADS=4` in a fresh clone of 5aca4a6 with an empty HOME, beside two
+release runs) passed every part in 946 s; later commits change only
+records, documents, this file and the wording of `release_table.py`.
