@@ -240,8 +240,8 @@ Open:
   202 ps above its reserve; its data path is 110 ps longer, on cells that
   no repair sizes at that slack; release 1.0's path was not compared cell
   by cell;
-- the ECO 1 clearing step of 69e9c3f did not converge; in the release
-  build it reached 0 markers in 4 passes and ECO 2's in 8, which shows that
+- the ECO 1 clearing step of 69e9c3f did not converge; in the
+  build of 5aca4a6 it reached 0 markers in 4 passes and ECO 2's in 8, which shows that
   the step can converge, not that the oscillation is gone;
 - `make release` runs the three release runs side by side; three sign-off
   runs at once exceeded this machine's 47 GB (one release run was killed
