@@ -89,8 +89,13 @@ ran side by side, with 4 and 6 jobs, beside CI for their first 15
 minutes, and took 3,491 and 3,208 s in ``rtl`` against 2,414 and 2,037 s
 in the sign-off runs; the base's release run, also beside other jobs,
 took 3,286 s and did not read the RTL twice. A release run of
-``bse_eco2`` alone on 14 jobs was started at 05:32 and had not ended when
-this record was written.
+``bse_eco2`` alone on 14 jobs, 05:32 to 06:07, with nothing beside it,
+gave::
+
+   SIGNOFF PASS bse_eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+with ``rtl`` passing in 1,650 s and no second reading of the RTL in its
+folder. ``bse_eco1``'s release run has not been made alone.
 
 Stage times
 -----------
@@ -274,8 +279,9 @@ Left open
 - The accumulate's path in the base has 202 ps above its reserve; release
   1.0's path was not compared with it cell by cell.
 - Release 1.1: the release runs of ``bse_eco1`` and ``bse_eco2`` failed
-  ``rtl`` as above. Next: each revision's release run alone on this
-  build, and the cause of the second reading if it recurs.
+  ``rtl`` side by side as above, and ``bse_eco2``'s passed alone. Next:
+  ``bse_eco1``'s release run alone on this build, and the cause of the
+  second reading if it recurs.
 - ``make release`` runs the three release runs side by side; three
   sign-off runs at once exceeded this machine's memory here, as
   ``bse_eco1``'s first release run showed beside two others.

@@ -32,7 +32,8 @@ declared. One `make signoff THREADS=10 SIGNOFF_ARGS=--record` of commit
 5aca4a6, started at 00:12 in a fresh clone whose `build/` was an empty
 folder and run to its end with the clone unchanged, gave SIGNOFF PASS for
 all three revisions, and the base passed the release bars; the release
-runs of `bse_eco1` and `bse_eco2` failed on `rtl` (`runs/release_1_1.rst`).
+runs of `bse_eco1` and `bse_eco2`, side by side, failed on `rtl`, and
+`bse_eco2`'s passed when run again alone (`runs/release_1_1.rst`).
 Every figure of this section comes from that build, except the "1.0"
 columns.
 
@@ -40,7 +41,7 @@ columns.
 |---|---|---|---|
 | `bse` (base) | **SIGNOFF PASS**, 28 passed; every project check passed | **passed**: SIGNOFF PASS, 29 passed | `build/handoff/bse` |
 | `bse_eco1` (ECO 1) | **SIGNOFF PASS**, 28 passed; every project check passed | **failed**: SIGNOFF FAIL, 28 passed; failed: `rtl` | `build/handoff/bse_eco1` |
-| `bse_eco2` (ECO 1 and ECO 2) | **SIGNOFF PASS**, 28 passed; every project check passed | **failed**: SIGNOFF FAIL, 28 passed; failed: `rtl` | `build/handoff/bse_eco2` |
+| `bse_eco2` (ECO 1 and ECO 2) | **SIGNOFF PASS**, 28 passed; every project check passed | **passed** when run alone (14 jobs): SIGNOFF PASS, 29 passed, `rtl` in 1,650 s without a second reading; its first release run, beside `bse_eco1`'s, failed `rtl` | `build/handoff/bse_eco2` |
 
 In the sign-off runs `rtl` passes in all three with every RTL register
 matched to a flip-flop of its name; in each, 72 compare points rest on
@@ -55,7 +56,9 @@ failed 460 and 459 registers' next states and 31 macro inputs. Why it took
 that reading only there has not been found; the two release runs ran
 side by side beside other jobs, and `bse_eco1`'s used a conflict limit of
 100 in its last ABC call where every other run used 3,000. The next step
-is each revision's release run alone. `signoff/pending` is empty.
+was each revision's release run alone: `bse_eco2`'s, alone on 14 jobs,
+gave SIGNOFF PASS with 29 passed and `rtl` passing without a second
+reading; `bse_eco1`'s has not yet run alone. `signoff/pending` is empty.
 
 Against release 1.0 (sign-off figures of release 1.0's release build and
 of this build; the table is written by `python3
@@ -226,8 +229,8 @@ Open:
 - release 1.1: the release runs of `bse_eco1` and `bse_eco2` in the build
   of 5aca4a6 failed on `rtl`, after a second, optimised reading of the
   RTL that their sign-off runs did not make (above); cause not found.
-  Next: each revision's release run alone on that build, then the
-  declaration;
+  `bse_eco2`'s release run passed alone; next: `bse_eco1`'s release run
+  alone on that build, then the declaration;
 - `bse_eco1`'s setup margin is +0.8 ps at SS (release 1.0: +18.5). Its
   repair step timed its one threshold voltage swap with the swapped
   buffer's two nets unrouted and reads nothing after routing them; a
