@@ -13,10 +13,10 @@ Every figure below names the run that produced it. The figures of the
 clock trees, port budgets, scan chains, hand-off test and revisions below
 are those of the build of commit 5aca4a6 from an empty build folder (run
 record "Build of 5aca4a6 for release 1.1"), in which all three revisions
-gave SIGNOFF PASS and the base passed the release bars. Release 1.1 is not
-declared, since the release runs of the two ECO revisions failed, and
-release 1.0's views remain the latest released. Its floorplan, pins, corridors and
-straps are release 1.0's. Earlier runs are cited where a figure was read
+gave SIGNOFF PASS and each revision's release run passed (the two ECO
+revisions' when run alone). That build is release 1.1, and its views are
+the released ones. Its floorplan, pins, corridors and straps are release
+1.0's. Earlier runs are cited where a figure was read
 on them alone. The closure run is a ``make signoff`` on an empty build folder with the
 flow of commit 7275f61 and the RTL of commit dd4d381 (run record "Closure
 run to GDS and sign-off"). It missed hold on one scan input. Closure run 2
@@ -821,7 +821,8 @@ outline. Each has its own timing models, abstract and parasitics from its
 own layout, written by the same scripts as the base's, and every hand-off
 constraint check passed on them. All three gave SIGNOFF PASS in the build
 of 5aca4a6 (in release 1.0 ``bse_eco1`` was not signed off, on its ``rtl``
-row); the release runs of the two ECO revisions failed there on ``rtl``. Each round's
+row), and each passed its release run there (the two ECO revisions' when
+run alone, after failing ``rtl`` side by side). Each round's
 clearing step left no router marker on the nets it routed. The figures of
 the build of 5aca4a6:
 

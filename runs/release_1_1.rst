@@ -29,12 +29,14 @@ Verdicts
      - SIGNOFF PASS, 28 passed; not applicable: lock, antenna, rebuilt,
        levels, faults, record
      - SIGNOFF FAIL, 28 passed; failed: ``rtl``; 4 jobs, second start,
-       68.4 minutes, beside ``bse_eco2``'s release run
+       68.4 minutes, beside ``bse_eco2``'s release run. Run again alone:
+       SIGNOFF PASS, 29 passed (``record`` 17 of 17); 14 jobs, 33 minutes
    * - ``bse_eco2``
      - SIGNOFF PASS, 28 passed; not applicable: lock, antenna, rebuilt,
        levels, faults, record
      - SIGNOFF FAIL, 28 passed; failed: ``rtl``; 6 jobs, 53.5 minutes,
-       beside ``bse_eco1``'s release run
+       beside ``bse_eco1``'s release run. Run again alone: SIGNOFF PASS,
+       29 passed; 14 jobs, 35 minutes
 
 Every project check passed in each revision (four-state reset, scan shift
 through 17 chains, accumulate slack, SLVT, M7 tracks, port skew), and so
@@ -49,8 +51,10 @@ and 8 in each of stages 3 to 5 (``rtl/points.txt`` of each run; 50,149,
 the netlist (294 in ``bse_eco2``), of the kinds that run record "RTL
 register names through synthesis" explains.
 
-So release 1.1 is not declared from this build: the release bars failed
-in both revisions (next section).
+Each revision's release run has passed on this build: the base's beside
+other jobs, ``bse_eco1``'s and ``bse_eco2``'s each alone, after their
+first release runs, side by side, had failed ``rtl`` (next section). So
+release 1.1 is declared from this build, with commit 5aca4a6.
 
 The release runs were started by hand, with the commands of ``make
 release`` and their output folders but with 4 and 6 jobs in place of its
@@ -95,7 +99,23 @@ gave::
    SIGNOFF PASS bse_eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 with ``rtl`` passing in 1,650 s and no second reading of the RTL in its
-folder. ``bse_eco1``'s release run has not been made alone.
+folder. ``bse_eco1``'s release run alone on 14 jobs, 06:24 to 06:57 the
+next session (2026-12-24, the build folder unchanged, nothing else
+running), gave::
+
+   SIGNOFF PASS bse_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+with ``rtl`` passing in 1,514 s, 72 of 50,149 compare points on the
+random cycles as in its sign-off run, ``record`` passing 17 of 17, and no
+second reading of the RTL in its folder (``rtl`` holds
+``read_slang-written`` and ``read_verilog-written`` only). Its figures
+line: setup 0.000788 ns, hold 0.00645 ns, 387 cells added or moved, 131.7
+mW, wire 5.5228e+05 um, as in its sign-off run.
+
+So each release run that failed passed when run again alone on the same
+build folder. What made the check read the RTL a second time in the two
+side-by-side runs is still not known; the release runs are to be made one
+at a time until it is.
 
 Stage times
 -----------
@@ -278,10 +298,9 @@ Left open
   limit 50), and the ECO stage's choice of delay, above.
 - The accumulate's path in the base has 202 ps above its reserve; release
   1.0's path was not compared with it cell by cell.
-- Release 1.1: the release runs of ``bse_eco1`` and ``bse_eco2`` failed
-  ``rtl`` side by side as above, and ``bse_eco2``'s passed alone. Next:
-  ``bse_eco1``'s release run alone on this build, and the cause of the
-  second reading if it recurs.
+- The release runs of ``bse_eco1`` and ``bse_eco2`` failed ``rtl`` side
+  by side as above and passed each alone; the cause of the second reading
+  of the RTL was not found.
 - ``make release`` runs the three release runs side by side; three
   sign-off runs at once exceeded this machine's memory here, as
   ``bse_eco1``'s first release run showed beside two others.

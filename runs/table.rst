@@ -377,7 +377,7 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0 router markers; DRC passes
      - cell area 15,990
    * - release_1_1, same build: bse_eco1
-     - sign-off, SIGNOFF PASS (28), release bars failed (rtl)
+     - sign-off, SIGNOFF PASS (28), release bars failed (rtl) beside bse_eco2's release run, passed (29) alone
      - +0.8 (sign-off)
      - 0
      - +6.5 at FF (sign-off)
@@ -385,7 +385,7 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0 router markers; DRC passes
      - cell area 16,010
    * - release_1_1, same build: bse_eco2
-     - sign-off, SIGNOFF PASS (28), release bars failed (rtl)
+     - sign-off, SIGNOFF PASS (28), release bars failed (rtl) beside bse_eco1's release run, passed (29) alone
      - +10.4 (sign-off)
      - 0
      - +5.1 at FF (sign-off)

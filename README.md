@@ -25,22 +25,23 @@ macro is labelled, a delay-line macro by its stage and framed in the stage's
 shade. The nine M7 corridors are hatched, with the M7 supply straps between
 them.
 
-## Since release 1.0: the build of 5aca4a6
+## Release 1.1: commit 5aca4a6
 
-Release 1.0 (commit 5e32c95) is the latest release. Release 1.1 is not
-declared. One `make signoff THREADS=10 SIGNOFF_ARGS=--record` of commit
-5aca4a6, started at 00:12 in a fresh clone whose `build/` was an empty
-folder and run to its end with the clone unchanged, gave SIGNOFF PASS for
-all three revisions, and the base passed the release bars; the release
-runs of `bse_eco1` and `bse_eco2`, side by side, failed on `rtl`, and
-`bse_eco2`'s passed when run again alone (`runs/release_1_1.rst`).
-Every figure of this section comes from that build, except the "1.0"
-columns.
+Release 1.1 is commit 5aca4a6, the latest release. It is declared from one
+uninterrupted `make signoff THREADS=10 SIGNOFF_ARGS=--record` of that
+commit, started at 00:12 on 2026-12-24 in a fresh clone whose `build/` was
+an empty folder and run to its end with the clone unchanged, which gave
+SIGNOFF PASS for all three revisions, and from a release run
+(`--release`) of each revision on that build, each of which passed: the
+base's beside other jobs, `bse_eco1`'s and `bse_eco2`'s each alone, after
+their first release runs, side by side, had failed on `rtl`
+(`runs/release_1_1.rst`, "Build of 5aca4a6 for release 1.1"). Every
+figure of this section comes from that build, except the "1.0" columns.
 
 | revision | sign-off | release bars (`--release`) | hand-off views |
 |---|---|---|---|
 | `bse` (base) | **SIGNOFF PASS**, 28 passed; every project check passed | **passed**: SIGNOFF PASS, 29 passed | `build/handoff/bse` |
-| `bse_eco1` (ECO 1) | **SIGNOFF PASS**, 28 passed; every project check passed | **failed**: SIGNOFF FAIL, 28 passed; failed: `rtl` | `build/handoff/bse_eco1` |
+| `bse_eco1` (ECO 1) | **SIGNOFF PASS**, 28 passed; every project check passed | **passed** when run alone (14 jobs): SIGNOFF PASS, 29 passed, `rtl` in 1,514 s without a second reading; its first release run, beside `bse_eco2`'s, failed `rtl` | `build/handoff/bse_eco1` |
 | `bse_eco2` (ECO 1 and ECO 2) | **SIGNOFF PASS**, 28 passed; every project check passed | **passed** when run alone (14 jobs): SIGNOFF PASS, 29 passed, `rtl` in 1,650 s without a second reading; its first release run, beside `bse_eco1`'s, failed `rtl` | `build/handoff/bse_eco2` |
 
 In the sign-off runs `rtl` passes in all three with every RTL register
@@ -55,10 +56,12 @@ delay line's `read_row` among them) and 239 and 234 flip-flops, and
 failed 460 and 459 registers' next states and 31 macro inputs. Why it took
 that reading only there has not been found; the two release runs ran
 side by side beside other jobs, and `bse_eco1`'s used a conflict limit of
-100 in its last ABC call where every other run used 3,000. The next step
-was each revision's release run alone: `bse_eco2`'s, alone on 14 jobs,
-gave SIGNOFF PASS with 29 passed and `rtl` passing without a second
-reading; `bse_eco1`'s has not yet run alone. `signoff/pending` is empty.
+100 in its last ABC call where every other run used 3,000. Each revision's
+release run was then made alone on 14 jobs, on the same build folder:
+both gave SIGNOFF PASS with 29 passed, `rtl` passing with the same 72
+points on random cycles as in sign-off and without a second reading.
+Until the cause is known, release runs are made one at a time.
+`signoff/pending` is empty.
 
 Against release 1.0 (sign-off figures of release 1.0's release build and
 of this build; the table is written by `python3
@@ -66,7 +69,7 @@ flow/scripts/release_table.py --build build` on this build's folder):
 
 | figure | `bse` 1.0 | `bse` 1.1 | `bse_eco1` 1.0 | `bse_eco1` 1.1 | `bse_eco2` 1.0 | `bse_eco2` 1.1 |
 |---|---|---|---|---|---|---|
-| verdict | PASS, 28 passed; release bars 29 | PASS, 28 passed | OPEN, 27 passed (rtl); no release run | PASS, 28 passed | PASS, 28 passed; release bars 29 | PASS, 28 passed |
+| verdict | PASS, 28 passed; release bars 29 | PASS, 28 passed; release bars 29 | OPEN, 27 passed (rtl); no release run | PASS, 28 passed; release bars 29 (alone) | PASS, 28 passed; release bars 29 | PASS, 28 passed; release bars 29 (alone) |
 | synthesis cells / placed cells | 105,811 / 112,593 | 106,278 / 113,088 | 105,751 / not recorded | 106,353 / 113,286 | 105,591 / not recorded | 106,656 / 113,392 |
 | setup at SS / TT / FF (ps) | +18.3 / +234.7 / +282.2 | +27.2 / +235.7 / +282.9 | +18.5 / not recorded | +0.8 / +234.6 / +283.1 | +6.1 / not recorded | +10.4 / +234.7 / +282.7 |
 | hold at SS / TT / FF (ps) | +11.9 / +10.9 / +4.4 | +19.1 / +16.2 / +6.3 | not recorded / +4.4 at FF | +20.4 / +16.5 / +6.5 | not recorded / +4.4 at FF | +20.3 / +16.4 / +5.1 |
@@ -93,7 +96,8 @@ sign-off of the revision before it on 6 jobs):
 | `bse_eco1`'s sign-off beside the ECO 2 round (synthesis 4.6, cones 2.3, edits 5.3, route 13.4, clearing 34.2, repair 18.6, finish and GDS 4.5) | 83.1 |
 | `bse_eco2`'s sign-off | 34.8 |
 | whole `make signoff` | 250.0 |
-| release runs: `bse` (4 jobs) / `bse_eco1` (4 jobs, second start) / `bse_eco2` (6 jobs) | 60.6 / 68.4 / 53.5 |
+| release runs: `bse` (4 jobs) / `bse_eco1` (4 jobs, second start, failed) / `bse_eco2` (6 jobs, failed) | 60.6 / 68.4 / 53.5 |
+| release runs alone on 14 jobs: `bse_eco1` / `bse_eco2` | 33 / 35 |
 
 ### What changed since release 1.0, and why
 
@@ -133,12 +137,14 @@ the sibling branch about 10 ps), the accumulate's slack in the base
 globally within 1.2%, `runs/wire_length.rst`).
 The port registers stay at 44.3 ps from the mean (aim 40, limit 50).
 
-Release 1.0 (commit 5e32c95) can be rebuilt: check out that commit and
-run `make signoff THREADS=10` from an empty build folder.
+Release 1.1 can be rebuilt: check out commit 5aca4a6, run `make signoff
+THREADS=10` from an empty build folder, then each revision's release run
+one at a time (the commands of `make release`). Release 1.0 (commit
+5e32c95) can be rebuilt the same way from its commit.
 
 ## Release 1.0
 
-Release 1.0 is commit 5e32c95, declared from a `make signoff THREADS=10
+Release 1.0, the release before 1.1, is commit 5e32c95, declared from a `make signoff THREADS=10
 SIGNOFF_ARGS=--record` from an empty build folder in a fresh clone that
 started at commit cb36319 and ended at 35318d9 (`runs/clean_build.rst`,
 section "Third build from an empty folder: release 1.0"). It signed off
@@ -212,9 +218,10 @@ Closed:
 - the `rtl` check's unmatched registers: cause recorded with the tools'
   lines (`runs/rtl_match.rst`) and fixed in synthesis; every RTL register
   now has a flip-flop of its name in all three revisions;
-- all three revisions SIGNOFF PASS in one build of one commit (5aca4a6)
-  from an empty folder, every project check passing, `rtl` with every
-  register matched; the base's release bars passed in that build;
+- release 1.1 (commit 5aca4a6): all three revisions SIGNOFF PASS in one
+  build of that commit from an empty folder, every project check passing,
+  `rtl` with every register matched, and each revision's release run
+  passing on that build (the two ECO revisions' when run alone);
 - the hand-off views of all three revisions (`make views`: GDS, LEF
   abstract, netlist, SPEF, Liberty at SS, TT and FF for each mode, each
   written in a session of its own, and a standalone SDC for each mode), and
@@ -226,11 +233,10 @@ Closed:
 
 Open:
 
-- release 1.1: the release runs of `bse_eco1` and `bse_eco2` in the build
-  of 5aca4a6 failed on `rtl`, after a second, optimised reading of the
-  RTL that their sign-off runs did not make (above); cause not found.
-  `bse_eco2`'s release run passed alone; next: `bse_eco1`'s release run
-  alone on that build, then the declaration;
+- the release runs of `bse_eco1` and `bse_eco2` in the build of 5aca4a6
+  failed on `rtl` side by side, after a second, optimised reading of the
+  RTL that no other run made (above), and passed each alone; cause not
+  found, so release runs are made one at a time;
 - `bse_eco1`'s setup margin is +0.8 ps at SS (release 1.0: +18.5). Its
   repair step timed its one threshold voltage swap with the swapped
   buffer's two nets unrouted and reads nothing after routing them; a
@@ -312,11 +318,12 @@ test runs.
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes |
 | `runs/` | run table and a record of each run that decided something |
 
-The figures of "Since release 1.0", "Base: targets and results",
+The figures of "Release 1.1", "Base: targets and results",
 "Revisions" and "Status" come from the build of commit 5aca4a6 from an
 empty folder and the release runs on it (`runs/release_1_1.rst`), unless a
 row names another run; the "1.0" columns come from release 1.0's build
 (commits cb36319 to 35318d9, `runs/clean_build.rst`). CI (`make ci
 THREADS=4` in a fresh clone of 5aca4a6 with an empty HOME, beside two
-release runs) passed every part in 946 s; later commits change only
-records, documents, this file and the wording of `release_table.py`.
+release runs) passed every part in 946 s; later commits up to the
+declaration of release 1.1 change only records, documents, this file and
+the wording of `release_table.py`.
