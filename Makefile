@@ -265,21 +265,24 @@ signoff_bse:
 # built any more: each revision's sign-off again with the release bars,
 # whose record check compares its figures with the rows that its sign-off
 # wrote. The base runs in the project's tree, each revision in its patched
-# copy (build/ecoN/tree), the three side by side on RELEASE_JOBS cores each.
-# A release run beside a round's route took the machine's memory in the
-# build of 0a5d689: the route was killed.
-RELEASE_JOBS ?= 5
+# copy (build/ecoN/tree), one after the other on RELEASE_JOBS jobs. A
+# release run beside a round's route took the machine's memory in the
+# build of 0a5d689 (the route was killed), and in the build of 5aca4a6 the
+# release runs of bse_eco1 and bse_eco2, side by side, failed rtl after a
+# second reading of the RTL that no other run made, and passed each alone
+# on 14 jobs (33 and 35 minutes). A revision whose release run fails does
+# not stop the next one.
+RELEASE_JOBS ?= 14
 .PHONY: release
 release:
 	@test -f build/eco1/tree/signoff/bse_eco1.toml && test -f build/eco2/tree/signoff/bse_eco2.toml || \
 	  { echo "release: no revision copies; run make signoff first"; exit 1; }
 	@signoff run signoff/bse.toml --release --out build/signoff-release-bse -j $(RELEASE_JOBS) \
-	  > build/release_bse.log 2>&1 & \
+	  > build/release_bse.log 2>&1; \
 	for n in 1 2; do \
 	  (cd build/eco$$n/tree && signoff run signoff/bse_eco$$n.toml --release \
-	    --out $(abspath build)/signoff-release-eco$$n -j $(RELEASE_JOBS)) > build/release_bse_eco$$n.log 2>&1 & \
+	    --out $(abspath build)/signoff-release-eco$$n -j $(RELEASE_JOBS)) > build/release_bse_eco$$n.log 2>&1; \
 	done; \
-	wait; \
 	status=0; \
 	for revision in bse bse_eco1 bse_eco2; do \
 	  grep -hE '^SIGNOFF ' build/release_$$revision.log || echo "$$revision: no verdict in build/release_$$revision.log"; \

@@ -1220,8 +1220,14 @@ The ECO stage extracts the routed database and repairs where setup misses,
 hold is under 5 ps at any corner, a pin misses its slew or capacitance
 limit, or a port register lies more than 40 ps from the mean (then a delay
 cell goes in front of the port subtree), with only new and resized cells
-free to move, and routes their nets again with every other wire held. Each
-ECO round runs the same stage on its cleared layout before its finish,
-since a round's own repair works on placement estimates and the nets that
-it routes again can take hold from paths that the base had kept. Fill follows, then the final database, DEF and
-netlist, the GDS and one timing view for each mode and corner.
+free to move, and routes their nets again with every other wire held. A
+net that only a threshold voltage swap left without wires takes its wires
+back from the layout the repair started from, since the flavours of a cell
+share its outline and pins. Each ECO round runs the same stage on its
+cleared layout before its finish, since a round's own repair works on
+placement estimates and the nets that it routes again can take hold from
+paths that the base had kept; the round's repaired layout is then
+extracted and timed again, and dropped for the cleared one if setup or
+hold got worse under its margin or slew or capacitance misses grew. Fill
+follows, then the final database, DEF and netlist, the GDS and one timing
+view for each mode and corner.

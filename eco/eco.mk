@@ -61,7 +61,8 @@ ECO_CLEAR_THREADS ?= 8
 ECO_SCOPE_1 = u_average.
 ECO_SCOPE_2 = u_control. u_average.
 ECO_REPAIR_SCRIPTS = flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_nets.tcl \
-  flow/scripts/eco_route.tcl flow/scripts/eco_splice.py $(ECO_CLEAR_SCRIPTS)
+  flow/scripts/eco_corners.tcl flow/scripts/eco_judge.tcl flow/scripts/eco_route.tcl flow/scripts/eco_splice.py \
+  $(ECO_CLEAR_SCRIPTS)
 
 # As the flow's stage keys: a hash of the inputs and of the step before
 # (whose .done file holds its own key), rewritten only when it changes, and
@@ -156,7 +157,13 @@ $(ECO_BUILD)/eco$(1)/clear.done: $(ECO_BUILD)/eco$(1)/clear.key
 # nets too, since the scratch route leaves corner spacing and end-of-line
 # markers against the held nets (64 on ECO 2 of 69e9c3f after 129 nets).
 # repair_counted_nets.txt lists every net that the revision routed or
-# patched, for the next revision's clearing.
+# patched, for the next revision's clearing. The nets that only a
+# threshold voltage swap left without wires take their wires back from the
+# cleared layout (restored_nets.txt). The repaired layout is then
+# extracted and timed (eco_judge.tcl), and dropped for the cleared one
+# when setup or hold got worse under its margin, or slew or capacitance
+# misses grew: in the build of 5aca4a6, ECO 1's repair went from +4.04 ps
+# of setup at SS to +0.8 at sign-off.
 $(ECO_BUILD)/eco$(1)/repair.done: $(ECO_BUILD)/eco$(1)/repair.key
 	@date +"%s start $$@" >> $(ECO_BUILD)/eco$(1)/times.log
 	EXTRACT_DEF=$(ECO_BUILD)/eco$(1)/cleared.def EXTRACT_SPEF=$(ECO_BUILD)/eco$(1)/cleared.spef ECO_LEFS="$(GDS_LEFS)" \
@@ -166,6 +173,11 @@ $(ECO_BUILD)/eco$(1)/repair.done: $(ECO_BUILD)/eco$(1)/repair.key
 	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_BUILD)/eco$(1)/repair.log; test $$$${PIPESTATUS[0]} -eq 0
 	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' $(ECO_BUILD)/eco$(1)/repair.log
 	cp $(ECO_BUILD)/eco$(1)/counted_nets.txt $(ECO_BUILD)/eco$(1)/repair_counted_nets.txt
+	if test -s $(ECO_BUILD)/eco$(1)/repair/restored_nets.txt; then \
+	  $(CHECKS_PYTHON) flow/scripts/eco_splice.py --nets $(ECO_BUILD)/eco$(1)/repair/restored_nets.txt $(ECO_BUILD)/eco$(1)/repair/patched.def \
+	    $(ECO_BUILD)/eco$(1)/cleared.def $(ECO_BUILD)/eco$(1)/repair/restored.def || exit 1; \
+	  mv $(ECO_BUILD)/eco$(1)/repair/restored.def $(ECO_BUILD)/eco$(1)/repair/patched.def; \
+	fi
 	if test -f $(ECO_BUILD)/eco$(1)/repair/patched.def && ! grep -q . $(ECO_BUILD)/eco$(1)/repair/round_nets.txt; then \
 	  cp $(ECO_BUILD)/eco$(1)/repair/patched.def $(ECO_BUILD)/eco$(1)/repaired.def; \
 	elif test -f $(ECO_BUILD)/eco$(1)/repair/patched.def; then \
@@ -186,6 +198,22 @@ $(ECO_BUILD)/eco$(1)/repair.done: $(ECO_BUILD)/eco$(1)/repair.key
 	  fi; \
 	else \
 	  cp $(ECO_BUILD)/eco$(1)/cleared.def $(ECO_BUILD)/eco$(1)/repaired.def; \
+	fi
+	if ! cmp -s $(ECO_BUILD)/eco$(1)/repaired.def $(ECO_BUILD)/eco$(1)/cleared.def; then \
+	  EXTRACT_DEF=$(ECO_BUILD)/eco$(1)/repaired.def EXTRACT_SPEF=$(ECO_BUILD)/eco$(1)/repair/repaired.spef ECO_LEFS="$(GDS_LEFS)" \
+	    $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(ECO_BUILD)/eco$(1)/repair_extract.log; test $$$${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  ECO_JUDGE_DEF=$(ECO_BUILD)/eco$(1)/repaired.def ECO_JUDGE_SPEF=$(ECO_BUILD)/eco$(1)/repair/repaired.spef \
+	    ECO_JUDGE_BEFORE=$(ECO_BUILD)/eco$(1)/repair/margins_before.txt ECO_JUDGE_OUT=$(ECO_BUILD)/eco$(1)/repair/verdict.txt ECO_LEFS="$(GDS_LEFS)" \
+	    $(OPENROAD) flow/scripts/eco_judge.tcl 2>&1 | tee $(ECO_BUILD)/eco$(1)/repair_judge.log; test $$$${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  cat $(ECO_BUILD)/eco$(1)/repair/verdict.txt; \
+	  if test "$$$$(head -n 1 $(ECO_BUILD)/eco$(1)/repair/verdict.txt)" = drop; then \
+	    echo "repair: the routed repair is worse than its start, the repair is dropped"; \
+	    mv $(ECO_BUILD)/eco$(1)/repair/changes.txt $(ECO_BUILD)/eco$(1)/repair/changes_dropped.txt; \
+	    cp $(ECO_BUILD)/eco$(1)/cleared.def $(ECO_BUILD)/eco$(1)/repaired.def; \
+	    cp $(ECO_BUILD)/eco$(1)/counted_nets.txt $(ECO_BUILD)/eco$(1)/repair_counted_nets.txt; \
+	  elif test "$$$$(head -n 1 $(ECO_BUILD)/eco$(1)/repair/verdict.txt)" != keep; then \
+	    echo "repair: no verdict in $(ECO_BUILD)/eco$(1)/repair/verdict.txt"; exit 1; \
+	  fi; \
 	fi
 	@date +"%s end $$@" >> $(ECO_BUILD)/eco$(1)/times.log
 	cp $$< $$@

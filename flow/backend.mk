@@ -14,7 +14,7 @@ $(eval $(call stage_key,scan_stitch,$(COMMON) $(BACKEND) flow/scripts/scan_stitc
 $(eval $(call stage_key,cts,$(COMMON) $(BACKEND) flow/scripts/cts.tcl,$(BUILD)/scan_stitch.done))
 $(eval $(call stage_key,groute,$(COMMON) $(BACKEND) flow/scripts/groute.tcl,$(BUILD)/cts.done))
 $(eval $(call stage_key,droute,$(COMMON) $(BACKEND) flow/scripts/droute.tcl,$(BUILD)/groute.done))
-$(eval $(call stage_key,eco,$(COMMON) $(BACKEND) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_nets.tcl flow/scripts/eco_route.tcl flow/scripts/eco_splice.py flow/scripts/eco_load.tcl flow/scripts/eco_clear.sh flow/scripts/eco_clear.tcl flow/scripts/eco_clear_route.tcl flow/scripts/eco_patch.py,$(BUILD)/droute.done))
+$(eval $(call stage_key,eco,$(COMMON) $(BACKEND) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_nets.tcl flow/scripts/eco_corners.tcl flow/scripts/eco_route.tcl flow/scripts/eco_splice.py flow/scripts/eco_load.tcl flow/scripts/eco_clear.sh flow/scripts/eco_clear.tcl flow/scripts/eco_clear_route.tcl flow/scripts/eco_patch.py,$(BUILD)/droute.done))
 $(eval $(call output_key,finish,$(BUILD)/final.odb,$(COMMON) $(BACKEND) flow/scripts/finish.tcl flow/scripts/scan_trace.tcl,$(BUILD)/eco.done))
 $(eval $(call output_key,gds,$(BUILD)/final.gds,$(BACKEND) flow/scripts/picture.py,$(BUILD)/finish.done))
 
@@ -40,12 +40,20 @@ $(BUILD)/groute.done: $(BUILD)/groute.key
 # against the held nets (eco_clear.sh, as in the rounds): on ECO 2 of
 # 69e9c3f, 129 nets so routed left 64 corner spacing and end-of-line
 # markers that the router's own report of the scratch route did not show.
+# The nets that only a threshold voltage swap left without wires take
+# their wires back from the routed database as it was before the repair
+# (eco/start.def, eco/restored_nets.txt).
 $(BUILD)/eco.done: $(BUILD)/eco.key
 	@date +"%s start $@" >> $(BUILD)/times.log
 	awk 'NF != 2 || $$2 != 0 {print "routing check failed: " $$0; bad = 1} END {exit bad || NR != 2}' $(BUILD)/droute_checks.txt
 	$(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(BUILD)/extract.log; test $${PIPESTATUS[0]} -eq 0
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
 	@! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' $(BUILD)/eco.log
+	if test -s $(BUILD)/eco/restored_nets.txt; then \
+	  $(CHECKS_PYTHON) flow/scripts/eco_splice.py --nets $(BUILD)/eco/restored_nets.txt $(BUILD)/eco/patched.def \
+	    $(BUILD)/eco/start.def $(BUILD)/eco/restored.def || exit 1; \
+	  mv $(BUILD)/eco/restored.def $(BUILD)/eco/patched.def; \
+	fi
 	if test -f $(BUILD)/eco/patched.def && ! grep -q . $(BUILD)/eco/round_nets.txt; then \
 	  cp $(BUILD)/eco/patched.def $(BUILD)/eco/cleared.def; \
 	elif test -f $(BUILD)/eco/patched.def; then \

@@ -392,3 +392,19 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0
      - 0 router markers; DRC passes
      - cell area 16,025
+   * - repair_restore, trial of the repair step that keeps swapped nets' wires, on the build of 5aca4a6: bse_eco1
+     - sign-off, SIGNOFF PASS (29)
+     - +10.6 (sign-off)
+     - 0
+     - +6.5 at FF (sign-off)
+     - 0
+     - 0 router markers; DRC passes
+     - cell area 16,010
+   * - repair_restore, same trial, ECO 2 round again on its bse_eco1: bse_eco2
+     - sign-off, SIGNOFF PASS (29)
+     - +12.3 (sign-off)
+     - 0
+     - +5.9 at FF (sign-off)
+     - 0
+     - 0 router markers; DRC passes
+     - cell area 16,025

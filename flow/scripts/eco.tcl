@@ -1,5 +1,6 @@
 source flow/scripts/corners.tcl
 source flow/scripts/eco_nets.tcl
+source flow/scripts/eco_corners.tcl
 set ::clock_tree_built 1
 
 # INPUTS
@@ -10,36 +11,18 @@ set ::clock_tree_built 1
 # it writes no database when nothing is to be repaired.
 set round [info exists ::env(ECO_REPAIR_DEF)]
 if {$round} {
-  suppress_message STA 1212
-  suppress_message STA 1140
-  suppress_message STA 1111
-  define_corners slow typical fast
-  foreach lib $::env(BSE_SLOW_LIBS) {
-    read_liberty -corner slow $lib
-    read_liberty -corner typical [string map {_SS_ _TT_} $lib]
-    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
-  }
-  foreach lef $::env(ECO_LEFS) {
-    read_lef $lef
-  }
-  read_def $::env(ECO_REPAIR_DEF)
-  read_sdc constraints/bse_func.sdc
-  free_test_pins
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_dont_use $::env(BSE_DONT_USE)
-  set spef $::env(ECO_REPAIR_SPEF)
+  load_def_corners $::env(ECO_REPAIR_DEF) $::env(ECO_REPAIR_SPEF)
   set out $::env(ECO_REPAIR_OUT)
   set paths_before $out/paths_before.txt
 } else {
   load_corners droute
-  set spef build/flow/droute.spef
+  set_propagated_clock [all_clocks]
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner build/flow/droute.spef
+  }
   set out build/flow/eco
   set paths_before build/flow/eco_paths_before.txt
 }
-set_propagated_clock [all_clocks]
-read_spef -corner slow $spef
-read_spef -corner typical $spef
-read_spef -corner fast $spef
 
 set block [ord::get_db_block]
 file delete -force $out
@@ -145,6 +128,12 @@ set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
 puts [format "eco: setup %+.2f ps, hold %+.2f ps, %d slew and %d capacitance misses, port registers %.1f ps from the mean, %d on the port subtree" \
   $setup_worst $hold_worst $slew_misses $capacitance_misses $port_worst [dict size $subtree]]
+# The start's figures and the margins, against which an ECO round judges
+# its repaired layout once routed and extracted (eco_judge.tcl).
+set file [open $out/margins_before.txt w]
+puts $file [format "setup %.3f\nhold %.3f\nslew_misses %d\ncapacitance_misses %d\nsetup_margin %s\nhold_margin %s" \
+  $setup_worst $hold_worst $slew_misses $capacitance_misses $setup_margin $hold_margin]
+close $file
 if {$setup_worst >= $setup_margin && $hold_worst >= $hold_margin && !$slew_misses && !$capacitance_misses && ($port_worst <= $port_margin || $round)} {
   puts "eco: every margin kept after detailed route, nothing changed"
   keep_layout
@@ -163,6 +152,17 @@ if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+# The signal nets that have wires before the repair, and for the base,
+# whose start is a database, that layout as a DEF to restore wires from.
+set start_wired {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set start_wired [$net getName] 1
+  }
+}
+if {!$round} {
+  write_def $out/start.def
 }
 # The session holds no routing layers of its own, and without them the
 # incremental route may take M8 and M9 or a corridor's M7.
@@ -220,9 +220,10 @@ if {$port_worst > $port_margin && $round} {
 repair_design
 # Setup is repaired by threshold voltage swaps alone. A swap keeps the
 # cell's outline and pins, so the cell stays in place; repair_timing still
-# removes the detailed wires of the swapped cell's nets (see NETS WITHOUT
-# WIRES), and only those nets are routed again. Sized or buffered cells
-# move, and their nets and those that cross them are routed again: on ECO 2's cleared layout an inverter sized
+# removes the detailed wires of the swapped cell's nets, and those nets
+# take their wires back from the start layout (see NETS WITHOUT WIRES).
+# Sized or buffered cells move, and their nets and those that cross them
+# are routed again: on ECO 2's cleared layout an inverter sized
 # up on the search unit's tag to peak_level paths took setup from -4.0 to
 # -42.8 ps at SS, through a 34-pin net that came out of the scratch route
 # longer.
@@ -282,19 +283,37 @@ foreach net [eco_crossing_nets $block $changed $nets] {
 # repair_timing's threshold voltage swap removes the detailed wires of the
 # swapped cell's nets: on ECO 1's repair of 0a5d689 one swapped buffer left
 # its input and output nets without wires, which sign-off's lvs found open,
-# since nothing else was routed. Every signal net with two or more
-# connections and no wire is routed again.
+# since nothing else was routed. Routed again, they cost the repair its
+# gain: in the build of 5aca4a6, ECO 1's one swap took setup at SS from
+# +4.04 ps to +10.62 on estimated wires for its two nets, and to +0.8 at
+# sign-off once they were routed anew. A swap keeps the cell's outline and
+# pin shapes (the flavours' LEF macros differ only in their implant
+# layers), so a net without wires that touches no new or resized cell and
+# crosses none takes back its wires from the layout that the repair
+# started from (restored_nets.txt, spliced in by eco_splice.py --nets).
+# Any other signal net with two or more connections and no wire is routed
+# again.
 set unwired {}
+set restored {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $nets [$net getName]]} {
     continue
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[dict exists $start_wired [$net getName]]} {
+    lappend restored [$net getName]
+  } else {
     dict set nets [$net getName] $net
     lappend unwired [$net getName]
   }
 }
-puts "eco: [llength $unwired] nets without wires after the repair, routed again: [lsort $unwired]"
+puts "eco: [llength $restored] nets of threshold voltage swaps without wires, their wires restored from the start layout: [lsort $restored]"
+puts "eco: [llength $unwired] other nets without wires after the repair, routed again: [lsort $unwired]"
+set file [open $out/restored_nets.txt w]
+puts -nonewline $file [join [lsort $restored] \n]
+close $file
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

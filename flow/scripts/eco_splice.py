@@ -8,6 +8,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("patched", help="DEF of the round, changed nets unrouted")
 parser.add_argument("routed", help="DEF of the scratch route")
 parser.add_argument("output")
+parser.add_argument("--nets", help="file of net names, one a line: only these nets take their wiring from the "
+                    "routed DEF, which may then be any routed layout of the same cells, such as the one that "
+                    "the repair started from")
 args = parser.parse_args()
 
 
@@ -60,9 +63,19 @@ def has_wires(lines, first, last):
     return any("+ ROUTED" in line for line in lines[first:last + 1])
 
 
+wanted = None
+if args.nets:
+    wanted = set(pathlib.Path(args.nets).read_text().split())
+    missing = sorted(name for name in wanted if name not in routed_nets)
+    if missing:
+        fail(f"{len(missing)} listed nets are not in {args.routed}, {missing[0]} among them")
 taken = {}
 for name, (first, last) in routed_nets.items():
+    if wanted is not None and name not in wanted:
+        continue
     if not has_wires(scratch, first, last):
+        if wanted is not None:
+            fail(f"listed net {name} has no wires in {args.routed}")
         continue
     if name not in patched_nets:
         fail(f"net {name} of the scratch route is not in the patched DEF")

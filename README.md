@@ -25,6 +25,32 @@ macro is labelled, a delay-line macro by its stage and framed in the stage's
 shade. The nine M7 corridors are hatched, with the M7 supply straps between
 them.
 
+## Since release 1.1
+
+Main changes the ECO repair step and `make release`; it has not been
+built from an empty folder, so release 1.1 (5aca4a6) stays the latest
+release (`runs/repair_restore.rst`):
+
+- A net that only a threshold voltage swap left without wires takes its
+  wires back from the layout that the repair started from, instead of
+  being routed anew: in release 1.1, `bse_eco1`'s one swap read +10.62 ps
+  of setup at SS on estimated wires and came out at +0.8 ps once its two
+  nets were routed again.
+- A round's repaired layout is extracted and timed again, and dropped for
+  the cleared layout if setup or hold got worse under its margin or slew
+  or capacitance misses grew. On release 1.1's ECO 1 repair it says
+  "drop" (+0.79 ps against the start's +4.04).
+- `make release` runs the three release runs one after the other on 14
+  jobs.
+
+A trial on release 1.1's build, with the base unchanged and both rounds'
+repair, finish and sign-off run again (the ECO 2 round whole), gave:
+
+| revision | sign-off | setup at SS (ps) | hold at FF (ps) | release 1.1 setup at SS (ps) |
+|---|---|---|---|---|
+| `bse_eco1` | SIGNOFF PASS, 29 passed | +10.6 | +6.5 | +0.8 |
+| `bse_eco2` | SIGNOFF PASS, 29 passed | +12.3 | +5.9 | +10.4 |
+
 ## Release 1.1: commit 5aca4a6
 
 Release 1.1 is commit 5aca4a6, the latest release. It is declared from one
@@ -237,11 +263,12 @@ Open:
   failed on `rtl` side by side, after a second, optimised reading of the
   RTL that no other run made (above), and passed each alone; cause not
   found, so release runs are made one at a time;
-- `bse_eco1`'s setup margin is +0.8 ps at SS (release 1.0: +18.5). Its
-  repair step timed its one threshold voltage swap with the swapped
-  buffer's two nets unrouted and reads nothing after routing them; a
-  repair step that extracts and times again after its route is the change
-  this calls for, not made;
+- `bse_eco1`'s setup margin is +0.8 ps at SS in release 1.1 (release
+  1.0: +18.5): its repair step timed its one threshold voltage swap with
+  the swapped buffer's two nets unrouted and read nothing after routing
+  them. Main's repair step keeps those nets' wires and judges the routed
+  repair ("Since release 1.1"); the trial gave +10.6 ps, but no build of
+  main from an empty folder has been made, so no release has it;
 - the port registers of `clk` sit 44.3 ps from the mean at SS (aim 40,
   limit 50): the port subtree spreads 60 ps, and the ECO stage's delay in
   front of it came out about 9 ps later than its estimate;
@@ -252,10 +279,12 @@ Open:
 - the ECO 1 clearing step of 69e9c3f did not converge; in the
   build of 5aca4a6 it reached 0 markers in 4 passes and ECO 2's in 8, which shows that
   the step can converge, not that the oscillation is gone;
-- `make release` runs the three release runs side by side; three sign-off
-  runs at once exceeded this machine's 47 GB (one release run was killed
-  so in the build of 5aca4a6), and three release runs alone at once were
-  not tried.
+- the base's ECO stage repairs without the round's judgement, since
+  dropping its repair would drop the hold buffers that take hold at FF
+  from +1.45 ps to its margin; whether its delay in front of the port
+  subtree helps is not judged after routing either (in release 1.1 the
+  stage read its port registers 42.4 ps from the mean at its start, and
+  sign-off 44.3 after the delay).
 
 Only a SIGNOFF PASS of `signoff run signoff/NAME.toml` counts as signed off.
 
@@ -274,7 +303,7 @@ through the patches in `eco/`, applied to a copy of the tree.
 | `make place` | synthesis, scan swap, floorplan, power grid, global and detailed placement into `build/flow/` |
 | `make droute` | scan stitching, clock trees, global and detailed route after `make place` |
 | `make signoff` | the base's flow to GDS, then `signoff run` with the project's checks and hand-off views for each of `bse`, `bse_eco1` and `bse_eco2`, each revision's round building beside the sign-off of the one before; a summary at the end fails on any part that failed or did not run. `ECO_THREADS` (7) sets the rounds' threads and `SIDE_JOBS` (6) the jobs of the sign-off beside a round, `ECO_REPAIR=0` keeps the routed database in the ECO stage, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make release` | after `make signoff` with `--record`: each revision's sign-off again with the release bars (`--release`), the three side by side on `RELEASE_JOBS` (5) cores each; fails unless all three give SIGNOFF PASS |
+| `make release` | after `make signoff` with `--record`: each revision's sign-off again with the release bars (`--release`), one after the other on `RELEASE_JOBS` (14) jobs; fails unless all three give SIGNOFF PASS |
 | `make views` | the hand-off views of all three revisions into `build/handoff/` |
 | `make checks`, `make check` | the project's own checks on the latest database, and the floorplan check |
 | `make proofs` | the SymbiYosys proofs that two mutants are equivalent |
@@ -326,4 +355,5 @@ row names another run; the "1.0" columns come from release 1.0's build
 THREADS=4` in a fresh clone of 5aca4a6 with an empty HOME, beside two
 release runs) passed every part in 946 s; later commits up to the
 declaration of release 1.1 change only records, documents, this file and
-the wording of `release_table.py`.
+the wording of `release_table.py`. The figures of "Since release 1.1" come
+from the trial on that build (`runs/repair_restore.rst`).
