@@ -356,4 +356,6 @@ THREADS=4` in a fresh clone of 5aca4a6 with an empty HOME, beside two
 release runs) passed every part in 946 s; later commits up to the
 declaration of release 1.1 change only records, documents, this file and
 the wording of `release_table.py`. The figures of "Since release 1.1" come
-from the trial on that build (`runs/repair_restore.rst`).
+from the trial on that build (`runs/repair_restore.rst`). CI (`.ci/run`,
+`make ci` on 15 threads, in a fresh clone of 20a54e0 with an empty HOME)
+passed every part in 651 s.
