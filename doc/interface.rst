@@ -317,6 +317,10 @@ A write to ``CONTROL`` acts on the bits that are set:
 - ``ABORT`` stops any sweep, scan, flush or search at once. It raises no
   event. The configuration, the status and interrupt bits and the counters
   are kept, and a pending tune request stays pending (see below).
+  ``CANDIDATES`` is kept too, so the candidates of the last completed search
+  stay readable after the ``ABORT`` that ends a continuous sweep. After an
+  ``ABORT`` in the middle of a search, ``COUNT`` names the entries that the
+  search had written, and the entries above it hold older contents.
 - ``SNAPSHOT`` copies ``FRAME_COUNT`` and the free-running clock count into
   ``SNAP_FRAMES`` and ``SNAP_CLOCKS`` in the same clock.
 

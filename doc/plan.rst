@@ -297,6 +297,15 @@ sets ``COUNT`` to 1. ``OVERFLOW`` counts kept candidates that find the table
 full, not regions dropped by the ``SPLIT`` rule. A plain sweep starts the
 table afresh, and the front-end 1 search of a scan appends to it.
 
+``ABORT`` keeps ``CANDIDATES``, as it keeps the other counters, so that the
+host can read the candidates of the last search after it; it is the only
+way to end a continuous sweep, and the tables are served only while the
+engine is idle. An ``ABORT`` in the middle of a search keeps the entries
+written so far: ``COUNT`` counts the entry in the clock in which the search
+hands it to the record builder, so when the abort drops an entry that the
+builder has not yet written, ``COUNT`` takes it back and names only written
+entries. Only ``rst_n`` clears ``COUNT`` and ``OVERFLOW``.
+
 Candidate entry
 ~~~~~~~~~~~~~~~
 
@@ -373,7 +382,8 @@ Unit boundaries
 All units run on ``clk`` (gated inside each unit by ``bse_clock_gate``) and
 take ``rst`` (the synchronized ``clk`` reset, active high) and ``abort`` (the
 ``ABORT`` command, one clock), which clears the same state as ``rst`` except
-the configuration copies. ``test_enable`` is ``scan_en`` for the clock gates.
+the configuration copies and the counters that the host reads (in the search,
+``COUNT`` and ``OVERFLOW``). ``test_enable`` is ``scan_en`` for the clock gates.
 Table ports (``tbl_*``) serve the host and are used only while the engine is
 idle: ``tbl_req`` is one clock with ``tbl_we``, ``tbl_addr`` and
 ``tbl_wdata``, and the unit answers with ``tbl_ack`` for one clock and

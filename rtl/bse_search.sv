@@ -372,12 +372,21 @@ module bse_search (
     endcase
   end
 
+  // ABORT keeps the candidate count and the overflow count, as it keeps the
+  // other counters, so that the host can read the candidates of the last
+  // search after it (the only way out of a continuous sweep). A record that
+  // was loaded but not yet written is lost to the abort, and the count then
+  // takes it back: COUNT names only written entries.
   always_ff @(posedge gclk) begin
+    if (rst) begin
+      cand_count <= '0;
+      cand_overflow <= '0;
+    end else if (abort) begin
+      cand_count <= cand_count - 9'(record_busy);
+    end
     if (clear) begin
       state <= IDLE;
       search_done <= 1'b0;
-      cand_count <= '0;
-      cand_overflow <= '0;
       in_region <= 1'b0;
       end_pending <= 1'b0;
       end_wait <= 1'b0;

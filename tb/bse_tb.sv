@@ -1064,16 +1064,26 @@ module bse_tb;
   // is never idle otherwise. Registers are read before the abort. No
   // spectrum leaves the FFT while the engine is idle, so FRAME_COUNT must not
   // move during the table reads.
+  // ABORT keeps the counters (Interface specification, section Commands), so
+  // CANDIDATES reads the same after it: after the ABORT that ends a
+  // continuous sweep, and after an ABORT written to the idle engine at the
+  // end of a plain case.
   task automatic finish_case(input string name);
     logic [31:0] frames;
+    logic [31:0] candidates;
     if (case_sweep[3]) begin
       check_registers(1);
+      reg_read(CANDIDATES, candidates);
       command(CMD_ABORT);
       wait_idle("after ABORT");
     end else begin
       wait_idle("after the case");
       check_registers(0);
+      reg_read(CANDIDATES, candidates);
+      command(CMD_ABORT);
+      wait_idle("after ABORT of the idle engine");
     end
+    expect_read(CANDIDATES, candidates, {name, ": CANDIDATES after ABORT"});
     reg_read(FRAME_COUNT, frames);
     check_saturation(name);
     check_tables(name);
@@ -1343,6 +1353,7 @@ module bse_tb;
   // front end 1 meets SPLIT with a carrier whose frequency wraps through zero.
   task automatic run_dense();
     logic [31:0] drops;
+    run_search_aborts();
     run_case("dense", 0, 1);
     if (case_sweep[3] && case_frames <= 2) begin
       reg_read(DROP_COUNT, drops);
@@ -1352,6 +1363,67 @@ module bse_tb;
     run_case("split", 0, 0);
     if (tune_next != tune_freq.size())
       fail($sformatf("%0d tune requests issued, the model expects %0d", tune_next, tune_freq.size()));
+  endtask
+
+  // ABORT in a search keeps the entries written so far and the count of
+  // them (Interface specification, section Commands). A record loaded but not
+  // yet written when the abort comes is lost, so COUNT must not name it. Run
+  // first, while the candidate table holds no entry of the dense case: each
+  // trial aborts the dense search a little later than the one before, every
+  // entry below COUNT must be the model's, and the entry at COUNT, which no
+  // earlier trial reached, must not be.
+  task automatic run_search_aborts();
+    logic [31:0]  status;
+    logic [31:0]  count;
+    logic [31:0]  data;
+    logic [127:0] entry;
+    int           tries;
+    int           reached;
+    int           distinct;
+    int           previous;
+    load_case("dense");
+    apply_setup(1);
+    reached = 0;
+    distinct = 0;
+    previous = -1;
+    for (int trial = 0; trial < 12; trial++) begin
+      arm_streams(0, 30, 0);
+      start_case();
+      tries = 0;
+      do begin
+        reg_read(STATUS, status);
+        tries++;
+        if (tries > 2000)
+          fail($sformatf("abort trial %0d: no SEARCH_BUSY (STATUS %h)", trial, status));
+      end while (!status[1]);
+      wait_clocks(100 + 11 * trial);
+      command(CMD_ABORT);
+      wait_idle("after ABORT in a search");
+      reg_read(CANDIDATES, count);
+      if (count[8:0] == 0 || count[8:0] >= 9'(expect_entries.size()))
+        fail($sformatf("abort trial %0d: CANDIDATES %h after ABORT in the search", trial, count));
+      for (int e = 0; e <= int'(count[8:0]); e++) begin
+        if (e != 0 && e != int'(count[8:0]) - 1 && e != int'(count[8:0]))
+          continue;
+        for (int w = 0; w < 4; w++) begin
+          reg_read(ENTRIES + 16'(4 * e + w), data);
+          entry[32 * w +: 32] = data;
+        end
+        if (e < int'(count[8:0]) && entry !== expect_entries[e])
+          fail($sformatf("abort trial %0d: COUNT %0d, entry %0d reads %h, the model gives %h",
+                         trial, count[8:0], e, entry, expect_entries[e]));
+        if (e == int'(count[8:0]) && e >= reached && entry === expect_entries[e])
+          fail($sformatf("abort trial %0d: COUNT %0d, but entry %0d was written", trial, count[8:0], e));
+      end
+      if (int'(count[8:0]) != previous)
+        distinct++;
+      previous = int'(count[8:0]);
+      if (int'(count[8:0]) > reached)
+        reached = int'(count[8:0]);
+    end
+    $display("aborts in the dense search: %0d distinct counts, up to %0d", distinct, reached);
+    if (distinct < 4)
+      fail($sformatf("aborts in the dense search gave only %0d distinct counts", distinct));
   endtask
 
   // Continuous one-frame sweeps of a stationary tone drop frames, and each
