@@ -36,6 +36,19 @@ Pins, corridors, straps and clock trees are the same in both runs, and a
 figure read on the closure run alone says so. Power and IR figures are
 estimates, because the macros have typical-only Liberty views.
 
+Known defect of release 1.1
+---------------------------
+
+In all three revisions of release 1.1, ``ABORT`` clears ``CANDIDATES``
+(``COUNT`` and ``OVERFLOW``), against the interface specification's
+section Commands, which keeps every counter. The candidate entries
+themselves are kept. A host on release 1.1 reads ``CANDIDATES`` before it
+writes ``ABORT``: after ``SWEEP_DONE`` of a continuous sweep ``COUNT`` is
+final and holds until the next sweep's search starts, at least the
+sweep's frames later. Commit 049bb66 fixes the search (run record "ABORT
+and the candidate count"); the fix changes no port, pin, clock or
+constraint.
+
 Pins
 ----
 

@@ -27,9 +27,18 @@ them.
 
 ## Since release 1.1
 
-Main changes the ECO repair step and `make release`; it has not been
-built from an empty folder, so release 1.1 (5aca4a6) stays the latest
-release (`runs/repair_restore.rst`):
+Release 1.1 has a defect in all three revisions: `ABORT` cleared
+`CANDIDATES`, so a host that ends a continuous sweep with `ABORT`, as the
+interface specification says, read `COUNT` 0 and lost the candidates of
+the last search. Commit 049bb66 fixes it in the search: `ABORT` keeps
+`COUNT` and `OVERFLOW`, and an entry that an `ABORT` stops before it is
+written is taken back out of `COUNT`. Every bench case now reads
+`CANDIDATES` across an `ABORT`, and the `dense` run aborts its search at
+twelve points; release 1.1's RTL fails all ten runs of the new bench
+(`runs/abort_candidates.rst`).
+
+Main also changes the ECO repair step and `make release`
+(`runs/repair_restore.rst`):
 
 - A net that only a threshold voltage swap left without wires takes its
   wires back from the layout that the repair started from, instead of
@@ -358,4 +367,7 @@ declaration of release 1.1 change only records, documents, this file and
 the wording of `release_table.py`. The figures of "Since release 1.1" come
 from the trial on that build (`runs/repair_restore.rst`). CI (`.ci/run`,
 `make ci` on 15 threads, in a fresh clone of 20a54e0 with an empty HOME)
-passed every part in 651 s.
+passed every part in 651 s. CI of 049bb66 (the `ABORT` fix; `.ci/run`
+in a fresh clone with an empty HOME, beside the first 35 minutes of that
+commit's `make signoff`) passed every part in 1,508 s, with mutants 30 of
+30 and 18 of 20 caught and coverage 99.2% of lines, 98.1% of branches.
