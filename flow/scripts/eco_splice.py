@@ -11,6 +11,9 @@ parser.add_argument("output")
 parser.add_argument("--nets", help="file of net names, one a line: only these nets take their wiring from the "
                     "routed DEF, which may then be any routed layout of the same cells, such as the one that "
                     "the repair started from")
+parser.add_argument("--later", help="with --nets, file of net names, one a line, that are routed after this "
+                    "splice and may stay without wires; default: round_nets.txt beside the --nets file, where "
+                    "eco.tcl writes the nets that it leaves to the route, if that file exists")
 args = parser.parse_args()
 
 
@@ -63,12 +66,30 @@ def has_wires(lines, first, last):
     return any("+ ROUTED" in line for line in lines[first:last + 1])
 
 
+# A repair can leave both kinds of nets without wires: those of threshold
+# voltage swaps alone, restored here with --nets, and those of new or
+# resized cells, which the scratch route lays after this splice. The
+# latter may stay open here, and only they: the splice of that route checks
+# them again.
 wanted = None
+later = set()
 if args.nets:
     wanted = set(pathlib.Path(args.nets).read_text().split())
     missing = sorted(name for name in wanted if name not in routed_nets)
     if missing:
         fail(f"{len(missing)} listed nets are not in {args.routed}, {missing[0]} among them")
+    later_file = args.later
+    if later_file is None:
+        beside = pathlib.Path(args.nets).parent / "round_nets.txt"
+        if beside.exists():
+            later_file = str(beside)
+    if later_file is not None:
+        later = set(pathlib.Path(later_file).read_text().split())
+        both = sorted(wanted & later)
+        if both:
+            fail(f"{len(both)} nets are both restored and routed later, {both[0]} among them")
+elif args.later:
+    fail("--later needs --nets")
 taken = {}
 for name, (first, last) in routed_nets.items():
     if wanted is not None and name not in wanted:
@@ -94,10 +115,12 @@ for name in order:
     else:
         first, last = patched_nets[name]
         output += patched[first:last + 1]
-        if not has_wires(patched, first, last) and len(pins(patched, first, last)) > 1:
+        if not has_wires(patched, first, last) and len(pins(patched, first, last)) > 1 and name not in later:
             open_nets.append(name)
 output += patched[end:]
 if open_nets:
     fail(f"{len(open_nets)} nets with two or more pins have no wires after the splice, {open_nets[0]} among them")
 pathlib.Path(args.output).write_text("\n".join(output) + "\n")
-print(f"eco_splice: {len(taken)} nets take their wiring from {args.routed}, {len(order)} nets in {args.output}")
+left = sum(1 for name in order if name in later and name not in taken)
+print(f"eco_splice: {len(taken)} nets take their wiring from {args.routed}, {left} left to the route that "
+      f"follows, {len(order)} nets in {args.output}")

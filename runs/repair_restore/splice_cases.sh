@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
-# Cases of flow/scripts/eco_splice.py --nets on small DEFs: one splice that
-# must pass and five inputs that it must refuse. Run from the repository's
+# Cases of flow/scripts/eco_splice.py --nets on small DEFs: two splices that
+# must pass and seven inputs that it must refuse. A case's fifth word lists
+# the nets of round_nets.txt beside the nets file (the nets that the route
+# after the splice lays), or "-" for no such file. Run from the repository's
 # top: bash runs/repair_restore/splice_cases.sh. Prints one line a case and
 # exits non-zero if any case has the wrong outcome.
 set -u
@@ -33,8 +35,10 @@ def '- a ( u1 Y ) ( u2 A ) + USE SIGNAL
 
 bad=0
 case_() {
-  local name=$1 expect=$2 nets=$3 start=$4
+  local name=$1 expect=$2 nets=$3 start=$4 later=${5:--}
   printf '%s\n' $nets > "$dir/nets.txt"
+  rm -f "$dir/round_nets.txt"
+  test "$later" = - || printf '%s\n' $later > "$dir/round_nets.txt"
   python3 $splice --nets "$dir/nets.txt" "$dir/patched.def" "$dir/$start" "$dir/out.def" > "$dir/log" 2>&1
   local rc=$?
   local got=pass
@@ -52,4 +56,7 @@ case_ "a listed net missing from the start layout" refused "a c zz" start.def
 case_ "a net routed in the patched DEF already" refused "a b c" start.def
 case_ "a net with other pins in the start layout" refused "a c" pins.def
 case_ "a listed net without wires in the start layout" refused "a c" unrouted.def
+case_ "a restored, c left to the route that follows" pass "a" start.def "c"
+case_ "a restored, another net left to the route, c open" refused "a" start.def "zz"
+case_ "a both restored and left to the route" refused "a" start.def "a c"
 exit $bad

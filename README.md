@@ -295,6 +295,11 @@ Open:
   stage read its port registers 42.4 ps from the mean at its start, and
   sign-off 44.3 after the delay).
 
+The `record` check lets a slack lie within 2% of the period (20 ps) of
+its row in `runs/signoff.csv` (`signoff help limits`, `record_percent`),
+so a sign-off run without `--record` passes it after a setup move of
+10 ps, as the trial of the repair step did.
+
 Only a SIGNOFF PASS of `signoff run signoff/NAME.toml` counts as signed off.
 
 ## RTL freeze
