@@ -176,3 +176,35 @@ only up to its repair (its route, clearing and finish were not). No
 release run was made on the trial. A release with this step needs one
 ``make signoff`` of its commit from an empty folder and the three release
 runs, one at a time.
+
+A repair with both kinds of open nets
+-------------------------------------
+
+The first build of a commit with this step from an empty folder (049bb66,
+in a fresh clone, ``make signoff THREADS=10 SIGNOFF_ARGS=--record``)
+stopped in the base's ECO stage: its repair swapped one cell's threshold
+voltage (net ``u_input._01566_`` without wires, to be restored) and added
+or resized three cells, whose 13 nets the route after the splice lays.
+``eco_splice.py --nets`` refused, since it required every net with two or
+more pins to have wires after the restore::
+
+   FAIL eco_splice: 13 nets with two or more pins have no wires after the splice, net13741 among them
+
+No repair of the trial left both kinds, or its splice would have
+refused it in the same way: the base's stage, run by hand, restored no
+net. The
+case "a alone leaves c open" tested the refusal but not a repair that
+leaves nets to its route.
+
+Since commit 6648359 the splice with ``--nets`` lets the nets of
+``round_nets.txt`` beside the nets file (``--later FILE`` names another
+file) stay open, and only those; a net both restored and left to the
+route is refused, and the splice of the route's wires checks every net
+again. ``splice_cases.sh`` has three more cases (one pass, two refusals),
+all nine as expected; while the change was made, a missing-net check
+placed under the wrong branch was caught by the old case "a listed net
+missing from the start layout". On the stopped build's files the new
+splice gives "1 nets take their wiring from start.def, 13 left to the
+route that follows". The build was then resumed from its routed
+database with 6648359; the base's ECO stage and everything after it ran
+again.
