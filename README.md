@@ -60,6 +60,48 @@ repair, finish and sign-off run again (the ECO 2 round whole), gave:
 | `bse_eco1` | SIGNOFF PASS, 29 passed | +10.6 | +6.5 | +0.8 |
 | `bse_eco2` | SIGNOFF PASS, 29 passed | +12.3 | +5.9 | +10.4 |
 
+### Build of main with the `ABORT` fix (unfinished)
+
+A `make signoff THREADS=10 SIGNOFF_ARGS=--record` of 049bb66 started at
+20:43 on 2026-12-24 in a fresh clone with an empty `build/`. Its base ECO
+stage stopped at 23:09: the repair both restored one swapped net and left
+13 nets to its route, which `eco_splice.py --nets` refused. Commit 6648359
+lets the route's own nets stay open in that splice (run record of the
+repair step, "A repair with both kinds of open nets"), and the same clone,
+moved on to 6648359, resumed `make signoff` from its routed database at
+23:45; the ECO stage and every step after it ran again. So this build is
+not one uninterrupted build from an empty folder, and makes no release.
+This machine is about half as fast as the one of release 1.1: synthesis
+10.6 minutes, detailed route 83 minutes (39.9 in release 1.1's build).
+
+The base of this build (6648359, the `ABORT` fix in its RTL) gave
+**SIGNOFF PASS**, 28 passed (`signoff run signoff/bse.toml --record`,
+00:10 to 01:37 on 2026-12-25, on 6 jobs beside the ECO 1 round), and
+every project check passed (scan chains and shift, four-state reset,
+SLVT 16.6%, M7 tracks 38.2% free, accumulate slack +422.3 ps, port
+skew). Its `bench` and `gatesim` ran the new `ABORT` checks on the RTL
+and on both netlists. Against release 1.1's base:
+
+| figure (base) | release 1.1 | build of 6648359 |
+|---|---|---|
+| setup at SS / TT / FF (ps) | +27.2 / +235.7 / +282.9 | +24.3 / +234.4 / +295.1 |
+| hold at SS / TT / FF (ps) | +19.1 / +16.2 / +6.3 | +14.1 / +11.5 / +2.8 |
+| port registers from the mean at SS (ps) | 44.3 | 37.6 |
+| worst clock-pin slew at TT (ps) | 30.6 | 26.7 |
+| IR drop VDD / VSS | 0.98% / 1.09% | 0.98% / 0.99% |
+| power at TT (mW) | 131.7 | 131.5 |
+| synthesis cells / wire (um) | 106,278 / 549,413 | 106,180 / 542,637 |
+
+Hold at FF is thinner than the ECO stage's 5 ps margin: +2.8 ps on a
+scan input (`u_input.stage2_envelope` to a scan-in pin of FFT multiplier
+A), where the stage began at -0.73 ps and repaired to its own estimate;
+not investigated. The worst setup path at SS now ends in the search
+(`u_search.state` to `u_search.resume_index`).
+
+The rounds of `bse_eco1` and `bse_eco2` and their sign-off had not ended
+when the session's time was up (ECO 1's round was in its clearing step),
+so neither revision with the fix is signed off.
+
 ## Release 1.1: commit 5aca4a6
 
 Release 1.1 is commit 5aca4a6, the latest release. It is declared from one
@@ -266,8 +308,22 @@ Closed:
   the port registers; and of the longer wire of 69e9c3f
   (`runs/wire_length.rst`).
 
+- the `ABORT` defect of release 1.1 (`CANDIDATES` cleared): fixed in the
+  search in 049bb66, with bench checks that release 1.1's RTL fails in all
+  ten runs and two mutants of the fix that they catch
+  (`runs/abort_candidates.rst`); CI of 049bb66 passes;
+- the splice of a repair that both restores swapped nets and routes new
+  ones (6648359, nine splice cases).
+
 Open:
 
+- the `ABORT` fix is in no release, and only the base is signed off with
+  it (build of 6648359, "Since release 1.1"): `bse_eco1` and `bse_eco2`
+  with the fix need their rounds and sign-off, and a release needs one
+  uninterrupted `make signoff` of main from an empty folder and the three
+  release runs, about 8 to 9 hours on this machine going by the base's
+  stage times, longer than one working session; release 1.1 keeps the
+  defect, and the integration notes give the host's way round it;
 - the release runs of `bse_eco1` and `bse_eco2` in the build of 5aca4a6
   failed on `rtl` side by side, after a second, optimised reading of the
   RTL that no other run made (above), and passed each alone; cause not
@@ -278,9 +334,12 @@ Open:
   them. Main's repair step keeps those nets' wires and judges the routed
   repair ("Since release 1.1"); the trial gave +10.6 ps, but no build of
   main from an empty folder has been made, so no release has it;
-- the port registers of `clk` sit 44.3 ps from the mean at SS (aim 40,
-  limit 50): the port subtree spreads 60 ps, and the ECO stage's delay in
-  front of it came out about 9 ps later than its estimate;
+- the port registers of `clk` sit 44.3 ps from the mean at SS in release
+  1.1 (aim 40, limit 50): the port subtree spreads 60 ps, and the ECO
+  stage's delay in front of it came out about 9 ps later than its
+  estimate. In the base of the build of 6648359 they sit at 37.6 ps
+  (`checks/clock_skew`), within the aim, with no change to the flow that
+  would explain it; not investigated;
 - the accumulate's slack in the base is +352.1 ps (release 1.0: +433.2),
   202 ps above its reserve; its data path is 110 ps longer, on cells that
   no repair sizes at that slack; release 1.0's path was not compared cell
@@ -370,9 +429,11 @@ THREADS=4` in a fresh clone of 5aca4a6 with an empty HOME, beside two
 release runs) passed every part in 946 s; later commits up to the
 declaration of release 1.1 change only records, documents, this file and
 the wording of `release_table.py`. The figures of "Since release 1.1" come
-from the trial on that build (`runs/repair_restore.rst`). CI (`.ci/run`,
+from the trial on that build (`runs/repair_restore.rst`), except those of
+"Build of main with the `ABORT` fix", which come from the build of
+049bb66 resumed at 6648359 named there. CI (`.ci/run`,
 `make ci` on 15 threads, in a fresh clone of 20a54e0 with an empty HOME)
 passed every part in 651 s. CI of 049bb66 (the `ABORT` fix; `.ci/run`
-in a fresh clone with an empty HOME, beside the first 35 minutes of that
+in a fresh clone with an empty HOME, beside minutes 9 to 34 of that
 commit's `make signoff`) passed every part in 1,508 s, with mutants 30 of
 30 and 18 of 20 caught and coverage 99.2% of lines, 98.1% of branches.
