@@ -76,3 +76,17 @@ lock,design,bench``) in a copy of the tree:
 
 The bench's ten runs take about 2 s longer in all (the abort trials of
 ``dense``: 254 us of simulated time before, 376 us after).
+
+Sign-off of the base with the fix
+---------------------------------
+
+The build of 049bb66, resumed at 6648359 after its ECO stage stopped on
+the splice (run record of the repair step, "A repair with both kinds of
+open nets"), signed off the base: ``signoff run signoff/bse.toml
+--record`` gave SIGNOFF PASS, 28 passed, from 00:10 to 01:37 on
+2026-12-25. Its ``bench`` (14 of 14 items) and ``gatesim`` (20 of 20, the
+runs on the synthesized and the final netlist from three random starts
+and from all ones) passed with the checks above, and ``rtl`` matched every
+RTL register. Setup at SS +24.3 ps, hold at FF +2.8 ps. The rounds of
+``bse_eco1`` and ``bse_eco2`` on this base had not ended when the
+session stopped, so the two revisions with the fix are not signed off.

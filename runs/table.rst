@@ -408,3 +408,11 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0
      - 0 router markers; DRC passes
      - cell area 16,025
+   * - abort_candidates, build of 049bb66 resumed at 6648359 (the ABORT fix): bse
+     - sign-off, SIGNOFF PASS (28)
+     - +24.3 (sign-off)
+     - 0
+     - +2.8 at FF (sign-off)
+     - 0
+     - 0 router markers; DRC passes
+     - cell area 15,964
