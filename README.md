@@ -437,3 +437,6 @@ passed every part in 651 s. CI of 049bb66 (the `ABORT` fix; `.ci/run`
 in a fresh clone with an empty HOME, beside minutes 9 to 34 of that
 commit's `make signoff`) passed every part in 1,508 s, with mutants 30 of
 30 and 18 of 20 caught and coverage 99.2% of lines, 98.1% of branches.
+CI of eb2b234 (the same way, beside the ECO 1 round of that build)
+passed every part in 1,678 s; the commits after it change only this
+file.
