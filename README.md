@@ -99,7 +99,8 @@ not investigated. The worst setup path at SS now ends in the search
 (`u_search.state` to `u_search.resume_index`).
 
 The rounds of `bse_eco1` and `bse_eco2` and their sign-off had not ended
-when the session's time was up (ECO 1's round was in its clearing step),
+when the session's time was up (ECO 1's round reached its GDS at 02:07
+on 2026-12-25, and its sign-off and the ECO 2 round had just started),
 so neither revision with the fix is signed off.
 
 ## Release 1.1: commit 5aca4a6
