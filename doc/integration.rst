@@ -33,8 +33,11 @@ build folder (same run record, "Third build from an empty folder: release
 1.0"), gave the base the same figures and the release bars again, and
 built both revisions of release 1.0.
 Pins, corridors, straps and clock trees are the same in both runs, and a
-figure read on the closure run alone says so. Power and IR figures are
-estimates, because the macros have typical-only Liberty views.
+figure read on the closure run alone says so. Setup and hold figures of
+every revision, the arcs of the timing models that pass through a macro,
+and the power and IR figures are estimates: all 18 SRAM macros are timed at SS and FF from Liberty views characterised
+at TT only, with a 10% derate on their delays in the constraints that does
+not reach their setup and hold checks.
 
 Known defect of release 1.1
 ---------------------------
@@ -684,7 +687,8 @@ views are written again only when one of them changes.
      - timing models at SS, TT and FF for each mode
      - OpenROAD ``write_timing_model``, one session for each mode and corner
        with that corner's Liberty, the SPEF, propagated clocks and the
-       mode's constraints without ``set_driving_cell``
+       mode's constraints without ``set_driving_cell``; arcs through a
+       macro rest on its TT-only view and are estimates at SS and FF
    * - ``bse_func.sdc``, ``bse_shift.sdc``
      - constraints of each mode
      - ``write_sdc`` in the SS and FF sessions, with the driving cells back
@@ -850,7 +854,7 @@ the build of 5aca4a6:
      - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
-   * - setup at SS / hold at FF, ``func`` (ps)
+   * - setup at SS / hold at FF, ``func`` (ps, estimates)
      - +27.2 / +6.3
      - +0.8 / +6.5
      - +10.4 / +5.1

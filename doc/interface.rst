@@ -175,7 +175,7 @@ Register map
      - RW
      - 0x00000300
      - 1:0 ``SOURCE`` (0 fe0, 1 fe1, 2 channelizer), 2 ``ENVELOPE``,
-       3 ``CONTINUOUS``, 15:8 ``FRAMES`` (N - 1)
+       3 ``CONTINUOUS``, 15:8 ``FRAMES`` (N - 1); ``SOURCE`` 3 as 2
    * - 0x0006
      - ``SCALING``
      - RW
@@ -192,7 +192,7 @@ Register map
      - ``LINE``
      - RW
      - 0x00070008
-     - 9:0 ``KMIN``, 23:16 ``FRAMES`` (envelope sweep N - 1)
+     - 9:0 ``KMIN``, 23:16 ``FRAMES`` (N - 1 of a scan's envelope sweeps)
    * - 0x0009
      - ``TUNE_TIMEOUT``
      - RW
@@ -279,7 +279,7 @@ Register map
 
 Other addresses read zero and ignore writes. A write of the even (low) half
 of a window row is held in a staging register; the write of the odd half then
-writes the whole row. Writes to the spectrum and candidate windows are
+writes the whole row with the last even half written, whatever its row. Writes to the spectrum and candidate windows are
 ignored.
 
 Register rules
@@ -288,7 +288,8 @@ Register rules
 The registers from ``SWEEP`` to ``SPLIT`` are the configuration. They can be
 written only while the engine is idle, which means that no sweep, scan, flush
 or search is in progress (``STATUS.BUSY`` reads 0). A configuration write
-while busy is dropped and sets ``BUSY_ACCESS``. ``IRQ_ENABLE``, the
+while busy is dropped and sets ``BUSY_ACCESS``. The engine is busy from the
+execution of a ``SWEEP`` or ``SCAN`` write. ``IRQ_ENABLE``, the
 write-one-to-clear bits and the commands can be written at any time.
 
 Fields outside their range are stored at the nearest limit and read back that
@@ -309,18 +310,21 @@ A write to ``CONTROL`` acts on the bits that are set:
 
 - ``SWEEP`` starts a sweep of ``SWEEP.FRAMES + 1`` frames. An envelope sweep
   (``ENVELOPE`` set) always takes the channelizer stream, whatever
-  ``SOURCE`` holds, and ``SOURCE`` 3 acts as 2. A plain sweep raises
-  ``SWEEP_DONE`` when its search ends. A continuous sweep keeps its command
-  pending, so sweeps of the same source follow each other without flush and
-  each one raises ``SWEEP_DONE``, until ``ABORT``.
-- ``SCAN`` starts a scan.
+  ``SOURCE`` holds. ``SOURCE`` 3 acts as 2 in every sweep. A plain sweep
+  raises ``SWEEP_DONE`` when its search ends. A continuous sweep keeps its
+  command pending, so sweeps of the same source follow each other without
+  flush and each one raises ``SWEEP_DONE``, until ``ABORT``.
+- ``SCAN`` starts a scan. The sweeps of a scan raise no ``SWEEP_DONE``.
 - ``ABORT`` stops any sweep, scan, flush or search at once. It raises no
   event. The configuration, the status and interrupt bits and the counters
   are kept, and a pending tune request stays pending (see below).
   ``CANDIDATES`` is kept too, so the candidates of the last completed search
-  stay readable after the ``ABORT`` that ends a continuous sweep. After an
-  ``ABORT`` in the middle of a search, ``COUNT`` names the entries that the
-  search had written, and the entries above it hold older contents.
+  stay readable after an ``ABORT`` that ends a continuous sweep before the
+  next sweep's search starts, at least 4,096 clocks after ``SWEEP_DONE``.
+  After an ``ABORT`` in the middle of a search, ``COUNT`` names only written
+  entries: those that the search had written, with older contents above
+  them, or, in the line search of a plain envelope sweep, the entries of the
+  search before it.
 - ``SNAPSHOT`` copies ``FRAME_COUNT`` and the free-running clock count into
   ``SNAP_FRAMES`` and ``SNAP_CLOCKS`` in the same clock.
 
@@ -328,9 +332,10 @@ A write to ``CONTROL`` acts on the bits that are set:
 ``BUSY_ACCESS``. ``ABORT`` in the same write cancels a ``SWEEP`` or ``SCAN``
 bit without setting ``BUSY_ACCESS``, and ``SCAN`` wins over ``SWEEP``.
 
-A plain envelope sweep writes its line into entry 0 with decimation 0, and
-the search creates that entry with source 2 when the table is empty. The
-search base is ``BASE1`` for front end 1 and ``BASE0`` for the other sources.
+A plain envelope sweep starts the table afresh: it writes the whole of
+entry 0 (F 0, source 2, measured, words 1 and 2 zero, its line in word 3 with
+decimation 0) and sets ``COUNT`` to 1 and ``OVERFLOW`` to 0. The search
+base is ``BASE1`` for front end 1 and ``BASE0`` for the other sources.
 
 Tables
 ~~~~~~
@@ -364,9 +369,10 @@ registers for the whole handshake and passes it to the ``clk`` half through a
 four-phase request and acknowledge, each level through a ``bse_sync``. The
 ``clk`` half hands the access to the control unit, keeps the read data in a
 hold register and reports back when it is idle again. With ``clk`` at 1 GHz
-and ``reg_clk`` at 250 MHz, ``reg_ack`` rises about five ``reg_clk`` clocks
-after the edge that registers ``reg_req``, one more when a synchronizer
-resolves late. Nothing else depends on that figure.
+and ``reg_clk`` at 250 MHz, ``reg_ack`` rises 5 to 7 ``reg_clk`` clocks
+after the edge that registers ``reg_req`` for a register and 5 to 9 for a
+table, one more when a synchronizer resolves late. Nothing else depends on
+that figure.
 
 Interrupt
 ---------
@@ -569,8 +575,8 @@ even where the spectrum reads 0xFFFF. Clamps inside the FFT show only in
   after ``SWEEP_DONE``. After a scan it holds the figure of the scan's latest
   last frame, which is that of an envelope sweep when any candidate was
   measured. The DC bins of an envelope can saturate at a low
-  ``POWER_OFFSET``, since an envelope sweep averages ``LINE.FRAMES + 1``
-  frames.
+  ``POWER_OFFSET``, since an envelope sweep of a scan averages
+  ``LINE.FRAMES + 1`` frames.
 - ``AVERAGE_SATURATED`` stays set until the host writes one to bit 8. That
   write is taken at any time, busy or not, and touches only the flag. Writes
   never change ``COUNT``.

@@ -92,7 +92,8 @@ Twiddle factors
   Every rotation is a complex multiply by a coefficient ``(wr, wi)`` in Q15
   (17-bit signed, 1.0 = 32768), ``re' = sat_DW((x*wr - y*wi + 2^14) >>> 15)``
   and ``im' = sat_DW((x*wi + y*wr + 2^14) >>> 15)``. Cheaper circuits are
-  used where the coefficient is trivial, but the result is always this one.
+  used where the coefficient is trivial, and with the twiddle tables loaded
+  as below the result is always this one.
   With ``t`` the position of a sample in its frame (0 to 2047, bit 10 the
   highest) the rotations are, after the butterfly of stage ``s``:
 
@@ -124,7 +125,8 @@ Twiddle tables
   the table has no row 256) and ``(S[512-r], C[512-r])`` for ``r > 256``.
   The coefficient is then ``(c, -s)`` for ``q = 0``, ``(-s, -c)`` for 1,
   ``(-c, s)`` for 2 and ``(s, c)`` for 3. This equals the ``W2048^e`` above
-  for every ``e``. Table B (multiplier B) holds W256 whole: row ``e`` holds
+  for every ``e``. Row 0 of table A is read for exponents 0, 512, 1024 and
+  1536 like any other row. Table B (multiplier B) holds W256 whole: row ``e`` holds
   ``wr`` in bits 15..0 and ``wi`` in bits 31..16, signed, with the exponent-0
   factor ``(32768, 0)`` a constant in logic, because 32768 does not fit; row
   0 is never read (the host may load it with zero). Row 192 would need
@@ -243,7 +245,9 @@ Latencies and the search budget
   when its candidate can still be kept, so at most 256 are walked in a plain
   sweep. The worst case at ``SMOOTH`` 4 and ``STEP_LIMIT`` 128 is
   ``534 + 2062 + 256 * 268 = 71,204`` clocks (at ``STEP_LIMIT`` 255,
-  136,228). The line search of an envelope sweep takes 263 to 266 clocks.
+  136,228). At ``STEP_LIMIT`` 1 a walk reads no bin, and the search can end
+  up to 6 clocks a walked region before ``T``. The line search of an
+  envelope sweep takes 263 to 266 clocks.
 - The no-drop condition ``(N - 2) * 2048 - 51 >= 71,204`` gives ``N = 37``
   at the reset value of ``STEP_LIMIT``, and the sustained workload runs at
   that N. In a scan the front end 0 search runs with the ``SPLIT`` rule,
@@ -292,19 +296,22 @@ line: over bins ``LINE.KMIN`` to 1023 (lanes 0 to 3) it finds the lowest bin
 ``k`` of highest level and writes ``k``, the decimation and the level into
 word 3 of the candidate being measured and sets its measured bit, keeping its
 other fields. A plain envelope sweep (not part of a scan) writes the whole of
-entry 0 instead (source 2, measured, word 3 as above, words 1 and 2 zero) and
+entry 0 instead (F 0, source 2, measured, word 3 as above, words 1 and 2 zero) and
 sets ``COUNT`` to 1. ``OVERFLOW`` counts kept candidates that find the table
 full, not regions dropped by the ``SPLIT`` rule. A plain sweep starts the
 table afresh, and the front-end 1 search of a scan appends to it.
 
 ``ABORT`` keeps ``CANDIDATES``, as it keeps the other counters, so that the
-host can read the candidates of the last search after it; it is the only
-way to end a continuous sweep, and the tables are served only while the
-engine is idle. An ``ABORT`` in the middle of a search keeps the entries
-written so far: ``COUNT`` counts the entry in the clock in which the search
-hands it to the record builder, so when the abort drops an entry that the
-builder has not yet written, ``COUNT`` takes it back and names only written
-entries. Only ``rst_n`` clears ``COUNT`` and ``OVERFLOW``.
+host can read the candidates of the last completed search after it, unless
+the next sweep's search has started; it is the only way to end a continuous
+sweep, and the tables are served only while the engine is idle. An ``ABORT``
+in the middle of a search keeps the entries written so far: ``COUNT`` counts
+the entry in the clock in which the search hands it to the record builder,
+so when the abort drops an entry that the builder has not yet written,
+``COUNT`` takes it back and names only written entries. The line search of a
+plain envelope sweep writes entry 0 only at its end, so an ``ABORT`` before
+that leaves the table of the search before it. Only ``rst_n`` clears
+``COUNT`` and ``OVERFLOW``.
 
 Candidate entry
 ~~~~~~~~~~~~~~~
@@ -814,8 +821,8 @@ sense, and clamps inside the FFT show in ``STATUS.FFT_SATURATED`` alone. At
 architecture defines the saturated bin this way, and counting power clips
 would need a sticky bit per bin carried through the averager's memory.
 
-Every last frame counts, that of an envelope sweep too. An envelope sweep
-averages ``LINE.FRAMES + 1`` frames (8 at the reset value), so it can
+Every last frame counts, that of an envelope sweep too. An envelope sweep of
+a scan averages ``LINE.FRAMES + 1`` frames (8 at the reset value), so it can
 saturate where the spectrum sweeps of a scan cannot. A strong carrier at a
 low ``POWER_OFFSET`` saturates the envelope's DC bins, which the line search
 leaves out below ``KMIN``, and so sets the flag during a scan. In the model

@@ -29,8 +29,8 @@ RELEASE_1_0 = {
     "bse": {
         "verdict": "PASS, 28 passed; release bars 29",
         "synthesis cells / placed cells": "105,811 / 112,593",
-        "setup at SS / TT / FF (ps)": "+18.3 / +234.7 / +282.2",
-        "hold at SS / TT / FF (ps)": "+11.9 / +10.9 / +4.4",
+        "setup at SS / TT / FF (ps, estimates)": "+18.3 / +234.7 / +282.2",
+        "hold at SS / TT / FF (ps, estimates)": "+11.9 / +10.9 / +4.4",
         "clock skew at SS, mean latency (ps)": "102.2, 406.8",
         "port registers from the mean at SS (ps)": "44.4",
         "worst clock-pin slew at TT (ps)": "28.4",
@@ -44,8 +44,8 @@ RELEASE_1_0 = {
     "bse_eco1": {
         "verdict": "OPEN, 27 passed (rtl); no release run",
         "synthesis cells / placed cells": "105,751 / " + NR,
-        "setup at SS / TT / FF (ps)": "+18.5 / " + NR,
-        "hold at SS / TT / FF (ps)": NR + " / +4.4 at FF",
+        "setup at SS / TT / FF (ps, estimates)": "+18.5 / " + NR,
+        "hold at SS / TT / FF (ps, estimates)": NR + " / +4.4 at FF",
         "clock skew at SS, mean latency (ps)": NR,
         "port registers from the mean at SS (ps)": "44.0 to 44.4",
         "worst clock-pin slew at TT (ps)": NR,
@@ -59,8 +59,8 @@ RELEASE_1_0 = {
     "bse_eco2": {
         "verdict": "PASS, 28 passed; release bars 29",
         "synthesis cells / placed cells": "105,591 / " + NR,
-        "setup at SS / TT / FF (ps)": "+6.1 / " + NR,
-        "hold at SS / TT / FF (ps)": NR + " / +4.4 at FF",
+        "setup at SS / TT / FF (ps, estimates)": "+6.1 / " + NR,
+        "hold at SS / TT / FF (ps, estimates)": NR + " / +4.4 at FF",
         "clock skew at SS, mean latency (ps)": NR,
         "port registers from the mean at SS (ps)": "44.0 to 44.4",
         "worst clock-pin slew at TT (ps)": NR,
@@ -182,8 +182,8 @@ def revision(build, name):
     row = {}
     row["verdict"] = f"{report['verdict']}, {passed} passed" + (f"; not passed: {', '.join(failed)}" if failed else "")
     row["synthesis cells / placed cells"] = f"{int(f('synth_cells')):,} / {int(f('placed_cells')):,}"
-    row["setup at SS / TT / FF (ps)"] = " / ".join(ps(f(f"setup_slack_func_{c}_ns")) for c in ("SS", "TT", "FF"))
-    row["hold at SS / TT / FF (ps)"] = " / ".join(
+    row["setup at SS / TT / FF (ps, estimates)"] = " / ".join(ps(f(f"setup_slack_func_{c}_ns")) for c in ("SS", "TT", "FF"))
+    row["hold at SS / TT / FF (ps, estimates)"] = " / ".join(
         ps(min(f(f"hold_slack_func_{c}_ns"), f(f"hold_slack_shift_{c}_ns"))) for c in ("SS", "TT", "FF"))
     row["clock skew at SS, mean latency (ps)"] = f"{f('clock_skew_ns') * 1000:.1f}, {f('clock_latency_ns') * 1000:.1f}"
     row["port registers from the mean at SS (ps)"] = f"{f('port_skew_ns') * 1000:.1f}"

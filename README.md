@@ -55,7 +55,7 @@ Main also changes the ECO repair step and `make release`
 A trial on release 1.1's build, with the base unchanged and both rounds'
 repair, finish and sign-off run again (the ECO 2 round whole), gave:
 
-| revision | sign-off | setup at SS (ps) | hold at FF (ps) | release 1.1 setup at SS (ps) |
+| revision | sign-off | setup at SS (ps, estimate) | hold at FF (ps, estimate) | release 1.1 setup at SS (ps, estimate) |
 |---|---|---|---|---|
 | `bse_eco1` | SIGNOFF PASS, 29 passed | +10.6 | +6.5 | +0.8 |
 | `bse_eco2` | SIGNOFF PASS, 29 passed | +12.3 | +5.9 | +10.4 |
@@ -84,8 +84,8 @@ and on both netlists. Against release 1.1's base:
 
 | figure (base) | release 1.1 | build of 6648359 |
 |---|---|---|
-| setup at SS / TT / FF (ps) | +27.2 / +235.7 / +282.9 | +24.3 / +234.4 / +295.1 |
-| hold at SS / TT / FF (ps) | +19.1 / +16.2 / +6.3 | +14.1 / +11.5 / +2.8 |
+| setup at SS / TT / FF (ps, estimates) | +27.2 / +235.7 / +282.9 | +24.3 / +234.4 / +295.1 |
+| hold at SS / TT / FF (ps, estimates) | +19.1 / +16.2 / +6.3 | +14.1 / +11.5 / +2.8 |
 | port registers from the mean at SS (ps) | 44.3 | 37.6 |
 | worst clock-pin slew at TT (ps) | 30.6 | 26.7 |
 | IR drop VDD / VSS | 0.98% / 1.09% | 0.98% / 0.99% |
@@ -149,8 +149,8 @@ flow/scripts/release_table.py --build build` on this build's folder):
 |---|---|---|---|---|---|---|
 | verdict | PASS, 28 passed; release bars 29 | PASS, 28 passed; release bars 29 | OPEN, 27 passed (rtl); no release run | PASS, 28 passed; release bars 29 (alone) | PASS, 28 passed; release bars 29 | PASS, 28 passed; release bars 29 (alone) |
 | synthesis cells / placed cells | 105,811 / 112,593 | 106,278 / 113,088 | 105,751 / not recorded | 106,353 / 113,286 | 105,591 / not recorded | 106,656 / 113,392 |
-| setup at SS / TT / FF (ps) | +18.3 / +234.7 / +282.2 | +27.2 / +235.7 / +282.9 | +18.5 / not recorded | +0.8 / +234.6 / +283.1 | +6.1 / not recorded | +10.4 / +234.7 / +282.7 |
-| hold at SS / TT / FF (ps) | +11.9 / +10.9 / +4.4 | +19.1 / +16.2 / +6.3 | not recorded / +4.4 at FF | +20.4 / +16.5 / +6.5 | not recorded / +4.4 at FF | +20.3 / +16.4 / +5.1 |
+| setup at SS / TT / FF (ps, estimates) | +18.3 / +234.7 / +282.2 | +27.2 / +235.7 / +282.9 | +18.5 / not recorded | +0.8 / +234.6 / +283.1 | +6.1 / not recorded | +10.4 / +234.7 / +282.7 |
+| hold at SS / TT / FF (ps, estimates) | +11.9 / +10.9 / +4.4 | +19.1 / +16.2 / +6.3 | not recorded / +4.4 at FF | +20.4 / +16.5 / +6.5 | not recorded / +4.4 at FF | +20.3 / +16.4 / +5.1 |
 | clock skew at SS, mean latency (ps) | 102.2, 406.8 | 81.8, 403.2 | not recorded | 81.8, 403.4 | not recorded | 82.0, 403.8 |
 | port registers from the mean at SS (ps) | 44.4 | 44.3 | 44.0 to 44.4 | 44.0 | 44.0 to 44.4 | 43.7 |
 | worst clock-pin slew at TT (ps) | 28.4 | 30.6 | not recorded | 30.6 | not recorded | 31.7 |
@@ -236,11 +236,15 @@ sum) and stopped on them (`runs/rtl_match.rst`). Its figures are the
 
 Figures of the build of 5aca4a6, from its sign-off with extracted
 parasitics (`runs/release_1_1.rst`), unless the row names another source.
+Every setup and hold figure in this file, of every revision and build, is
+an estimate, as are power and IR drop: all 18 SRAM macros are timed at SS and FF from Liberty views characterised
+at TT only, with a 10% derate on their delays in the constraints that does
+not reach their setup and hold checks.
 
 | target (specification) | measured | source |
 |---|---|---|
-| 1.0 GHz setup at SS, both modes | met: +27.2 ps in `func` (+235.7 at TT, +282.9 at FF) | sign-off `slack` |
-| hold at SS, TT and FF, both modes | met: +19.1 ps at SS, +16.2 at TT, +6.3 at FF | sign-off `slack` |
+| 1.0 GHz setup at SS, both modes | met (estimate): +27.2 ps in `func` (+235.7 at TT, +282.9 at FF) | sign-off `slack` |
+| hold at SS, TT and FF, both modes | met (estimate): +19.1 ps at SS, +16.2 at TT, +6.3 at FF | sign-off `slack` |
 | clock-pin slew at most 60 ps | met: 30.6 ps worst | sign-off `clocks` |
 | clock skew (plan's target 110 ps at SS) | 81.8 ps at SS, mean latency 403.2 ps | sign-off `clocks` |
 | port registers within 50 ps of the mean arrival (aim 40 ps) | limit met, aim missed: 44.3 ps at SS, 38.6 at TT, 35.0 at FF | sign-off `clocks`, checks/clock_skew |
@@ -251,10 +255,10 @@ parasitics (`runs/release_1_1.rst`), unless the row names another source.
 | outline at most 53,600 um2; about 2:1, starting utilization 46% | 325.296 x 164.700 um = 53,576 um2, core 2.00:1, 46.1% | sign-off `goals`, floorplan check |
 | signals on M1 to M7, a third of M7 free | routed on M2 to M7; 1,941 of 5,083 M7 tracks (38.2%) free in nine corridors, no M7 wire in a corridor | checks/m7_free, routing stage |
 | SLVT at most 25% of cells | 16.7% (18,897 of 113,088 cells) | checks/slvt |
-| static IR drop within 3% per rail | met: 0.98% on VDD, 1.09% on VSS | sign-off `ir` |
+| static IR drop within 3% per rail | met (estimate): 0.98% on VDD, 1.09% on VSS | sign-off `ir` |
 | DRC, LVS, antennas | DRC and LVS pass; the kit has no antenna rule and check_antennas finds nothing | sign-off `drc`, `lvs`, `antenna` |
 | routing | no marker from the router's checker run afresh, no open or short; 549,413 um of wire | sign-off `routing` |
-| power on the sustained workload | 131.7 mW at TT (macros 92.3, clock 11.8, leakage 2.6) | sign-off `power` |
+| power on the sustained workload | 131.7 mW at TT (estimate) (macros 92.3, clock 11.8, leakage 2.6) | sign-off `power` |
 
 ## Revisions
 
@@ -264,7 +268,8 @@ revision before it, within 500 cells added or moved and with no cell
 moved (`runs/eco1_round.rst`, `runs/eco2_round.rst`,
 `runs/eco_signoff.rst`). Scan: 17 chains of 94 to 997 flip-flops in `bse`
 and `bse_eco1`, 94 to 1,004 in `bse_eco2`, each flushed by
-`checks/scan_shift.py`.
+`checks/scan_shift.py`. Their setup and hold figures are estimates for
+the same reason as the base's: the macros have TT-only Liberty views.
 
 Each round routes its changed nets in a scratch session where every other
 net is special wiring, and the router does not apply the LEF58 corner and
