@@ -50,7 +50,9 @@ writes ``ABORT``: after ``SWEEP_DONE`` of a continuous sweep ``COUNT`` is
 final and holds until the next sweep's search starts, at least the
 sweep's frames later. Commit 049bb66 fixes the search (run record "ABORT
 and the candidate count"); the fix changes no port, pin, clock or
-constraint.
+constraint. All three revisions with the fix are signed off in the build
+of 049bb66 resumed at 6648359 and 65b46c8, whose views are not yet a
+release.
 
 Pins
 ----

@@ -90,3 +90,82 @@ and from all ones) passed with the checks above, and ``rtl`` matched every
 RTL register. Setup at SS +24.3 ps, hold at FF +2.8 ps. The rounds of
 ``bse_eco1`` and ``bse_eco2`` on this base had not ended when the
 session stopped, so the two revisions with the fix are not signed off.
+
+Rounds and sign-off of the ECO revisions with the fix
+-----------------------------------------------------
+
+The same build folder was taken on at 65b46c8 (changes since 6648359 are
+to the README and the run records only, so every stage key stayed the
+same): ``make signoff_eco1 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` beside
+``make eco2_layout THREADS=7`` from 03:06 on 2026-12-25, then
+``make signoff_eco2 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`` alone, then
+``make signoff_eco1 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` alone. The ECO 1
+round had reached its GDS before the stop. Figures from the rounds' logs
+and each revision's sign-off (setup and hold are estimates, as everywhere:
+the macros have TT-only Liberty views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``bse_eco1``
+     - ``bse_eco2``
+   * - cells added / moved / removed by the round
+     - 384 / 0 / 189
+     - 248 / 0 / 147
+   * - clearing: markers on counted nets
+     - 97 to 0 in 5 passes (61 patches, 2 routes)
+     - 221 to 0 in 10 passes (200 patches, 4 routes)
+   * - repair step: trigger, change, verdict
+     - setup +8.95 ps (under 10): 1 threshold voltage swap; keep, setup
+       +23.91, hold +2.83
+     - 8 slew misses, hold +2.83 ps: 3 new or resized cells, 1 hold
+       buffer; 1 marker cleared in 2 passes; keep, setup +26.23, hold +6.90
+   * - sign-off (``signoff run ... --record``)
+     - SIGNOFF FAIL, 27 passed, ``rtl`` failed (beside the ECO 2 round, 6
+       jobs, from 03:06, its last check ending at 04:25; again from 04:32, stopped at 05:33 once its
+       ``rtl`` had taken the optimised reading); SIGNOFF PASS, 28 passed,
+       alone on 14 jobs, 07:01 to 07:54
+     - SIGNOFF PASS, 28 passed (10 jobs alone, 06:03 to 07:01)
+   * - project checks
+     - all passed (scan shift over 17 chains of 94 to 997, four-state
+       reset, SLVT 16.5%, M7 1,941 tracks free, accumulate +139.4 ps, port
+       registers 37.8 ps at SS, hand-off constraints)
+     - all passed (17 chains of 94 to 1,004, SLVT 16.5%, accumulate
+       +137.0 ps, port registers 37.8 ps)
+   * - setup at SS / TT / FF (ps)
+     - +23.9 / +234.6 / +294.9
+     - +26.2 / +234.3 / +298.0
+   * - hold at SS / TT / FF (ps)
+     - +14.1 / +11.5 / +2.8
+     - +14.1 / +12.0 / +6.9
+   * - synthesis cells / wire (um) / power at TT (mW)
+     - 106,724 / 545,108 / 131.5
+     - 106,409 / 549,655 / 131.5
+
+Both revisions' ``bench`` and ``gatesim`` ran the new ``ABORT`` checks on
+the revision's RTL and on its synthesized and final netlists, and passed.
+
+``bse_eco1``'s ``rtl`` failed the same way in both runs beside the round.
+In the written reading the check's last call to ABC had 474 points (1,237
+inputs, 52,544 AND gates) at a conflict limit of 100 and left a rest of
+353 AND gates with no counterexample. It then read the RTL a second time
+with Yosys's coarse optimisation and memory mapping (folder
+``rtl/read_slang-optimised``), which names some registers as whole
+vectors (``u_control.irq_enable`` against the netlist's
+``u_control.irq_enable[0]`` to ``[3]``) and maps the delay lines'
+``read_row`` away, and on that reading found no partner for 158 RTL
+registers and 237 flip-flops and failed 459 registers' next states and 31
+macro inputs. ``equiv`` passed on the same netlist against the revision's
+resynthesized netlist. The last ABC calls of the base and of ``bse_eco2``
+had 15,699 and 15,718 points at a conflict limit of 3,000, and neither
+check made a second reading. Release
+1.1's release runs of both revisions, side by side, failed with the same
+signature and passed each alone (run record "Build of 5aca4a6 for release
+1.1"). The third sign-off of ``bse_eco1``, alone on 14 jobs, made its
+last ABC call on 15,699 points at a conflict limit of 3,000 (rest 31,581
+bytes, as in the base), made no second reading, and passed ``rtl`` with
+72 compare points on random cycles; the whole run gave SIGNOFF PASS, 28
+passed, and every project check passed again. With the same RTL, netlist
+and layout the check's outcome follows the machine's load. What leads it
+to its second reading was not found.

@@ -416,3 +416,19 @@ where a cell reads "not run". Area is the standard-cell and macro area.
      - 0
      - 0 router markers; DRC passes
      - cell area 15,964
+   * - abort_candidates, same build taken on at 65b46c8: bse_eco1
+     - sign-off, SIGNOFF PASS (28) alone; SIGNOFF FAIL (27; rtl) twice beside the ECO 2 round
+     - +23.9 (sign-off)
+     - 0
+     - +2.8 at FF (sign-off)
+     - 0
+     - 0 router markers; DRC passes
+     - cell area 15,984
+   * - abort_candidates, same build taken on at 65b46c8: bse_eco2
+     - sign-off, SIGNOFF PASS (28)
+     - +26.2 (sign-off)
+     - 0
+     - +6.9 at FF (sign-off)
+     - 0
+     - 0 router markers; DRC passes
+     - cell area 15,999

@@ -60,7 +60,7 @@ repair, finish and sign-off run again (the ECO 2 round whole), gave:
 | `bse_eco1` | SIGNOFF PASS, 29 passed | +10.6 | +6.5 | +0.8 |
 | `bse_eco2` | SIGNOFF PASS, 29 passed | +12.3 | +5.9 | +10.4 |
 
-### Build of main with the `ABORT` fix (unfinished)
+### Build of main with the `ABORT` fix
 
 A `make signoff THREADS=10 SIGNOFF_ARGS=--record` of 049bb66 started at
 20:43 on 2026-12-24 in a fresh clone with an empty `build/`. Its base ECO
@@ -69,39 +69,71 @@ stage stopped at 23:09: the repair both restored one swapped net and left
 lets the route's own nets stay open in that splice (run record of the
 repair step, "A repair with both kinds of open nets"), and the same clone,
 moved on to 6648359, resumed `make signoff` from its routed database at
-23:45; the ECO stage and every step after it ran again. So this build is
-not one uninterrupted build from an empty folder, and makes no release.
-This machine is about half as fast as the one of release 1.1: synthesis
-10.6 minutes, detailed route 83 minutes (39.9 in release 1.1's build).
+23:45; the ECO stage and every step after it ran again. The base was
+signed off there, and the ECO 1 round reached its GDS at 01:57 on
+2026-12-25, when the session stopped. A new clone of 65b46c8 (only the
+README and the run records differ from 6648359, so no stage key changed)
+took the same build folder on from 03:06: `bse_eco1`'s sign-off beside the
+ECO 2 round, then `bse_eco2`'s alone on 10 jobs, then `bse_eco1`'s again
+alone on 14 jobs. So this build is not one
+uninterrupted build from an empty folder, and makes no release. This
+machine is about half as fast as the one of release 1.1: synthesis 10.6
+minutes, detailed route 83 minutes (39.9 in release 1.1's build), the ECO 2
+round 177 minutes (83).
 
-The base of this build (6648359, the `ABORT` fix in its RTL) gave
-**SIGNOFF PASS**, 28 passed (`signoff run signoff/bse.toml --record`,
-00:10 to 01:37 on 2026-12-25, on 6 jobs beside the ECO 1 round), and
-every project check passed (scan chains and shift, four-state reset,
-SLVT 16.6%, M7 tracks 38.2% free, accumulate slack +422.3 ps, port
-skew). Its `bench` and `gatesim` ran the new `ABORT` checks on the RTL
-and on both netlists. Against release 1.1's base:
+Figures of that build's sign-off runs and project checks (run record
+"ABORT and the candidate count", sections "Sign-off of the base with the
+fix" and "Rounds and sign-off of the ECO revisions with the fix"):
 
-| figure (base) | release 1.1 | build of 6648359 |
-|---|---|---|
-| setup at SS / TT / FF (ps, estimates) | +27.2 / +235.7 / +282.9 | +24.3 / +234.4 / +295.1 |
-| hold at SS / TT / FF (ps, estimates) | +19.1 / +16.2 / +6.3 | +14.1 / +11.5 / +2.8 |
-| port registers from the mean at SS (ps) | 44.3 | 37.6 |
-| worst clock-pin slew at TT (ps) | 30.6 | 26.7 |
-| IR drop VDD / VSS | 0.98% / 1.09% | 0.98% / 0.99% |
-| power at TT (mW) | 131.7 | 131.5 |
-| synthesis cells / wire (um) | 106,278 / 549,413 | 106,180 / 542,637 |
+| figure | `bse` | `bse_eco1` | `bse_eco2` |
+|---|---|---|---|
+| sign-off | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 28 passed, alone on 14 jobs; twice SIGNOFF FAIL on `rtl` beside the ECO 2 round (below) | **SIGNOFF PASS**, 28 passed |
+| project checks (scan shift, four-state reset, SLVT, M7 tracks, accumulate, port skew, hand-off constraints) | all passed | all passed | all passed |
+| setup at SS / TT / FF (ps, estimates) | +24.3 / +234.4 / +295.1 | +23.9 / +234.6 / +294.9 | +26.2 / +234.3 / +298.0 |
+| hold at SS / TT / FF (ps, estimates) | +14.1 / +11.5 / +2.8 | +14.1 / +11.5 / +2.8 | +14.1 / +12.0 / +6.9 |
+| port registers from the mean at SS (ps) | 37.6 | 37.8 | 37.8 |
+| worst clock-pin slew at TT (ps) | 26.7 | 26.7 | 26.8 |
+| IR drop VDD / VSS (estimates) | 0.98% / 0.99% | 0.98% / 0.99% | 0.98% / 0.99% |
+| power at TT (mW, estimates) | 131.5 | 131.5 | 131.5 |
+| synthesis cells / wire (um) | 106,180 / 542,637 | 106,724 / 545,108 | 106,409 / 549,655 |
+| accumulate slack at SS (ps) | +422.3 | +139.4 | +137.0 |
+| cells added / moved / removed | ECO stage: 3 / 0 / 0 | round 384 / 0 / 189; repair one threshold voltage swap | round 248 / 0 / 147; repair 3 cells, one a hold buffer |
+| router markers: clearing / sign-off | 0 | 97 to 0 in 5 passes / 0 | 221 to 0 in 10 passes, repair 1 to 0 in 2 / 0 |
 
-Hold at FF is thinner than the ECO stage's 5 ps margin: +2.8 ps on a
-scan input (`u_input.stage2_envelope` to a scan-in pin of FFT multiplier
-A), where the stage began at -0.73 ps and repaired to its own estimate;
-not investigated. The worst setup path at SS now ends in the search
-(`u_search.state` to `u_search.resume_index`).
+Against release 1.1 (table above): setup at SS is 3 ps lower in the base,
+23 ps higher in `bse_eco1` and 16 ps higher in `bse_eco2`; the port
+registers are within the aim of 40 ps in all three.
 
-The rounds of `bse_eco1` and `bse_eco2` and their sign-off had not ended
-when the session's time was up (ECO 1's round reached its GDS at 02:07
-on 2026-12-25, and its sign-off and the ECO 2 round had just started),
-so neither revision with the fix is signed off.
+`bse_eco1`'s `rtl` check failed twice beside the ECO 2 round, with the
+same figures both times, and passed alone on the same build folder: after its written reading of the RTL it took a
+second, optimised reading (folder `rtl/read_slang-optimised`), found no
+partner for 158 RTL registers (the stage 2 delay line's `read_row` among
+them) and 237 flip-flops, and failed 459 registers' next states and 31
+macro inputs, although `equiv` passed (the final netlist equals the
+revision's resynthesized netlist), and `bench` and `gatesim` passed on the
+same RTL and netlists. That is the signature of release 1.1's release
+runs of the two revisions side by side (below). The last call to ABC on
+the written reading had 474 points at a conflict limit of 100, where the
+last calls of the base and `bse_eco2` had about 15,700 points at 3,000
+and neither made a second reading. A third sign-off of `bse_eco1`, alone on 14 jobs from
+07:01 to 07:54, gave SIGNOFF PASS, 28 passed: its last ABC call had
+about 15,700 points at 3,000, no second reading was made, and 72 compare
+points rest on random cycles, as in the base. So with the same RTL,
+netlist and layout the check's outcome follows the load of the machine;
+why is not known. Sign-off runs of the ECO revisions are therefore best
+made alone, as release runs already are.
+
+Hold at FF is +2.8 ps in the base and `bse_eco1`, under the ECO stage's
+5 ps margin, on one scan hop: `u_input.stage2_envelope` drives the
+scan-in pin of `u_fft.u_multiplier_a.wi_for_x[1]` with no cell between
+them, and that register's gated branch of the tree arrives 38 ps later.
+The base's ECO stage began at -0.73 ps on another scan input
+(`u_control.clock_count[30]`), inserted one hold buffer and reported
++6.9 ps as its final worst, which sign-off does not confirm on this hop.
+ECO 1's repair step read this endpoint at +2.83 ps, inserted nothing and
+still reported +6.9 ps as its final worst; ECO 2's repair step read it
+at +2.83 ps too, inserted one hold buffer, and sign-off reads +6.9 ps.
+Why the resizer left it in the first two is not known.
 
 ## Release 1.1: commit 5aca4a6
 
@@ -319,17 +351,31 @@ Closed:
   ten runs and two mutants of the fix that they catch
   (`runs/abort_candidates.rst`); CI of 049bb66 passes;
 - the splice of a repair that both restores swapped nets and routes new
-  ones (6648359, nine splice cases).
+  ones (6648359, nine splice cases);
+- all three revisions with the fix signed off (SIGNOFF PASS, 28 passed
+  each, every project check passing) in the build of 049bb66 resumed at
+  6648359 and 65b46c8 ("Since release 1.1"), `bse_eco1`'s in a run alone
+  after two that failed `rtl` beside the ECO 2 round;
+- the documents' corrections after the fix (commit c1c8125): the search
+  time at `STEP_LIMIT` 1, setup and hold figures marked as estimates, the
+  `ABORT` rule for a cut search and a continuous sweep, `reg_ack`
+  latency, `LINE.FRAMES`, the entry of a plain envelope sweep, row 0 of
+  twiddle table A, window staging, busy from a command's execution and
+  `SOURCE` 3.
 
 Open:
 
-- the `ABORT` fix is in no release, and only the base is signed off with
-  it (build of 6648359, "Since release 1.1"): `bse_eco1` and `bse_eco2`
-  with the fix need their rounds and sign-off, and a release needs one
-  uninterrupted `make signoff` of main from an empty folder and the three
-  release runs, about 8 to 9 hours on this machine going by the base's
-  stage times, longer than one working session; release 1.1 keeps the
+- `bse_eco1`'s `rtl` check fails beside a round and passes alone on the
+  same inputs, after a second, optimised reading of the RTL that it makes
+  only in the failing runs ("Since release 1.1"); cause not found;
+- the `ABORT` fix is in no release: a release needs one uninterrupted
+  `make signoff` of main from an empty folder and the three release
+  runs, about 8 to 9 hours on this machine (the build above took two
+  sessions), longer than one working session; release 1.1 keeps the
   defect, and the integration notes give the host's way round it;
+- hold at FF is +2.8 ps in `bse` and `bse_eco1` with the fix, under the
+  ECO stage's 5 ps margin, on one scan hop that the stage's and ECO 1's
+  hold repair left unchanged ("Since release 1.1");
 - the release runs of `bse_eco1` and `bse_eco2` in the build of 5aca4a6
   failed on `rtl` side by side, after a second, optimised reading of the
   RTL that no other run made (above), and passed each alone; cause not
@@ -343,9 +389,10 @@ Open:
 - the port registers of `clk` sit 44.3 ps from the mean at SS in release
   1.1 (aim 40, limit 50): the port subtree spreads 60 ps, and the ECO
   stage's delay in front of it came out about 9 ps later than its
-  estimate. In the base of the build of 6648359 they sit at 37.6 ps
-  (`checks/clock_skew`), within the aim, with no change to the flow that
-  would explain it; not investigated;
+  estimate. In the build with the fix they sit at 37.6 to 37.8 ps
+  (`checks/clock_skew`), within the aim: its base ECO stage read them at
+  37.6 ps at its start, under the stage's 40 ps trigger, so it put no delay
+  in front of the port subtree (its changes are three hold buffers);
 - the accumulate's slack in the base is +352.1 ps (release 1.0: +433.2),
   202 ps above its reserve; its data path is 110 ps longer, on cells that
   no repair sizes at that slack; release 1.0's path was not compared cell
