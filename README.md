@@ -484,12 +484,13 @@ declaration of release 1.1 change only records, documents, this file and
 the wording of `release_table.py`. The figures of "Since release 1.1" come
 from the trial on that build (`runs/repair_restore.rst`), except those of
 "Build of main with the `ABORT` fix", which come from the build of
-049bb66 resumed at 6648359 named there. CI (`.ci/run`,
+049bb66 resumed at 6648359 and 65b46c8 named there. CI (`.ci/run`,
 `make ci` on 15 threads, in a fresh clone of 20a54e0 with an empty HOME)
 passed every part in 651 s. CI of 049bb66 (the `ABORT` fix; `.ci/run`
 in a fresh clone with an empty HOME, beside minutes 9 to 34 of that
 commit's `make signoff`) passed every part in 1,508 s, with mutants 30 of
 30 and 18 of 20 caught and coverage 99.2% of lines, 98.1% of branches.
 CI of eb2b234 (the same way, beside the ECO 1 round of that build)
-passed every part in 1,678 s; the commits after it change only this
-file.
+passed every part in 1,678 s. CI of 900f449 (`.ci/run` in a fresh clone
+with an empty HOME, alone) passed every part in 1,079 s; the commits
+after it change only this file.
