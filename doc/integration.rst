@@ -47,9 +47,9 @@ In all three revisions of release 1.1, ``ABORT`` clears ``CANDIDATES``
 section Commands, which keeps every counter. The candidate entries
 themselves are kept. A host on release 1.1 reads ``CANDIDATES`` before it
 writes ``ABORT``: after ``SWEEP_DONE`` of a continuous sweep ``COUNT`` is
-final and holds until the next sweep's search starts, at least the
-sweep's frames later. Commit 049bb66 fixes the search (run record "ABORT
-and the candidate count"); the fix changes no port, pin, clock or
+final and holds until the next sweep's search starts, at least 4,096
+clocks after ``SWEEP_DONE``. Commit 049bb66 fixes the search (run record
+"ABORT and the candidate count"); the fix changes no port, pin, clock or
 constraint. All three revisions with the fix are signed off in the build
 of 049bb66 resumed at 6648359 and 65b46c8, whose views are not yet a
 release.

@@ -80,16 +80,23 @@ The bench's ten runs take about 2 s longer in all (the abort trials of
 Sign-off of the base with the fix
 ---------------------------------
 
-The build of 049bb66, resumed at 6648359 after its ECO stage stopped on
-the splice (run record of the repair step, "A repair with both kinds of
-open nets"), signed off the base: ``signoff run signoff/bse.toml
+``make signoff THREADS=10 SIGNOFF_ARGS=--record`` of 049bb66 started at
+20:43 on 2026-12-24 in a fresh clone with an empty build folder. Its base
+ECO stage stopped at 23:09 on the splice (run record of the repair step,
+"A repair with both kinds of open nets"). The same clone, moved on to
+6648359, which lets the route's own nets stay open in that splice, resumed
+``make signoff`` from the routed database at 23:45; the ECO stage and
+every step after it ran again. Stage times on this machine: synthesis
+10.6 minutes, detailed route 83 minutes (39.9 in the build of 5aca4a6 for
+release 1.1), so this machine is about half as fast as that one. The
+build signed off the base: ``signoff run signoff/bse.toml
 --record`` gave SIGNOFF PASS, 28 passed, from 00:10 to 01:37 on
 2026-12-25. Its ``bench`` (14 of 14 items) and ``gatesim`` (20 of 20, the
 runs on the synthesized and the final netlist from three random starts
 and from all ones) passed with the checks above, and ``rtl`` matched every
-RTL register. Setup at SS +24.3 ps, hold at FF +2.8 ps. The rounds of
-``bse_eco1`` and ``bse_eco2`` on this base had not ended when the
-session stopped, so the two revisions with the fix are not signed off.
+RTL register. Setup at SS +24.3 ps, hold at FF +2.8 ps. The ECO 1 round
+on this base reached its GDS at 01:57 on 2026-12-25, when the session
+stopped; neither ECO revision was signed off in that session.
 
 Rounds and sign-off of the ECO revisions with the fix
 -----------------------------------------------------
@@ -100,7 +107,8 @@ same): ``make signoff_eco1 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` beside
 ``make eco2_layout THREADS=7`` from 03:06 on 2026-12-25, then
 ``make signoff_eco2 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`` alone, then
 ``make signoff_eco1 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` alone. The ECO 1
-round had reached its GDS before the stop. Figures from the rounds' logs
+round had reached its GDS before the stop; the ECO 2 round took 177
+minutes (83 in the build of 5aca4a6). Figures from the rounds' logs
 and each revision's sign-off (setup and hold are estimates, as everywhere:
 the macros have TT-only Liberty views):
 
@@ -169,3 +177,19 @@ bytes, as in the base), made no second reading, and passed ``rtl`` with
 passed, and every project check passed again. With the same RTL, netlist
 and layout the check's outcome follows the machine's load. What leads it
 to its second reading was not found.
+
+Hold at FF on one scan hop
+--------------------------
+
+Sign-off reads hold at FF +2.8 ps in the base and in ``bse_eco1``, under
+the ECO stage's 5 ps margin, on one scan hop: ``u_input.stage2_envelope``
+drives the scan-in pin of ``u_fft.u_multiplier_a.wi_for_x[1]`` with no
+cell between them, and that register's gated branch of the tree arrives
+38 ps later. The base's ECO stage began at -0.73 ps on another scan input
+(``u_control.clock_count[30]``), inserted one hold buffer and reported
++6.9 ps as its final worst, which sign-off does not confirm on this hop.
+ECO 1's repair step read this endpoint at +2.83 ps, inserted nothing and
+still reported +6.9 ps as its final worst. ECO 2's repair step read it at
++2.83 ps too and inserted one hold buffer, and sign-off of ``bse_eco2``
+reads +6.9 ps. Why the resizer left the hop in the first two is not
+known.

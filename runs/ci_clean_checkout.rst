@@ -62,3 +62,35 @@ cores by ``taskset``), while an ECO round used four other threads, in
    CI check     PASS     6 s  build/ci/check.log
    CI early     PASS   155 s  build/ci/early.log
    CI 980 s on 4 threads
+
+Test command of later commits
+-----------------------------
+
+``.ci/run`` on a fresh clone with an empty HOME and the system PATH. Each
+passed every part (bench, coverage, mutants, proofs, flow, check and
+early).
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - conditions
+     - time (s)
+   * - 5aca4a6 (release 1.1)
+     - ``make ci THREADS=4``, beside two release runs
+     - 946
+   * - 20a54e0
+     - ``make ci`` on 15 threads
+     - 651
+   * - 049bb66 (the ``ABORT`` fix)
+     - beside minutes 9 to 34 of that commit's ``make signoff``; mutants
+       30 of 30 and 18 of 20 caught, coverage 99.2% of lines and 98.1% of
+       branches
+     - 1,508
+   * - eb2b234
+     - beside the ECO 1 round of the build of 049bb66
+     - 1,678
+   * - 900f449
+     - alone
+     - 1,079
+

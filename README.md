@@ -62,32 +62,18 @@ repair, finish and sign-off run again (the ECO 2 round whole), gave:
 
 ### Build of main with the `ABORT` fix
 
-A `make signoff THREADS=10 SIGNOFF_ARGS=--record` of 049bb66 started at
-20:43 on 2026-12-24 in a fresh clone with an empty `build/`. Its base ECO
-stage stopped at 23:09: the repair both restored one swapped net and left
-13 nets to its route, which `eco_splice.py --nets` refused. Commit 6648359
-lets the route's own nets stay open in that splice (run record of the
-repair step, "A repair with both kinds of open nets"), and the same clone,
-moved on to 6648359, resumed `make signoff` from its routed database at
-23:45; the ECO stage and every step after it ran again. The base was
-signed off there, and the ECO 1 round reached its GDS at 01:57 on
-2026-12-25, when the session stopped. A new clone of 65b46c8 (only the
-README and the run records differ from 6648359, so no stage key changed)
-took the same build folder on from 03:06: `bse_eco1`'s sign-off beside the
-ECO 2 round, then `bse_eco2`'s alone on 10 jobs, then `bse_eco1`'s again
-alone on 14 jobs. So this build is not one
-uninterrupted build from an empty folder, and makes no release. This
-machine is about half as fast as the one of release 1.1: synthesis 10.6
-minutes, detailed route 83 minutes (39.9 in release 1.1's build), the ECO 2
-round 177 minutes (83).
-
-Figures of that build's sign-off runs and project checks (run record
-"ABORT and the candidate count", sections "Sign-off of the base with the
-fix" and "Rounds and sign-off of the ECO revisions with the fix"):
+All three revisions with the fix are signed off in one build folder:
+commit 049bb66, resumed at 6648359 (which changes only the repair step's
+splice) and taken on at 65b46c8 (which changes only this file and the run
+records, so no stage key changed). Since the build was resumed, it is not
+one uninterrupted build from an empty folder, and it makes no release.
+Its figures (run record "ABORT and the candidate count", sections
+"Sign-off of the base with the fix" and "Rounds and sign-off of the ECO
+revisions with the fix"):
 
 | figure | `bse` | `bse_eco1` | `bse_eco2` |
 |---|---|---|---|
-| sign-off | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 28 passed, alone on 14 jobs; twice SIGNOFF FAIL on `rtl` beside the ECO 2 round (below) | **SIGNOFF PASS**, 28 passed |
+| sign-off | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 28 passed |
 | project checks (scan shift, four-state reset, SLVT, M7 tracks, accumulate, port skew, hand-off constraints) | all passed | all passed | all passed |
 | setup at SS / TT / FF (ps, estimates) | +24.3 / +234.4 / +295.1 | +23.9 / +234.6 / +294.9 | +26.2 / +234.3 / +298.0 |
 | hold at SS / TT / FF (ps, estimates) | +14.1 / +11.5 / +2.8 | +14.1 / +11.5 / +2.8 | +14.1 / +12.0 / +6.9 |
@@ -100,40 +86,25 @@ fix" and "Rounds and sign-off of the ECO revisions with the fix"):
 | cells added / moved / removed | ECO stage: 3 / 0 / 0 | round 384 / 0 / 189; repair one threshold voltage swap | round 248 / 0 / 147; repair 3 cells, one a hold buffer |
 | router markers: clearing / sign-off | 0 | 97 to 0 in 5 passes / 0 | 221 to 0 in 10 passes, repair 1 to 0 in 2 / 0 |
 
-Against release 1.1 (table above): setup at SS is 3 ps lower in the base,
-23 ps higher in `bse_eco1` and 16 ps higher in `bse_eco2`; the port
-registers are within the aim of 40 ps in all three.
+Against release 1.1 (section "Release 1.1: commit 5aca4a6"), setup at SS
+is 3 ps lower in the base, 23 ps higher in `bse_eco1` and 16 ps higher in
+`bse_eco2`, and the port registers are within the aim of 40 ps in all
+three.
 
-`bse_eco1`'s `rtl` check failed twice beside the ECO 2 round, with the
-same figures both times, and passed alone on the same build folder: after its written reading of the RTL it took a
-second, optimised reading (folder `rtl/read_slang-optimised`), found no
-partner for 158 RTL registers (the stage 2 delay line's `read_row` among
-them) and 237 flip-flops, and failed 459 registers' next states and 31
-macro inputs, although `equiv` passed (the final netlist equals the
-revision's resynthesized netlist), and `bench` and `gatesim` passed on the
-same RTL and netlists. That is the signature of release 1.1's release
-runs of the two revisions side by side (below). The last call to ABC on
-the written reading had 474 points at a conflict limit of 100, where the
-last calls of the base and `bse_eco2` had about 15,700 points at 3,000
-and neither made a second reading. A third sign-off of `bse_eco1`, alone on 14 jobs from
-07:01 to 07:54, gave SIGNOFF PASS, 28 passed: its last ABC call had
-about 15,700 points at 3,000, no second reading was made, and 72 compare
-points rest on random cycles, as in the base. So with the same RTL,
-netlist and layout the check's outcome follows the load of the machine;
-why is not known. Sign-off runs of the ECO revisions are therefore best
-made alone, as release runs already are.
+Open on this build:
 
-Hold at FF is +2.8 ps in the base and `bse_eco1`, under the ECO stage's
-5 ps margin, on one scan hop: `u_input.stage2_envelope` drives the
-scan-in pin of `u_fft.u_multiplier_a.wi_for_x[1]` with no cell between
-them, and that register's gated branch of the tree arrives 38 ps later.
-The base's ECO stage began at -0.73 ps on another scan input
-(`u_control.clock_count[30]`), inserted one hold buffer and reported
-+6.9 ps as its final worst, which sign-off does not confirm on this hop.
-ECO 1's repair step read this endpoint at +2.83 ps, inserted nothing and
-still reported +6.9 ps as its final worst; ECO 2's repair step read it
-at +2.83 ps too, inserted one hold buffer, and sign-off reads +6.9 ps.
-Why the resizer left it in the first two is not known.
+- no release has the fix;
+- `bse_eco1`'s `rtl` check fails when it runs beside an ECO round and
+  passes alone on the same RTL, netlist and layout; in the failing runs
+  it reads the RTL a second time with Yosys's coarse optimisation and
+  finds no partner for about 160 RTL registers, as release 1.1's release
+  runs of the two ECO revisions did side by side. The cause is not found,
+  so sign-off and release runs of the ECO revisions are made alone;
+- hold at FF is +2.8 ps in `bse` and `bse_eco1`, under the ECO stage's
+  5 ps margin, on one scan hop (`u_input.stage2_envelope` to the scan-in
+  pin of `u_fft.u_multiplier_a.wi_for_x[1]`) that neither the ECO stage's
+  nor ECO 1's hold repair changed (same run record, "Hold at FF on one
+  scan hop").
 
 ## Release 1.1: commit 5aca4a6
 
@@ -349,13 +320,12 @@ Closed:
 - the `ABORT` defect of release 1.1 (`CANDIDATES` cleared): fixed in the
   search in 049bb66, with bench checks that release 1.1's RTL fails in all
   ten runs and two mutants of the fix that they catch
-  (`runs/abort_candidates.rst`); CI of 049bb66 passes;
+  (`runs/abort_candidates.rst`);
 - the splice of a repair that both restores swapped nets and routes new
   ones (6648359, nine splice cases);
 - all three revisions with the fix signed off (SIGNOFF PASS, 28 passed
-  each, every project check passing) in the build of 049bb66 resumed at
-  6648359 and 65b46c8 ("Since release 1.1"), `bse_eco1`'s in a run alone
-  after two that failed `rtl` beside the ECO 2 round;
+  each, every project check passing; "Build of main with the `ABORT`
+  fix");
 - the documents' corrections after the fix (commit c1c8125): the search
   time at `STEP_LIMIT` 1, setup and hold figures marked as estimates, the
   `ABORT` rule for a cut search and a continuous sweep, `reg_ack`
@@ -365,27 +335,22 @@ Closed:
 
 Open:
 
-- `bse_eco1`'s `rtl` check fails beside a round and passes alone on the
-  same inputs, after a second, optimised reading of the RTL that it makes
-  only in the failing runs ("Since release 1.1"); cause not found;
 - the `ABORT` fix is in no release: a release needs one uninterrupted
   `make signoff` of main from an empty folder and the three release
-  runs, about 8 to 9 hours on this machine (the build above took two
-  sessions), longer than one working session; release 1.1 keeps the
-  defect, and the integration notes give the host's way round it;
+  runs, about 8 to 9 hours on this machine; release 1.1 keeps the defect,
+  and the integration notes give the host's way round it;
+- the `rtl` check of an ECO revision fails beside other heavy jobs and
+  passes alone on the same inputs ("Build of main with the `ABORT` fix",
+  and release 1.1's release runs); cause not found;
 - hold at FF is +2.8 ps in `bse` and `bse_eco1` with the fix, under the
-  ECO stage's 5 ps margin, on one scan hop that the stage's and ECO 1's
-  hold repair left unchanged ("Since release 1.1");
-- the release runs of `bse_eco1` and `bse_eco2` in the build of 5aca4a6
-  failed on `rtl` side by side, after a second, optimised reading of the
-  RTL that no other run made (above), and passed each alone; cause not
-  found, so release runs are made one at a time;
+  ECO stage's 5 ps margin, on one scan hop ("Build of main with the
+  `ABORT` fix");
 - `bse_eco1`'s setup margin is +0.8 ps at SS in release 1.1 (release
   1.0: +18.5): its repair step timed its one threshold voltage swap with
   the swapped buffer's two nets unrouted and read nothing after routing
   them. Main's repair step keeps those nets' wires and judges the routed
-  repair ("Since release 1.1"); the trial gave +10.6 ps, but no build of
-  main from an empty folder has been made, so no release has it;
+  repair ("Since release 1.1"): the trial gave +10.6 ps and the build
+  with the fix +23.9 ps, but no release has it;
 - the port registers of `clk` sit 44.3 ps from the mean at SS in release
   1.1 (aim 40, limit 50): the port subtree spreads 60 ps, and the ECO
   stage's delay in front of it came out about 9 ps later than its
@@ -397,9 +362,10 @@ Open:
   202 ps above its reserve; its data path is 110 ps longer, on cells that
   no repair sizes at that slack; release 1.0's path was not compared cell
   by cell;
-- the ECO 1 clearing step of 69e9c3f did not converge; in the
-  build of 5aca4a6 it reached 0 markers in 4 passes and ECO 2's in 8, which shows that
-  the step can converge, not that the oscillation is gone;
+- the ECO 1 clearing step of 69e9c3f did not converge; in the build of
+  5aca4a6 it reached 0 markers in 4 passes and ECO 2's in 8, and in the
+  build with the fix in 5 and 10, which shows that the step can
+  converge, not that the oscillation is gone;
 - the base's ECO stage repairs without the round's judgement, since
   dropping its repair would drop the hold buffers that take hold at FF
   from +1.45 ps to its margin; whether its delay in front of the port
@@ -477,20 +443,10 @@ The figures of "Release 1.1", "Base: targets and results",
 "Revisions" and "Status" come from the build of commit 5aca4a6 from an
 empty folder and the release runs on it (`runs/release_1_1.rst`), unless a
 row names another run; the "1.0" columns come from release 1.0's build
-(commits cb36319 to 35318d9, `runs/clean_build.rst`). CI (`make ci
-THREADS=4` in a fresh clone of 5aca4a6 with an empty HOME, beside two
-release runs) passed every part in 946 s; later commits up to the
-declaration of release 1.1 change only records, documents, this file and
-the wording of `release_table.py`. The figures of "Since release 1.1" come
-from the trial on that build (`runs/repair_restore.rst`), except those of
-"Build of main with the `ABORT` fix", which come from the build of
-049bb66 resumed at 6648359 and 65b46c8 named there. CI (`.ci/run`,
-`make ci` on 15 threads, in a fresh clone of 20a54e0 with an empty HOME)
-passed every part in 651 s. CI of 049bb66 (the `ABORT` fix; `.ci/run`
-in a fresh clone with an empty HOME, beside minutes 9 to 34 of that
-commit's `make signoff`) passed every part in 1,508 s, with mutants 30 of
-30 and 18 of 20 caught and coverage 99.2% of lines, 98.1% of branches.
-CI of eb2b234 (the same way, beside the ECO 1 round of that build)
-passed every part in 1,678 s. CI of 900f449 (`.ci/run` in a fresh clone
-with an empty HOME, alone) passed every part in 1,079 s; the commits
-after it change only this file.
+(commits cb36319 to 35318d9, `runs/clean_build.rst`). The figures of
+"Since release 1.1" come from the trial on the build of 5aca4a6
+(`runs/repair_restore.rst`), except those of "Build of main with the
+`ABORT` fix", which come from the build named there. The latest CI run,
+`.ci/run` in a fresh clone of 900f449 with an empty HOME, passed every
+part in 1,079 s; the commits after it change only documents and run
+records (`runs/ci_clean_checkout.rst` lists the CI runs).
