@@ -93,4 +93,7 @@ early).
    * - 900f449
      - alone
      - 1,079
-
+   * - 0fbd60b
+     - alone; bench 97 s, coverage 118, mutants 362, proofs 57, flow
+       1,422, check 10, early 196
+     - 1,628

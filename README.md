@@ -447,6 +447,6 @@ row names another run; the "1.0" columns come from release 1.0's build
 "Since release 1.1" come from the trial on the build of 5aca4a6
 (`runs/repair_restore.rst`), except those of "Build of main with the
 `ABORT` fix", which come from the build named there. The latest CI run,
-`.ci/run` in a fresh clone of 900f449 with an empty HOME, passed every
-part in 1,079 s; the commits after it change only documents and run
-records (`runs/ci_clean_checkout.rst` lists the CI runs).
+`.ci/run` in a fresh clone of 0fbd60b with an empty HOME, alone, passed
+every part in 1,628 s; the commit after it changes only this file and
+that run's row in `runs/ci_clean_checkout.rst`, which lists the CI runs.
